@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan.
+Each worked concrete cases through it and reported faults that they could show. The first table
+holds the findings of that review, the second the cases of a later reading. Each row names the
+bench run, assertion or flow run that covers the fix. Bench runs are named by their plusargs
+(``test=NAME``) in ``design.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 34 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Macro row overruns the keep-out when the context SRAM stands west of it
+     - blocker
+     - Context SRAM directly south of the keep-out with its own pin channel, order:
+       circular-buffer pair, reader room, grid pair, channel, context SRAM, grid pair
+     - Floorplan stage and the CI floorplan check (macros legal, clear of the keep-out,
+       orientation, channels)
+   * - 2
+     - Registered ``m_axis_tready`` halves the east rate or repeats a beat
+     - blocker
+     - ``m_axis_tready`` drives the output register's load enable, the FIFO pops when it loads
+     - ``test=backpressure`` (random ready, each beat exactly once), ``test=workload``
+       (ready high, one beat per ``clk_mod`` cycle), m_axis handshake assertion
+   * - 3
+     - A reset of one domain leaves the FIFO and the host handshake half reset
+     - blocker
+     - Either FIFO reset holds both halves, write side released after the read side. Core
+       reset seen on ``hclk`` gives ERROR on commands and holds both handshake sides
+     - ``test=reset_core``, ``test=reset_mod``, ``test=reset_ahb``, ``test=reset_all``
+   * - 4
+     - A handshake completes on the first edge of a reset
+     - major
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with the asynchronously asserted
+       synchronizer outputs
+     - Assertion "no handshake in reset" with its cover, in every run
+   * - 5
+     - A synchronizer on ``hresetn`` drops the first transfer after release
+     - major
+     - ``hresetn`` is timed as an ``hclk`` input, with no synchronizer
+     - ``test=reset_ahb``, access in the first ``hclk`` cycle after release
+   * - 6
+     - Odd R splices a stale half word at the wrap
+     - major
+     - The ingest writes the first 64 bits again after bit N_cb
+     - ``test=long`` (K = 6144, R = 193) and ``test=short`` at every rv with E above N_cb,
+       wrap assertion with its cover
+   * - 7
+     - One shadow register for two slots loses turns when switches coincide
+     - major
+     - A prefetch pool that either slot takes from, reads ahead of writes
+     - ``test=switch`` (K = 40, E = 64 and 72), throughput figure
+   * - 8
+     - Stale context when one carrier's next block is prefetched before its write-back
+     - major
+     - A carrier is held by one slot at most, a kept carrier takes only the block fields, a
+       carrier is not offered again before its write-back
+     - ``test=unequal`` (consecutive blocks of one carrier beside a second carrier)
+   * - 9
+     - Grid smaller than a block deadlocks with a fixed carrier order
+     - blocker
+     - The readout serves any segment that holds a full word or a block's last labels
+     - ``test=qpsk_grid``, run to completion under the watchdog
+   * - 10
+     - Read-modify-writes in series for R below 64
+     - major
+     - For R below 64 the whole block stays in the accumulators and each word is written
+       once
+     - ``test=short`` and ``test=workload``, load latency derived in the specification
+   * - 11
+     - Throughput figure counted over busy cycles only
+     - major
+     - Two free-running counters captured by one snapshot command
+     - ``test=workload`` prints ``FIGURE data_re_per_cycle``
+   * - 12
+     - Host update and slot write-back overwrite each other in the context SRAM
+     - major
+     - Carrier configuration is held in its own table, the sequencer is the only writer of
+       the context SRAM
+     - ``test=host``
+   * - 13
+     - A scheduled offset made of cell delay halves at FF
+     - major
+     - The schedule gives each group's offset at SS and at FF
+     - Clock script on the final layout (not yet run)
+   * - 14
+     - Macro power counted twice in the IR analysis
+     - minor
+     - Locked additions of 0 and 1.9 mW on top of the Liberty's own power
+     - Sign-off power check (not yet run)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 34 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A reset of one domain reaches running logic of the other asynchronously, and a
+       core-only reset withdraws an offered east beat
+     - major
+     - Reset levels that cross domains are synchronized on assertion and release. The FIFO
+       write side reports full while in reset, so the readout holds its beat. The east output
+       register is reset only by the ``clk_mod`` reset
+     - ``test=reset_mod``, ``test=reset_core``, m_axis handshake assertion
+   * - 2
+     - The scrambler advances 8 steps on a short last turn and runs on across transport blocks
+     - major
+     - The Gold state advances by the bits taken, and restarts from ``c_init`` on a block
+       with the first flag, in a kept slot too
+     - ``test=unequal`` (64QAM, E = 4710)
+   * - 3
+     - No interface supplies each block's E
+     - major
+     - E and rv travel in TUSER with each block, through the descriptor to the slot
+     - Every bench case sends its own E per block
+   * - 4
+     - Host updates wait forever for a kept carrier, or apply inside a codeword
+     - major
+     - ``c_init`` and modulation apply at the carrier's next block with the first flag,
+       kept or not
+     - ``test=host``
+   * - 5
+     - A prefetched context tied to a busy slot idles the other slot
+     - major
+     - Either slot takes any prefetched block
+     - ``test=unequal``

@@ -1,0 +1,963 @@
+Vryburg-RMM specification
+=========================
+
+Vryburg-RMM is the rate-matching and resource-grid slice of a broadcast exciter. Coded blocks
+from the turbo encoder enter on the west edge. They are sub-block interleaved into a circular
+buffer, read from the redundancy-version offset with the NULL positions skipped, scrambled per
+carrier, and staged as 16-bit labels in a resource grid. The grid is read out on the east edge
+as scaled I/Q with the reference-signal comb inserted. The slice serves up to 64 carriers whose
+resource-element rates sum to at most 0.9 G per second.
+
+We close the block as one flat level, ``rmm``, on ASAP7 at 1.125 GHz, with a planned clock-skew
+schedule on the SRAM paths. The port-level behaviour, the registers and the commands are given
+in the interface specification.
+
+Data flow
+---------
+
+The data path runs west to east through these units. Every unit is one module, and the
+instance names are the ones the flow scripts search for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 18 46
+
+   * - Unit
+     - Module
+     - Instance
+     - Job
+   * - Ingest
+     - ``rmm_ingest``
+     - ``u_ingest``
+     - AXI4-Stream slave, TUSER decode, sub-block interleave on write, region allocation,
+       block descriptor to the sequencer
+   * - Circular buffer
+     - ``rmm_ram_256x64`` (4)
+     - ``u_cbuf_bank0`` to ``3``
+     - 1024 words of 64 bits in three regions of 341 words
+   * - Sequencer
+     - ``rmm_sequencer``
+     - ``u_sequencer``
+     - Block table, context prefetch and write-back, offers to the two reader slots, core
+       counters
+   * - Context memory
+     - ``rmm_ram_64x256``
+     - ``u_context_ram``
+     - Scrambler state and modulation of each carrier between blocks of a codeword
+   * - Reader
+     - ``rmm_reader``
+     - ``u_reader``
+     - Slots A and B, the read-position loop, the window read and the compactor
+   * - Scrambler
+     - ``rmm_scrambler``
+     - ``u_scrambler``
+     - Gold sequence per slot, 8 bits per turn
+   * - Grid writer
+     - ``rmm_grid_writer``
+     - ``u_grid_writer``
+     - Bits to labels, labels to 128-bit grid words, segment write pointers and slot stall
+   * - Resource grid
+     - ``rmm_ram_256x128`` (4)
+     - ``u_grid_bank0`` to ``3``
+     - 1024 words of 8 labels, shared out as one ring segment per carrier
+   * - Readout
+     - ``rmm_readout``
+     - ``u_readout``
+     - Round-robin word fetch, reference comb, mapping, scaling and the tag
+   * - Output FIFO
+     - ``rmm_async_fifo``
+     - ``u_fifo``
+     - 16 entries from ``clk_core`` to ``clk_mod`` and the east output register
+   * - Carrier table
+     - ``rmm_carrier_table``
+     - ``u_carrier_table``
+     - Per-carrier configuration in flops, core side of the host commands
+   * - Host registers
+     - ``rmm_ahb_regs``
+     - ``u_ahb``
+     - AHB-Lite slave on ``hclk`` and the host side of the command handshake
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``rmm_ram_256x64``,
+``rmm_ram_256x128``, ``rmm_ram_64x256``, ``rmm_clock_gate``, ``rmm_sync`` and
+``rmm_reset_sync``. Each SRAM wrapper registers every macro input and captures the macro output
+in a register, so a request in cycle t gives read data in cycle t+3.
+
+In short, a block moves like this:
+
+* The ingest takes 16 positions of each of the three encoder streams per beat and writes the
+  block into a free region in circular-buffer order w, with a copy of the first 64 bits after
+  the end. When every word is written it posts a descriptor (carrier, region, K, F, E, rv and
+  the codeword flags).
+* The sequencer offers the block to a reader slot together with the carrier's scrambler state.
+* The slot reads 8 valid bits per turn from the region, starting at k0 and skipping the NULL
+  positions, until E bits are out. The two slots take turns in alternate cycles.
+* The scrambler adds the carrier's Gold sequence. The grid writer forms labels of Qm bits and
+  writes them, 8 to a word, into the carrier's grid segment.
+* The readout fetches complete words from any segment, inserts the reference REs, maps each
+  label to I and Q, scales them and adds the tag. The FIFO carries the REs to ``clk_mod``.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 14 18 22
+
+   * - Clock
+     - Source
+     - Functional period
+     - Shift period
+     - Setup / hold uncertainty
+     - Drives
+   * - ``clk_core``
+     - Chip core PLL
+     - 888.889 ps
+     - 10 ns
+     - 25 / 8 ps
+     - All data-path logic, the carrier table and all nine SRAMs
+   * - ``clk_mod``
+     - Modulator PLL
+     - 1017.253 ps
+     - 10 ns
+     - 25 / 8 ps
+     - FIFO read side and the east output register
+   * - ``hclk``
+     - Fabric
+     - 4.0 ns
+     - 10 ns
+     - 100 / 8 ps
+     - AHB-Lite slave and the host side of the command handshake
+
+The three clocks are asynchronous to each other in both modes. There are two modes, ``func``
+and ``shift``. In ``shift`` the tester drives each clock on its own port at 100 MHz, and
+``test_mode`` and ``scan_en`` are both 1. In ``func`` both are 0. ``test_mode`` forces the
+outputs of the reset synchronizers inactive and the test enable of any clock gate on.
+
+Every register outside the reset synchronizers has a synchronous reset, or none, so that every
+functional flop maps to a scan flop (ASAP7 has no scan flop with an asynchronous reset).
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+* ``rst_core_n`` enters ``u_core_reset_sync``, which asserts at once and releases two
+  ``clk_core`` edges after the pin rises. Its output resets the whole core domain. The pin
+  level is also synchronized into ``clk_mod`` and into ``hclk`` by two-flop synchronizers,
+  which assert and release in the receiving domain.
+* ``rst_mod_n`` enters ``u_mod_reset_sync`` in the same way and resets the FIFO read side and
+  the east output register. Its level is synchronized into ``clk_core``.
+* ``hresetn`` is the AHB-Lite reset. The fabric releases it synchronously to ``hclk``, so it is
+  used directly in the ``hclk`` domain and timed as an ``hclk`` input. A synchronizer there
+  would lose the first transfer after release. Its level is synchronized into ``clk_core`` to
+  reset the core side of the command handshake.
+* ``s_axis_tready`` is the ANDed output of a flop and the core reset synchronizer output, and
+  ``m_axis_tvalid`` is ANDed with the ``clk_mod`` one. Both synchronizer outputs fall
+  asynchronously with the pin, so no handshake can complete on the first edge of a reset.
+
+A reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No reset leaves a crossing half reset. The port-level outcome of each case is tabulated in the
+interface specification. In summary:
+
+* ``rst_core_n`` clears the ingest, sequencer, reader, scrambler, grid writer, readout and the
+  carrier table, including every carrier's configuration. SRAM contents stay but are never
+  read again before they are rewritten. The FIFO read side is held in reset through the core
+  reset seen on ``clk_mod``, so beats still queued are dropped. The east output register is
+  reset only by ``rst_mod_n``, so a beat it already offers stays until it is accepted. On the
+  host side the handshake flops are held in reset, a command in flight is abandoned, and a
+  write to COMMAND gets an ERROR response until the core is out of reset.
+* ``rst_mod_n`` clears the FIFO read side and the east output register. The write side is held
+  in reset through the ``clk_mod`` reset seen on ``clk_core``, so it is released only after
+  the read side. While the write side is in reset the FIFO reports full and the readout holds
+  its next RE. The core keeps running and fills the grid segments until the slots stall.
+* ``hresetn`` clears the host registers and, through its synchronizer, the core side of the
+  command handshake. A command in flight is abandoned. The carrier configuration and the data
+  path are not touched.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held long enough for every domain it reaches to have acted on it before it
+is released. Otherwise one side of a crossing can leave reset with the other side still holding
+the state from before. A two-flop synchronizer passes a level change after at most three edges
+of its receiving clock (one period until the first sampling edge, which may resolve either way,
+then two stages), and the synchronous reset acts on the next edge. The need is therefore four
+periods of the slowest receiving clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 18 16 20
+
+   * - Reset
+     - Domains reached
+     - Slowest receiver
+     - Need
+     - Specified minimum
+   * - ``rst_core_n``
+     - ``clk_core``, ``clk_mod``, ``hclk``
+     - ``hclk``, 4 ns
+     - 4 x 4 ns = 16 ns
+     - 16 ns
+   * - ``rst_mod_n``
+     - ``clk_mod``, ``clk_core``
+     - ``clk_mod``, 1.017 ns
+     - 4.1 ns
+     - 16 ns
+   * - ``hresetn``
+     - ``hclk``, ``clk_core``
+     - ``hclk`` (own domain)
+     - one ``hclk`` edge, then 3.6 ns into ``clk_core``
+     - 16 ns (four ``hclk`` cycles)
+
+We specify one figure, 16 ns, for all three. It is set by the core reset reaching ``hclk``.
+The bench applies every reset at exactly this length, alone and together.
+
+Rate matching
+-------------
+
+The ingest and the reader together implement the sub-block interleaver, bit collection and bit
+selection of 3GPP TS 36.212, section 5.1.4.1, with the full circular buffer (no limited buffer
+rate matching).
+
+Definitions
+~~~~~~~~~~~
+
+For a block of K bits with F filler bits:
+
+* D = K + 4 is the length of each encoder stream d0, d1, d2.
+* R = ceil(D / 32) is the number of interleaver rows, K_Pi = 32 R, and N_D = K_Pi - D is the
+  number of dummy bits (0 to 31).
+* N_cb = 3 K_Pi = 96 R is the buffer length in bits.
+* P(c) is the inter-column permutation of 3GPP TS 36.212, Table 5.1.4-1, which is the bit
+  reverse of the 5-bit column number c.
+* y_j is NULL for j < N_D and y_{N_D+i} = d_i. In streams d0 and d1 positions i < F are also
+  NULL.
+* Streams 0 and 1: v_k = y_{P(k div R) + 32 (k mod R)}. Stream 2:
+  v2_k = y2_{(P(k div R) + 32 (k mod R) + 1) mod K_Pi}.
+* w_k = v0_k for k < K_Pi, w_{K_Pi+2k} = v1_k and w_{K_Pi+2k+1} = v2_k.
+* The start position is k0 = R (24 rv + 2), and the output bits e_0 to e_{E-1} are the
+  non-NULL positions of w from k0 onwards, wrapping at N_cb.
+
+A position is NULL by arithmetic alone. With c = k div R and r = k mod R, position k of stream 0
+or 1 is NULL when P(c) + 32 r < N_D + F, and position k of stream 2 is NULL when
+(P(c) + 32 r + 1) mod K_Pi < N_D. So only the first few rows of a column hold NULL positions.
+N_D is at least 4 for every K of the table, so the last position of the buffer is always
+NULL.
+
+Circular-buffer layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+The circular buffer holds 1024 words of 64 bits. Region g (0, 1 or 2) starts at word 341 g.
+Bit q of a block's w lies in bit q mod 64 of word base + q div 64, and NULL positions are
+stored as 0. After bit N_cb - 1 the ingest writes w_0 to w_63 again (the wrap copy), so a block
+needs ceil((N_cb + 64) / 64) words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - R
+     - N_D
+     - N_cb (bits)
+     - Words with the wrap copy
+   * - 40
+     - 2
+     - 20
+     - 192
+     - 4
+   * - 1024
+     - 33
+     - 28
+     - 3,168
+     - 51
+   * - 2048
+     - 65
+     - 28
+     - 6,240
+     - 99
+   * - 6144
+     - 193
+     - 28
+     - 18,528
+     - 291
+
+The largest block takes 291 of the 341 words of a region. Word a lies in bank a mod 4 at row
+a div 4, so the two adjacent words of a window are always in different banks. The wrap copy
+matters for odd R, where N_cb is not a whole number of words (K = 6144 gives 289.5 words).
+Without it a window across the end would have to splice word 0 into the middle of word 289.
+With it, every window is two adjacent words and only the position wraps.
+
+Three regions let the next block load while both slots read. The ingest takes the lowest free
+region at a block's first beat, and the reader returns a region once the last read data of its
+block has been captured.
+
+The reader window and the compactor width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot turn at position p looks at the window of W = ``COMPACT_WIDTH`` positions p to p + W - 1.
+It reads words base + p div 64 and base + p div 64 + 1, shifts them right by p mod 64, and the
+compactor takes the first min(8, E_left) positions that are not NULL, in window order. The
+next position is the one after the last bit taken, modulo N_cb. Positions at or past N_cb read
+the wrap copy. For W up to 48 the window always fits in two adjacent words, and its last word
+stays inside the wrap copy (p + W - 1 < N_cb + 64).
+
+W must give 8 valid positions in every window for every K of 3GPP TS 36.212, Table 5.1.3-3,
+every filler count F below the table step at K, and every start position. We found the least W
+by exhaustive search over all three (``python3 model/derive_width.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - Table step (F below it)
+     - Least W
+   * - 40 to 512
+     - 8
+     - 16
+   * - 528 to 1024
+     - 16
+     - 11
+   * - 1056 to 2048
+     - 32
+     - 11
+   * - 2112 to 6144
+     - 64
+     - 12
+
+The least W is 16. Only six windows need all 16 positions, at K = 40 with F of 5 to 7 and
+p = 190 or 191. Positions 190 and 191 are the last v1 and v2 of the buffer, and they are
+followed by the start of stream 0, where every other position is a dummy or filler bit. A
+15-position window there holds 7 valid positions. This worst window runs across the wrap, so it
+relies on the wrap copy. At most 8 NULL positions are skipped in one turn.
+
+We plan W = 32, which covers every block with 16 positions to spare. The accepted range is
+16 to 48. The final value is chosen from the cell count of the first synthesis and recorded in
+``runs/`` with that run.
+
+Ingest load latency and the least E
+-----------------------------------
+
+At 256QAM one RE takes 8 coded bits, so one data RE per core cycle needs both slots to take 8
+bits in every turn. A slot has one turn in two cycles, so a block of E bits holds a slot for
+E / 4 cycles, and with both slots busy a block ends every E / 8 cycles on average.
+
+When a block ends, its slot takes the block waiting in the third region and the freed region
+starts to load the next block. That block must be ready when the other slot ends its own block,
+which on average is E / 8 cycles later. Let L_load be the turnaround of a region in core
+cycles, from a slot's last turn on a block to the next block in that region being offered.
+One RE per cycle then holds for
+
+   E >= E_min = 8 L_load
+
+Two slots whose blocks end close together settle after one idle period into ends spaced
+L_load and E / 4 - L_load apart, and neither slot idles again when both spacings are at least
+L_load, which is the same condition. L_load is the sum of three parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Term
+     - Span
+     - Value
+   * - L_release
+     - Slot's last turn on a block to the region returned to the ingest
+     - 5 cycles in ``rmm_reader``. The region returns when the last turn's bank data has been
+       captured, together with that turn's output.
+   * - L_ingest(K)
+     - Region returned to the descriptor posted, with the encoder waiting at full rate
+     - ceil((K + 4) / 16) beats plus the write-out of ceil((N_cb + 64) / 64) words through the
+       per-bank queues. The formula is taken from the ingest's design in ``rmm_ingest``. The
+       ingest's writes have the lower priority at the banks, and a turn reads two of the four
+       banks in every cycle.
+   * - L_offer
+     - Descriptor accepted to the block in a slot offer
+     - 2 cycles for a block with first = 1 or a carrier with no saved state, 3 cycles with the
+       write-back bypass, 6 cycles with a context read (``rmm_sequencer``). The context is
+       normally prefetched while the block waits, so the shorter figures apply at E_min.
+   * - E_min(K)
+     - 8 (L_release + L_ingest(K) + L_offer)
+     - Evaluated at K = 40, 1024 and 6144 with the ingest's formula once its design is
+       complete, and checked by ``test=short`` and ``test=workload`` at the stated minimum
+
+The short blocks are the hard case, since their beat count is small but the fixed latencies
+are not.
+For R < 64 the ingest keeps the whole block (96 R bits, at most 6,048) in its column
+accumulators and writes each word once at the block's end, so no short block waits on a chain
+of read-modify-writes.
+
+Sequencer
+---------
+
+The sequencer decides which block each slot reads next and supplies the carrier's scrambler
+state. It is the only writer of the context memory.
+
+* **Block table.** One entry per region, filled from descriptors in arrival order, so a
+  descriptor is accepted as soon as its region's entry is free. For each carrier only its
+  oldest entry is eligible, so a carrier's blocks are read in the order they arrived.
+* **One slot per carrier.** A carrier is held by at most one slot at a time.
+* **Continuation.** When a slot's block ends and its carrier has a block waiting, the slot
+  keeps the carrier and takes only the block fields (region, K, R, N_D, F, E, rv and the
+  flags). The scrambler state and the carrier's grid position run on.
+* **Shared prefetch pool.** Otherwise a slot takes the oldest ready block whose carrier is not
+  held by the other slot. Each offer is a register. Both slots may be offered the same block,
+  and the slot that ends first takes it. The block is withdrawn from both offers in the next
+  cycle. A prefetched context is therefore never tied to a busy slot.
+* **Context prefetch.** The oldest waiting block whose carrier needs saved state gets it from
+  the write-back register if that register holds the carrier (bypass), from the context memory
+  otherwise (3 cycles), or from nothing when no state was saved since the core reset. A block
+  with first = 1 needs no context.
+* **Write-back.** A carrier that leaves a slot sends its final scrambler state (x1, x2 and the
+  active modulation) to a write-back register, and it is not offered again until that state is
+  there. Reads have the context port. The register is written in a cycle without a read, except
+  when a new final state arrives while it is still full, in which case the write takes the port
+  so that no state is lost.
+* **No saved state.** After a core reset no carrier has saved state. A carrier's first block is
+  then started as a new codeword, even if its first flag is 0.
+* **Host updates.** The configuration lives in the carrier table, not in the context memory, so
+  a host command never meets a write-back on one SRAM word. ``c_init`` and the modulation are
+  looked up for each waiting block, refreshed every three cycles, and apply when the carrier's
+  next block with first = 1 starts in a slot, kept slot or not. A block already taken keeps
+  the values it was offered with.
+* **Switch latency.** A slot's last turn on one block is followed by its first turn on the
+  next, with no idle turn. A carrier's first coded bit leaves the reader within 10 core cycles
+  of the previous carrier's last turn in that slot, or of the pick for an idle slot. The reader
+  takes 5 cycles from a turn's first stage to its output, and the offer is already in a
+  register when the slot takes it.
+* **Very short blocks.** The scrambler holds one pending block per slot, so a slot takes its
+  next block only once the current block's first turn has reached the reader output, 5 cycles
+  after it started. A block of three turns or fewer (E of 24 bits or less) can therefore leave
+  its slot idle for up to two turns.
+* **Counters.** ``cycles`` counts every core cycle and ``data_res`` the data labels written by
+  the grid writer, both 32 bits and free running from the core reset. One SNAPSHOT command
+  copies both in the same cycle.
+
+Scrambler
+---------
+
+The scrambling sequence follows 3GPP TS 36.211, section 7.2:
+c(n) = (x1(n + 1600) + x2(n + 1600)) mod 2, with x1(n + 31) = x1(n + 3) + x1(n) and
+x2(n + 31) = x2(n + 3) + x2(n + 2) + x2(n + 1) + x2(n). x1 starts at 1, 0, ..., 0 and x2 at
+``c_init``. The scrambled bit is the coded bit XOR c(n), where n counts over every block of a
+codeword from the block with first = 1.
+
+Each slot keeps its own x1 and x2 and advances them by the number of bits taken in a turn (1 to
+8). For a block with first = 1 the state restarts at the 1600-step advance of the initial
+values, which the RTL computes with fixed GF(2) matrices. The advanced x1 is a constant, and
+the advanced x2 is the 1600th power of the x2 step matrix times ``c_init``. After a block's
+last turn the scrambler reports the final state to the sequencer.
+
+Grid writer and labels
+----------------------
+
+The grid writer forms labels of Qm = 2, 4, 6 or 8 bits (QPSK, 16QAM, 64QAM, 256QAM, modulation
+code 0 to 3) from each slot's scrambled bits. The earliest bit of a label goes to the index
+MSB, bit Qm - 1. A label is 16 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - Index, the Qm scrambled bits, earliest in bit Qm - 1
+   * - [9:8]
+     - Modulation code
+   * - [10]
+     - Last label of a code block
+   * - [11]
+     - Last label of a transport block
+   * - [12]
+     - First label of a code block
+   * - [14:13]
+     - 0
+   * - [15]
+     - Valid
+
+Label i of a grid word lies in bits [16 i + 15 : 16 i]. A word is written when it holds 8
+labels or at the block's last label, with the unused labels 0, so every block starts a new
+word. Each carrier owns a segment of grid words (offset and length) used as a ring. The writer
+keeps a write pointer and a fill count of complete words per carrier.
+
+A slot starts no turn while its carrier's segment has fewer than 10 free words. Ten words cover
+every turn that can still arrive after the stall is raised: up to 10 cycles from turn start to
+the writer, 3 cycles through the writer, 1 cycle of stall register, one turn that takes a new
+carrier before the slot's carrier is shown, and 2 spare. Each turn completes at most one word.
+A segment shorter than 10 words would therefore stall its slot for good, so the host must give
+a carrier 0 words or at least 10. A carrier with a segment of 0 words has its words discarded,
+which still count in ``data_res``, so blocks for an unconfigured carrier cannot hang the block.
+
+Readout
+-------
+
+The readout serves, round robin from the carrier after the last one served, any carrier whose
+segment holds at least one complete word. A word is complete when it holds 8 labels or a
+block's last labels. One word is fetched at a time into a two-word buffer, and REs leave at one
+per cycle while the FIFO accepts them. The carrier's scale, symbol length, comb and segment are
+read from the carrier table when its word is fetched and travel with the word.
+
+Reference comb
+~~~~~~~~~~~~~~
+
+The readout keeps each carrier's RE position j in the OFDM symbol, 0 to symbol length - 1.
+Every RE, data or reference, advances j, and j returns to 0 after the symbol's last position.
+With a comb spacing s (1 to 15, 0 for none) and offset o, a reference RE is sent in front of a
+data RE whenever s is not 0 and j mod s = o. The test repeats after each reference RE, so a
+comb position at the end of a symbol followed by one at j = 0 gives two reference REs in a row.
+The comb needs o < s, and spacing 1 is not allowed since no data RE could ever leave.
+
+Mapping and scaling
+~~~~~~~~~~~~~~~~~~~
+
+With b0 the earliest bit of a label, the levels follow the closed forms of 3GPP TS 36.211,
+section 7.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Modulation
+     - I level (Q alike with b1, b3, b5, b7)
+   * - QPSK
+     - (1 - 2 b0)
+   * - 16QAM
+     - (1 - 2 b0) (2 - (1 - 2 b2))
+   * - 64QAM
+     - (1 - 2 b0) (4 - (1 - 2 b2) (2 - (1 - 2 b4)))
+   * - 256QAM
+     - (1 - 2 b0) (8 - (1 - 2 b2) (4 - (1 - 2 b4) (2 - (1 - 2 b6))))
+
+With the sign and magnitude of the level and the carrier's 12-bit unsigned scale, the output is
+I = sign x ((magnitude x scale) >> 1) as a 16-bit two's complement value, and Q alike. The
+largest magnitude is (15 x 4095) >> 1 = 30,712, so no output saturates. The common
+normalization factor of each modulation is left to the scale. A reference RE has
+I = Q = scale >> 1 (level 1, positive).
+
+Tag and output order
+~~~~~~~~~~~~~~~~~~~~
+
+Each RE carries a 16-bit tag with the carrier, the reference flag, the first RE of an OFDM
+symbol (j = 0), the first data RE of a code block and the last data RE of a transport block.
+``m_axis_tlast`` marks the last data RE of a code block. The modulator sorts REs by the tag.
+
+Within a carrier, REs leave in the order of the carrier's blocks, and within a block in the
+order of bit selection, with the reference REs at their comb positions. Across carriers the
+order is free. The readout interleaves carriers a grid word at a time, so no carrier waits for
+another. A fixed carrier order would deadlock once a segment is smaller than a block, because
+a slot then stalls on a full segment while the readout waits for a carrier whose block cannot
+load.
+
+Output FIFO
+-----------
+
+``rmm_async_fifo`` holds 16 entries of 49 bits ({tlast, tag, Q, I}) in flops, with 5-bit Gray
+pointers crossing through ``rmm_sync``. Its read side loads the east output register whenever
+the FIFO is not empty and the register is empty or ``m_axis_tready`` is high. ``m_axis_tready``
+drives that load enable directly. A registered ``m_axis_tready`` would either drop
+``m_axis_tvalid`` every other cycle (491 M beats per second) or send a beat twice.
+
+Throughput
+----------
+
+The block sustains one data RE per core cycle at 256QAM when at least two carriers are active,
+every E is at least E_min, the segments have room and the encoder sends at full rate. Two
+carriers are needed because a carrier is held by one slot at most. At 1.125 GHz this is
+1.125 G data REs per second into the grid. The east port carries one RE per ``clk_mod`` cycle,
+983.04 M REs per second including the reference REs, which is above the 0.9 G per second that
+the carriers can need.
+
+The bench measures the figure from two free-running core counters, core cycles and data REs
+written to the grid. One SNAPSHOT command captures both in the same cycle. The bench takes two
+snapshots inside the sustained window of ``test=workload``, which ends before any segment can
+fill, and prints the ratio of the differences as ``FIGURE data_re_per_cycle``. The target is
+at least 1.0.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 14 10 38
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Words x bits
+     - Content
+   * - ``u_cbuf_bank0`` to ``3``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 256 x 64
+     - Circular buffer, three regions of 341 words
+   * - ``u_grid_bank0`` to ``3``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 256 x 128
+     - Resource grid, 8,192 labels in carrier segments
+   * - ``u_context_ram``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 64 x 256
+     - One word per carrier, scrambler state between blocks
+
+All nine are single-port with no bit mask and share ``clk_core``. Their clock pins are never
+gated, because they hang on scheduled taps. The macro inside every wrapper is named
+``u_macro``. The kit's Verilog for ``fakeram7_64x256`` is an empty module, so the testbench
+uses the project's own models of all three macros. A write returns the old word on the read
+port, as the macros do.
+
+Context word of carrier c (address c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [30:0]
+     - x1 after the carrier's last block
+   * - [62:32]
+     - x2 after the carrier's last block
+   * - [65:64]
+     - Modulation of the running codeword
+   * - [255:66], [31], [63]
+     - Written as 0
+
+The context holds only what must survive between blocks of a codeword. A block is never
+preempted, so the read position lives in its slot alone. The grid pointers and the RE position
+are needed by the grid writer and the readout in every cycle, which one SRAM port cannot serve,
+so they sit in flops. The configuration sits in the carrier table.
+
+Port arbitration at the banks:
+
+* Circular buffer: the reader has priority and the ingest's request waits until granted. The
+  two never address one word, since the reader reads only regions whose descriptor was posted
+  and the ingest writes only free regions.
+* Resource grid: the grid writer has priority and the readout's request waits. The readout
+  reads only words counted in the fill, and the writer writes only free words, so neither
+  touches the other's word.
+* Context memory: the sequencer is the only user. Reads come before the write-back.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) a core cycle gives 888.9 ps less 25 ps of setup
+uncertainty, 864 ps, before the 5% OCV derate on cells and wires. The SRAMs have only a
+typical Liberty view, which the constraints derate by 10%, so we budget the 218 ps access as
+240 ps and the 50 ps setup at the pins as 55 ps. Every figure that rests on these views is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 13 13
+
+   * - Path
+     - Made of
+     - Estimate
+     - Slack
+   * - Register to SRAM pin
+     - Clock to Q and wire across the macro edge, about 150 ps, plus 55 ps setup
+     - 205 ps
+     - 659 ps
+   * - SRAM to capture register
+     - 240 ps access, wire along the pin edge and flop setup, capture register within about
+       20 um of the pins
+     - 350 ps
+     - 514 ps
+   * - Read-position loop, each of two stages
+     - Register to register, both ends at the mean clock, no borrowed skew
+     - Up to 864 ps
+     -
+
+The port paths get what the external delays leave of the period, less the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port path
+     - External delay
+     - Time left inside
+   * - West inputs to the first register
+     - 355 ps
+     - 509 ps
+   * - ``s_axis_tready`` flop to the pin
+     - 400 ps
+     - 464 ps
+   * - East output register to the pins
+     - 510 ps
+     - 482 ps
+   * - ``m_axis_tready`` to the output register's load enable, fanning out to 49 data flops
+       and the read pointer
+     - 460 ps
+     - 532 ps
+   * - AHB inputs to registers
+     - 2.0 ns
+     - 1.9 ns
+   * - AHB registers to outputs
+     - 2.2 ns
+     - 1.7 ns
+
+The read-position loop is fixed at two cycles, with the two slots alternating. The next
+position depends on how many NULL positions fell in the window, and the compactor selects from
+the same window, so the loop cannot be pipelined further. Any skew it borrowed would come back
+around it, so its registers stay at the mean clock and each stage must close in 864 ps on its
+own. To keep the loop short, everything the mask needs that is fixed for a block (column
+counts, NULL rows per column from N_D and F, multiples of R) is computed into registers when
+the block is taken.
+
+The SRAM paths on both sides of the loop (context read to circular-buffer address, bank data
+into the compactor, grid bank to the readout) find their time instead in the pipeline and the
+skew schedule. Every SRAM output is captured in a register before any logic, and every SRAM
+input is driven from a register.
+
+All clock crossings are two-flop synchronizers, Gray pointers, or data held still under a
+synchronized handshake. The constraints bound each direction to one period of the faster
+clock and do not check hold on them. The asynchronously asserted resets are bounded from the
+pin with a 500 ps maximum delay. These exceptions carry their reasons in the constraint files.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The outline is a 3:2 rectangle, long side east-west, at 53% starting utilization:
+
+   core area = (cell area after scan replacement + 9,983 um2 of macros) / 0.53 + 625 um2
+
+The macro area is the LEF outlines of the nine SRAMs. Cell area counts every flop as its scan
+flop, since that replaces it before placement. The 625 um2 is the keep-out. With an
+estimate of 7,000 um2 of cells this gives 32,670 um2, a core of about 222 x 148 um. The
+floorplan stage recomputes the outline from the first synthesis and prints it.
+
+Macro row
+~~~~~~~~~
+
+All nine SRAMs stand in one row along the south edge with their long side north-south. A
+pair's two pin edges face a shared 12 um channel, so the western macro of a pair is mirrored.
+At a 222 x 148 um core the row reads, west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Item
+     - x (um)
+     - Note
+   * - Circular-buffer pair (two stacks of two banks)
+     - 2 to 47
+     - Banks 0 and 1 mirrored to the west, 2 and 3 to the east
+   * - Reader room
+     - 47 to 73
+     - Free room for the reader's capture registers and compactor
+   * - First grid pair
+     - 73 to 119
+     - Banks 0 and 1
+   * - Context pin channel
+     - 119 to 131
+     - The context SRAM's 521 pins lie on its west edge
+   * - Context SRAM
+     - 131 to 164
+     - Centred under the keep-out, 46.8 um tall
+   * - Second grid pair
+     - 166 to 212
+     - Banks 2 and 3
+
+The keep-out, 25 x 25 um, holds the slice's process monitor and thermal sensor, which the top
+places there. It is centred on the long axis two thirds of the way from the west edge (x 135 to
+160, y 61 to 86 at this core). It carries a placement blockage and routing blockages on M1 to
+M4, so routing above M4 may cross it. Every 84 um grid bank overlaps its rows, so none can stand
+in its column, but the context SRAM fits beneath it with 14 um to spare. The east end of the
+second grid pair lies at 2W / 3 + 64 um, so the row fits a core width W of about 200 um or
+more. The floorplan stage stops with an error when it does not fit.
+
+Logic band and pins
+~~~~~~~~~~~~~~~~~~~
+
+The logic band above the row holds, west to east, the ingest, the sequencer and reader over the
+circular buffer, the scrambler and grid writer, the readout over the grid pairs, and the FIFO
+and east port registers at the east edge. The context SRAM's capture registers sit in its pin
+channel. The AHB slave sits at the north edge in the middle.
+
+* West edge: ``s_axis_*``, at the height of the logic band, on M4.
+* East edge: ``m_axis_*``, at the height of the logic band, on M4.
+* North edge: ``ahb_*`` in the middle third, on M5. The clocks, resets and test ports beside
+  them.
+* South edge: none.
+
+Power grid
+~~~~~~~~~~
+
+* M1 and M2 rails follow the cell rows.
+* M5 and M6 straps at 5.4 um pitch run over the whole core and the macros, which take their
+  supply on M4 bars reached from M5.
+* M7 straps at 10.8 um bridge to M8 and M9 straps at 21.6 um, which are the block's supply
+  pins.
+* Signals use M2 to M7.
+
+Static IR drop is held to 3% per rail, 21 mV at 0.7 V. The macros draw about 38 mW in the
+analysis: the Liberty's own 3.16 mW for each macro clocked at 1.125 GHz, plus 0 mW for each
+``fakeram_256x64`` and 1.9 mW for each ``fakeram_256x128`` and the ``fakeram7_64x256``, so that
+the analysis sees 3 and 5 mW per macro.
+
+Clocking and the skew schedule
+------------------------------
+
+The ``clk_core`` tree is built from a root near the middle of the logic band. Before the tree
+is built, the nine SRAM clock pins are taken off the register tree. After it is built, they are
+fed from planned taps. Insertion delay is at most 350 ps on ``clk_core`` and ``clk_mod``, and
+skew outside the schedule at most 80 ps. Port registers stay within 30 ps of the mean arrival,
+since the port budgets are set against it.
+
+The schedule moves time toward the SRAM outputs. An SRAM clocked d ps early gives its output
+side d ps more and its input side d ps less. The input side has the slack (659 ps against
+514 ps in the budget above), and an early macro clock also eases the 50 ps hold at its pins. A
+group clocked late would turn into FF hold on the address and write-data pins, so no group is
+planned late. Hold buffers are budgeted at about five per SRAM input, 1,112 inputs and about
+400 um2, or 6% of the cell area, under the 10% limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 22 11 18 18 18
+
+   * - Group
+     - Members
+     - Direction
+     - Planned offset, SS / FF
+     - Built from
+     - Achieved offset, SS / FF
+   * - Context
+     - ``u_context_ram/u_macro``
+     - Early
+     - Set from the first placed design
+     - Set with the offset
+     - From the routed design
+   * - Grid
+     - ``u_grid_bank0`` to ``3``, ``u_macro``
+     - Early
+     - Set from the first placed design
+     - Set with the offset
+     - From the routed design
+   * - Circular buffer
+     - ``u_cbuf_bank0`` to ``3``, ``u_macro``
+     - Mean or early
+     - Set from the first placed design
+     - Set with the offset
+     - From the routed design
+   * - Loop
+     - Reader position-loop registers
+     - Mean
+     - 0 / 0 ps
+     - The register tree
+     - From the routed design
+   * - Ports
+     - West, east and AHB port registers
+     - Mean
+     - 0 / 0 ps, within 30 ps
+     - The register tree
+     - From the routed design
+
+Each group's offset is set from the first placed design, before the tree is built, in these
+steps:
+
+#. With ideal clocks, report for every macro of the group the worst setup slack on its input
+   side (register to pin) and on its output side (pin to capture register).
+#. Take the offset d that balances the group's worst input and output slack, d = (input slack -
+   output slack) / 2, with d at least 0 so that no group is late, and check the hold at the
+   group's input pins with that offset.
+#. Build the offset from the cells and wire of the tap, and predict it at SS and at FF from
+   those cells and that wire. An offset made of cell delay shrinks to about half at FF
+   (``BUFx12f`` is 44 ps at SS and 21 ps at FF), and ASAP7 has one RC set, so only wire keeps
+   its value. Each corner therefore has its own planned figure.
+#. Write the figures into the table above.
+
+After routing, the project's clock script reports the achieved offset of each group at SS and
+FF against its planned figure. Each must lie within 15 ps of its own corner's plan. The
+hand-off carries the table with planned and achieved offsets.
+
+Scan
+----
+
+Scan uses mux-D ``SDFHx1`` flops, which have QN only, so a chain inverts at every stage. The
+flops are swapped in after the floorplan and stitched by location after global placement, by
+the project's own OpenDB scripts, since the stock DFT commands do not serve ASAP7. There are 8
+chains: 0 to 5 on ``clk_core``, 6 on ``clk_mod`` and 7 on ``hclk``. A chain stays in one clock
+domain, so no lockup latches are needed. No chain ends on a synchronizer's first stage, so that
+stage drives only its second stage. The flops of the two reset synchronizers keep their
+asynchronous clear and are left out of the chains. The scan ports stand in the RTL with
+``scan_out`` tied low until stitching.
+
+Verification
+------------
+
+The specification and the Python reference model (``model/rmm_model``) come before the RTL.
+The model is bit-exact from the west beats to the east REs and produces the testbench's
+expected outputs, committed with their generator in ``tests/cases``. The self-checking
+testbench ``tb/rmm_tb.sv`` is written from the specification by an engineer other than the
+RTL's author.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Run (``+test=``)
+     - Case
+     - What it checks
+   * - ``workload``
+     - workload
+     - Four carriers at 256QAM, K = 1024, E of 6,800 to 7,400, comb every 12 REs, encoder at
+       full rate, ``m_axis_tready`` high. Prints ``FIGURE data_re_per_cycle`` and gives the
+       activity for power.
+   * - ``short``
+     - short
+     - K = 40 with F of 1 to 7 at every rv, E of 2 to 600 (N_cb = 192), three modulations
+   * - ``long``
+     - long
+     - K = 6144 (R = 193, odd) with F of 5 to 63 at every rv, E of 18,536 to 37,200
+       (N_cb = 18,528), the wrap copy
+   * - ``switch``
+     - switch
+     - Two carriers at K = 40, E = 64 and 72, whose block ends drift through each other.
+       Fails below 1.0 data RE per cycle.
+   * - ``qpsk_grid``
+     - qpsk_grid
+     - Four QPSK carriers whose blocks are larger than their segments, run to completion
+   * - ``host``
+     - host
+     - An update of a busy carrier (refused, new ``c_init`` from its next first block) and of
+       an idle one (applied, RE position restarted)
+   * - ``backpressure``
+     - unequal
+     - Random ``s_axis_tvalid`` gaps and ``m_axis_tready``, every beat exactly once, unequal
+       blocks and a codeword across three blocks
+   * - ``reset_core``, ``reset_mod``, ``reset_ahb``
+     - traffic
+     - Each reset alone in mid-traffic at 16 ns, with an access in the first cycle after it
+       ends
+   * - ``reset_all``
+     - traffic
+     - All resets together at 16 ns, started in each phase of a FIFO transfer
+
+Every assertion is paired with a cover of its antecedent, and a run in which an antecedent
+never fires fails. The assertions cover both stream handshakes (data held while valid and not
+ready), no handshake while a reset is asserted, every RE carrying the filler flag and every RE
+carrying the wrap flag against the model, and the two cycles of an AHB ERROR response.
+
+Beyond the sign-off command, the project's own scripts cover a scan shift simulation through
+every chain, a four-state Icarus run in which no control output is unknown after reset,
+insertion delay, skew outside the schedule, achieved against planned offsets at SS and FF,
+hold-buffer area, SLVT share and utilization.
+
+Status of the figures
+---------------------
+
+* The compactor-width table comes from ``python3 model/derive_width.py`` on the current model.
+  ``python3 model/test_model.py`` passes its 21 tests, including the check that
+  ``tests/cases`` matches the model.
+* The core size, macro positions and timing budgets are estimates from the assumed 7,000 um2 of
+  cells and the typical-only SRAM views. No synthesis or placement has been run yet. The first
+  synthesis sets the outline, the first placed design sets the skew schedule, and both are
+  recorded in ``runs/``.
+* The ingest's load latency is taken from its RTL when that is complete. Until then E_min is
+  given only by its formula. The reader and sequencer latencies above are read from their RTL
+  as it stands and have not yet been measured in simulation.
