@@ -1,0 +1,205 @@
+// Host command execution in the core and the per-carrier configuration.
+module rmm_carrier_table (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // HOST COMMANDS
+  input  logic         cmd_req,
+  input  logic [3:0]   cmd_opcode,
+  input  logic [5:0]   cmd_carrier,
+  input  logic [127:0] cmd_data,
+  output logic         cmd_ack,
+  output logic [127:0] cmd_result,
+  input  logic         hclk_reset_core,
+
+  // LOOKUPS
+  input  logic [5:0]   cfg_seq_carrier,
+  output logic [30:0]  cfg_seq_c_init,
+  output logic [1:0]   cfg_seq_mod,
+  input  logic [5:0]   cfg_wr_carrier,
+  output logic [9:0]   cfg_wr_seg_offset,
+  output logic [10:0]  cfg_wr_seg_length,
+  input  logic [5:0]   cfg_ro_carrier,
+  output logic [11:0]  cfg_ro_scale,
+  output logic [11:0]  cfg_ro_symbol_length,
+  output logic [3:0]   cfg_ro_rs_spacing,
+  output logic [3:0]   cfg_ro_rs_offset,
+  output logic [9:0]   cfg_ro_seg_offset,
+  output logic [10:0]  cfg_ro_seg_length,
+
+  // SEGMENT RESET
+  output logic         seg_reset_valid,
+  output logic [5:0]   seg_reset_carrier,
+
+  // CARRIER STATE
+  input  logic [63:0]  carrier_active,
+  input  logic [63:0]  carrier_has_data,
+  input  logic         loading_valid,
+  input  logic [5:0]   loading_carrier,
+
+  // COUNTERS AND ERRORS
+  input  logic [31:0]  perf_cycles,
+  input  logic [31:0]  perf_data_res,
+  input  logic         framing_error
+);
+
+  localparam logic [3:0] OPCODE_CONFIGURE = 4'd1;
+  localparam logic [3:0] OPCODE_STATUS    = 4'd2;
+  localparam logic [3:0] OPCODE_SNAPSHOT  = 4'd3;
+  localparam logic [3:0] OPCODE_CLEAR     = 4'd4;
+
+  // HANDSHAKE
+  // The command fields come from hclk flops that hold still while cmd_req is high, so they
+  // are used directly once the synchronized request is seen.
+  logic handshake_rst_n;
+  logic request;
+  logic execute;
+
+  assign handshake_rst_n = rst_n & ~hclk_reset_core;
+
+  rmm_sync #(.WIDTH(1)) u_request_sync (
+    .clk   (clk),
+    .rst_n (handshake_rst_n),
+    .d     (cmd_req),
+    .q     (request)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      cmd_ack <= 1'b0;
+    end else begin
+      cmd_ack <= request;
+    end
+  end
+
+  assign execute = request & ~cmd_ack;
+
+  // CARRIER STATE
+  logic carrier_loading;
+  logic carrier_busy;
+
+  assign carrier_loading = loading_valid && loading_carrier == cmd_carrier;
+  assign carrier_busy    = carrier_active[cmd_carrier] | carrier_has_data[cmd_carrier] | carrier_loading;
+
+  // CONFIGURATION
+  logic [30:0] c_init [64];
+  logic [1:0]  modulation [64];
+  logic [11:0] scale [64];
+  logic [9:0]  seg_offset [64];
+  logic [10:0] seg_length [64];
+  logic [11:0] symbol_length [64];
+  logic [3:0]  rs_spacing [64];
+  logic [3:0]  rs_offset [64];
+  logic        configure;
+  logic        configure_segment;
+
+  assign configure         = execute && cmd_opcode == OPCODE_CONFIGURE;
+  assign configure_segment = configure & ~carrier_busy;
+
+  // Segment, symbol length and comb change only on an idle carrier, since the grid writer
+  // and readout hold pointers into the segment.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 64; c++) begin
+        c_init[c]        <= '0;
+        modulation[c]    <= '0;
+        scale[c]         <= '0;
+        seg_offset[c]    <= '0;
+        seg_length[c]    <= '0;
+        symbol_length[c] <= '0;
+        rs_spacing[c]    <= '0;
+        rs_offset[c]     <= '0;
+      end
+    end else begin
+      if (configure) begin
+        c_init[cmd_carrier]     <= cmd_data[30:0];
+        modulation[cmd_carrier] <= cmd_data[33:32];
+        scale[cmd_carrier]      <= cmd_data[59:48];
+      end
+      if (configure_segment) begin
+        seg_offset[cmd_carrier]    <= cmd_data[73:64];
+        seg_length[cmd_carrier]    <= cmd_data[90:80];
+        symbol_length[cmd_carrier] <= cmd_data[107:96];
+        rs_spacing[cmd_carrier]    <= cmd_data[111:108];
+        rs_offset[cmd_carrier]     <= cmd_data[115:112];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seg_reset_valid <= 1'b0;
+    end else begin
+      seg_reset_valid <= configure_segment;
+    end
+    seg_reset_carrier <= cmd_carrier;
+  end
+
+  // LOOKUPS
+  assign cfg_seq_c_init       = c_init[cfg_seq_carrier];
+  assign cfg_seq_mod          = modulation[cfg_seq_carrier];
+  assign cfg_wr_seg_offset    = seg_offset[cfg_wr_carrier];
+  assign cfg_wr_seg_length    = seg_length[cfg_wr_carrier];
+  assign cfg_ro_scale         = scale[cfg_ro_carrier];
+  assign cfg_ro_symbol_length = symbol_length[cfg_ro_carrier];
+  assign cfg_ro_rs_spacing    = rs_spacing[cfg_ro_carrier];
+  assign cfg_ro_rs_offset     = rs_offset[cfg_ro_carrier];
+  assign cfg_ro_seg_offset    = seg_offset[cfg_ro_carrier];
+  assign cfg_ro_seg_length    = seg_length[cfg_ro_carrier];
+
+  // FRAMING ERROR
+  // A new error wins over a CLEAR in the same cycle.
+  logic framing_seen;
+  logic framing_next;
+
+  assign framing_next = framing_error | (framing_seen & ~(execute && cmd_opcode == OPCODE_CLEAR));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      framing_seen <= 1'b0;
+    end else begin
+      framing_seen <= framing_next;
+    end
+  end
+
+  // RESULTS
+  // RESULT3 bit 31 carries the framing flag and bit 30 the refusal for every opcode.
+  logic [127:0] result_next;
+  logic         refused;
+
+  always_comb begin
+    result_next = '0;
+    refused = 1'b0;
+    case (cmd_opcode)
+      OPCODE_CONFIGURE: begin
+        refused = carrier_busy;
+        result_next[0] = carrier_busy;
+      end
+      OPCODE_STATUS: begin
+        result_next[1] = carrier_active[cmd_carrier];
+        result_next[2] = carrier_has_data[cmd_carrier];
+        result_next[3] = carrier_loading;
+        result_next[4] = ~carrier_busy;
+      end
+      OPCODE_SNAPSHOT: begin
+        result_next[31:0]  = perf_cycles;
+        result_next[63:32] = perf_data_res;
+      end
+      OPCODE_CLEAR: begin
+        refused = 1'b0;
+      end
+      default: begin
+        refused = 1'b1;
+        result_next[0] = 1'b1;
+      end
+    endcase
+    result_next[126] = refused;
+    result_next[127] = framing_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute)
+      cmd_result <= result_next;
+  end
+
+endmodule

@@ -1,0 +1,1209 @@
+`timescale 1ns/1ps
+
+module rmm_tb;
+
+  // SIZES AND TIMES
+  localparam int BEATS_MAX = 1 << 16;
+  localparam int COMMANDS_MAX = 256;
+  localparam int EXPECT_MAX = 1 << 18;
+  localparam int CARRIERS = 64;
+  localparam int WINDOW = 64;             // skip offsets tried after a modulator reset
+  localparam int LOSS_MAX = 17;           // 16 FIFO entries and the output register
+  localparam int LATE_MAX = 4;            // east beats allowed after a core reset alone
+  localparam int SWEEP_STEPS = 24;
+  localparam real SWEEP_STEP_NS = 0.33;
+  localparam real MOD_PERIOD_NS = 1.017253;
+  localparam real HCLK_PERIOD_NS = 4.0;
+  localparam real RESET_NS = 16.0;
+  localparam real STALL_LIMIT_NS = 40000.0;
+  localparam real RUN_LIMIT_NS = 3000000.0;
+  localparam logic [31:0] ID_VALUE = 32'h524D4D01;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_SCRATCH = 12'h008;
+  localparam logic [11:0] REG_COMMAND = 12'h010;
+  localparam logic [11:0] REG_DATA0 = 12'h014;
+  localparam logic [11:0] REG_RESULT0 = 12'h024;
+  localparam logic [3:0] OP_CONFIGURE = 4'd1;
+  localparam logic [3:0] OP_STATUS = 4'd2;
+  localparam logic [3:0] OP_SNAPSHOT = 4'd3;
+  localparam logic [3:0] OP_CLEAR = 4'd4;
+
+  // CLOCKS
+  real core_period = 0.888889;
+  logic clk_core = 1'b0;
+  logic clk_mod = 1'b0;
+  logic hclk = 1'b0;
+  longint core_cycles = 0;
+  longint mod_cycles = 0;
+
+  // Edges are placed from a running sum, so rounding to the time precision never accumulates.
+  initial begin
+    real edge_time;
+    edge_time = 0.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      edge_time += core_period / 2.0;
+      #(edge_time - $realtime) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    edge_time = 0.17;
+    forever begin
+      edge_time += MOD_PERIOD_NS / 2.0;
+      #(edge_time - $realtime) clk_mod = ~clk_mod;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    edge_time = 0.31;
+    forever begin
+      edge_time += HCLK_PERIOD_NS / 2.0;
+      #(edge_time - $realtime) hclk = ~hclk;
+    end
+  end
+
+  always @(posedge clk_core) core_cycles <= core_cycles + 1;
+  always @(posedge clk_mod) mod_cycles <= mod_cycles + 1;
+
+  // DESIGN
+  logic rst_core_n = 1'b0;
+  logic rst_mod_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic [47:0] s_axis_tdata = '0;
+  logic [47:0] s_axis_tuser = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+
+  logic [47:0] m_axis_tdata;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+
+  logic ahb_sel = 1'b0;
+  logic [11:0] ahb_addr = '0;
+  logic [1:0] ahb_trans = 2'b00;
+  logic ahb_write = 1'b0;
+  logic [2:0] ahb_size = 3'b010;
+  logic [2:0] ahb_burst = 3'b000;
+  logic [3:0] ahb_prot = 4'b0011;
+  logic [31:0] ahb_wdata = '0;
+  logic ahb_readyout;
+  logic [31:0] ahb_rdata;
+  logic ahb_resp;
+  wire ahb_ready = ahb_readyout;         // single slave on the bus
+
+  logic [7:0] scan_out;
+
+  rmm dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_mod       (clk_mod),
+    .rst_mod_n     (rst_mod_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .ahb_sel       (ahb_sel),
+    .ahb_addr      (ahb_addr),
+    .ahb_trans     (ahb_trans),
+    .ahb_write     (ahb_write),
+    .ahb_size      (ahb_size),
+    .ahb_burst     (ahb_burst),
+    .ahb_prot      (ahb_prot),
+    .ahb_wdata     (ahb_wdata),
+    .ahb_ready     (ahb_ready),
+    .ahb_readyout  (ahb_readyout),
+    .ahb_rdata     (ahb_rdata),
+    .ahb_resp      (ahb_resp),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // ERRORS AND PROGRESS
+  int error_count = 0;
+  real progress_time = 0.0;
+
+  bit ending = 1'b0;
+
+  function automatic void report_error(input string text);
+    error_count++;
+    $display("ERROR at %0.3f ns: %s", $realtime, text);
+    if (error_count == 20 && !ending) begin
+      $display("too many errors, run stopped");
+      end_run();
+    end
+  endfunction
+
+  // CASE DATA
+  string test_name;
+  string case_name;
+  logic [31:0] case_sizes [0:131];
+  logic [99:0] case_beats [0:BEATS_MAX-1];
+  logic [223:0] case_commands [0:COMMANDS_MAX-1];
+  logic [63:0] case_expect [0:EXPECT_MAX-1];
+  int beat_count = 0;
+  int command_count = 0;
+  int expect_total = 0;
+  int expect_data = 0;
+  int setup_commands = 0;                // leading commands with no beat or RE to wait for
+  int spare_carrier = -1;                // never carries case traffic, segment length 0
+
+  task automatic load_case(input string name);
+    string prefix;
+    bit used [CARRIERS];
+    prefix = {"tests/cases/", name, "_"};
+    for (int i = 0; i < 132; i++)
+      case_sizes[i] = 32'hFFFF_FFFF;
+    $readmemh({prefix, "sizes.hex"}, case_sizes);
+    $readmemh({prefix, "beats.hex"}, case_beats);
+    $readmemh({prefix, "commands.hex"}, case_commands);
+    $readmemh({prefix, "expect.hex"}, case_expect);
+    beat_count = case_sizes[0];
+    command_count = case_sizes[1];
+    expect_total = case_sizes[2];
+    expect_data = case_sizes[3];
+    if (beat_count == 0 || beat_count > BEATS_MAX || command_count == 0 || command_count > COMMANDS_MAX
+        || expect_total == 0 || expect_total > EXPECT_MAX || case_sizes[131] == 32'hFFFF_FFFF) begin
+      report_error($sformatf("case %s is missing or larger than the bench holds", name));
+      end_run();
+    end
+
+    setup_commands = 0;
+    while (setup_commands < command_count && case_commands[setup_commands][223:160] == '0)
+      setup_commands++;
+    for (int i = 1; i < command_count; i++)
+      if (case_commands[i][223:192] < case_commands[i-1][223:192])
+        report_error($sformatf("case %s: command %0d waits for an earlier beat than the one before it", name, i));
+
+    for (int c = 0; c < CARRIERS; c++)
+      used[c] = case_sizes[4 + c] != 0;
+    for (int i = 0; i < command_count; i++)
+      used[case_commands[i][133:128]] = 1'b1;
+    for (int i = 0; i < beat_count; i++)
+      used[case_beats[i][54:49]] = 1'b1;
+    for (int c = CARRIERS - 1; c >= 0; c--)
+      if (!used[c])
+        spare_carrier = c;
+    if (spare_carrier < 0)
+      report_error("no carrier is free for the spare block");
+    $display("case %s: %0d beats, %0d commands, %0d REs (%0d data)", name, beat_count, command_count, expect_total, expect_data);
+  endtask
+
+  // AHB MASTER
+  // One process moves every transfer and another runs every command, and the tasks below only post
+  // to them. The simulator inlines a task at every call, so this keeps the other processes small.
+  bit ahb_taken = 1'b0;
+  int ahb_request = 0;
+  int ahb_done = 0;
+  bit ahb_next_write;
+  logic [11:0] ahb_next_address;
+  logic [31:0] ahb_next_data;
+  logic [2:0] ahb_next_size;
+  bit ahb_next_at_once;
+  logic [31:0] ahb_last_data;
+  bit ahb_last_error;
+
+  // The master drives the bus on falling hclk edges, which is the half-cycle input delay that the
+  // fabric leaves, and reads it there too. A transfer posted with at_once set, away from any edge,
+  // is driven at once, so that the next rising edge samples it.
+  initial begin
+    forever begin
+      wait (ahb_request != ahb_done);
+      if (!ahb_next_at_once)
+        @(negedge hclk);
+      ahb_sel = 1'b1;
+      ahb_trans = 2'b10;
+      ahb_addr = ahb_next_address;
+      ahb_write = ahb_next_write;
+      ahb_size = ahb_next_size;
+      @(posedge hclk);
+
+      @(negedge hclk);
+      ahb_sel = 1'b0;
+      ahb_trans = 2'b00;
+      ahb_size = 3'b010;
+      ahb_wdata = ahb_next_write ? ahb_next_data : 32'h0;
+      while (!ahb_readyout)
+        @(negedge hclk);
+      ahb_last_data = ahb_rdata;
+      ahb_last_error = ahb_resp;
+      @(posedge hclk);
+      ahb_done = ahb_request;
+    end
+  end
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, input bit at_once = 1'b0,
+                            input logic [2:0] size = 3'b010);
+    while (ahb_taken)
+      @(negedge hclk);
+    ahb_taken = 1'b1;
+    ahb_next_write = write;
+    ahb_next_address = address;
+    ahb_next_data = data;
+    ahb_next_size = size;
+    ahb_next_at_once = at_once;
+    ahb_request++;
+    wait (ahb_done == ahb_request);
+    read_data = ahb_last_data;
+    error = ahb_last_error;
+    ahb_taken = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_access(1'b1, address, data, unused, error);
+    if (error)
+      report_error($sformatf("AHB write of %03h got ERROR", address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_access(1'b0, address, 32'h0, data, error);
+    if (error)
+      report_error($sformatf("AHB read of %03h got ERROR", address));
+  endtask
+
+  // COMMANDS
+  // Operands and results are packed with word 0 at the top, as in the command file.
+  bit command_taken = 1'b0;
+  int command_request = 0;
+  int command_done = 0;
+  logic [3:0] command_opcode;
+  int command_carrier;
+  logic [127:0] command_operands;
+  bit command_with_operands;
+  logic [127:0] command_results;
+
+  initial begin
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit error;
+    int polls;
+    forever begin
+      wait (command_request != command_done);
+      for (int i = 0; i < 4 && command_with_operands; i++)
+        write_register(REG_DATA0 + 12'(4 * i), command_operands[127 - 32 * i -: 32]);
+      ahb_access(1'b1, REG_COMMAND, {18'h0, 6'(command_carrier), 4'h0, command_opcode}, unused, error);
+      if (error)
+        report_error($sformatf("command %0d for carrier %0d refused with ERROR", command_opcode, command_carrier));
+
+      polls = 0;
+      do begin
+        read_register(REG_STATUS, status);
+        polls++;
+      end while (status[1] && polls < 200);
+      if (status[1])
+        report_error($sformatf("command %0d for carrier %0d still busy after %0d polls", command_opcode,
+                               command_carrier, polls));
+      for (int i = 0; i < 4; i++)
+        read_register(REG_RESULT0 + 12'(4 * i), command_results[127 - 32 * i -: 32]);
+      progress_time = $realtime;
+      command_done = command_request;
+    end
+  end
+
+  task automatic run_command(input logic [3:0] opcode, input int carrier, input logic [127:0] operands,
+                             output logic [127:0] results, input bit with_operands = 1'b1);
+    while (command_taken)
+      @(negedge hclk);
+    command_taken = 1'b1;
+    command_opcode = opcode;
+    command_carrier = carrier;
+    command_operands = operands;
+    command_with_operands = with_operands;
+    command_request++;
+    wait (command_done == command_request);
+    results = command_results;
+    command_taken = 1'b0;
+  endtask
+
+  task automatic configure(input int carrier, input logic [127:0] operands, input bit refused);
+    logic [127:0] results;
+    run_command(OP_CONFIGURE, carrier, operands, results);
+    if (results[96] !== refused)
+      report_error($sformatf("CONFIGURE of carrier %0d: refused flag %0d, expected %0d", carrier, results[96], refused));
+  endtask
+
+  task automatic snapshot(output longint cycles, output longint data_res);
+    logic [127:0] results;
+    run_command(OP_SNAPSHOT, 0, '0, results, 1'b0);
+    cycles = results[127:96];
+    data_res = results[95:64];
+  endtask
+
+  task automatic wait_core_running();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while ((status[0] || status[1]) && polls < 50);
+    if (status[0] || status[1])
+      report_error($sformatf("STATUS stays at %08h after the core reset ended", status));
+  endtask
+
+  task automatic check_id(input bit at_once);
+    logic [31:0] value;
+    bit error;
+    ahb_access(1'b0, REG_ID, 32'h0, value, error, at_once);
+    if (error || value !== ID_VALUE)
+      report_error($sformatf("ID read gave %08h with response %0d", value, error));
+  endtask
+
+  // WEST STREAM
+  int beat_index = 0;
+  int beats_accepted = 0;
+  bit driver_on = 1'b0;
+  bit driver_spare = 1'b0;               // send the spare block instead of the case
+  int flush_request = 0;
+  int flush_done = 0;
+  int gap_percent = 0;
+  int commands_completed = 0;
+  int framing_beat = -1;                 // case beat sent with tlast inverted
+  logic [99:0] spare_beats [0:2];
+
+  function automatic logic [99:0] next_beat(input int index);
+    return driver_spare ? spare_beats[index] : case_beats[index];
+  endfunction
+
+  function automatic bit beat_held(input int index);
+    if (driver_spare)
+      return index >= 3;
+    if (index >= beat_count)
+      return 1'b1;
+    return commands_completed < command_count && case_commands[commands_completed][223:192] <= 32'(index);
+  endfunction
+
+  // A flush drops the offered beat without a handshake, which is only done while the core is in reset.
+  always @(posedge clk_core) begin
+    bit flush;
+    logic [99:0] beat;
+    flush = flush_done != flush_request;
+    if (s_axis_tvalid && s_axis_tready && !flush) begin
+      beat_index++;
+      beats_accepted++;
+      progress_time = $realtime;
+    end
+    if (flush) begin
+      flush_done = flush_request;
+      beat_index = 0;
+    end
+    if (!s_axis_tvalid || s_axis_tready || flush) begin
+      if (driver_on && !beat_held(beat_index) && $urandom_range(99) >= gap_percent) begin
+        beat = next_beat(beat_index);
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= beat[47:0];
+        s_axis_tlast <= beat[48] ^ (!driver_spare && beat_index == framing_beat);
+        s_axis_tuser <= beat[96:49];
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic flush_driver(input bit on, input bit spare);
+    driver_on = on;
+    driver_spare = spare;
+    flush_request++;
+    while (flush_done != flush_request)
+      @(posedge clk_core);
+  endtask
+
+  function automatic logic [99:0] spare_beat(input int index);
+    logic [47:0] user;
+    user = {2'b00, 1'b1, 1'b1, 2'd0, 17'd64, 6'd0, 13'd40, 6'(spare_carrier)};
+    return {3'b000, user, 1'(index == 2), 16'($urandom), 16'($urandom), 16'($urandom)};
+  endfunction
+
+  // EAST READY
+  int ready_percent = 100;
+  bit ready_low = 1'b0;
+
+  always @(posedge clk_mod)
+    m_axis_tready <= !ready_low && $urandom_range(99) < ready_percent;
+
+  task automatic stall_east(input int cycles);
+    ready_low = 1'b1;
+    repeat (cycles) @(posedge clk_mod);
+    ready_low = 1'b0;
+  endtask
+
+  // EAST SCOREBOARD
+  int unsigned expect_offset [CARRIERS];
+  int unsigned expect_count [CARRIERS];
+  int unsigned position [CARRIERS];
+  logic [WINDOW-1:0] candidates [CARRIERS];
+  int unsigned skipped [CARRIERS];       // settled skips of earlier modulator resets
+  int unsigned received [CARRIERS];
+  int restart_request = 0;
+  int restart_done = 0;
+  int gap_request = 0;
+  int gap_done = 0;
+  int freeze_request = 0;
+  int freeze_done = 0;
+  int late_allowed = 0;
+  int late_beats = 0;
+  bit frozen = 1'b0;
+  int audit_request = 0;
+  int audit_done = 0;
+  int audit_allowed = 0;
+  int expect_left = 0;                   // REs still to come in this epoch
+  int outputs_total = 0;
+  int outputs_epoch = 0;
+  longint last_output_cycle = 0;
+
+  logic compare_valid = 1'b0;
+  logic compare_match = 1'b0;
+  logic compare_filler = 1'b0;
+  logic compare_wrap = 1'b0;
+
+  function automatic int lowest(input logic [WINDOW-1:0] bits);
+    for (int k = 0; k < WINDOW; k++)
+      if (bits[k])
+        return k;
+    return WINDOW;
+  endfunction
+
+  // Only for the error text: where a wrong RE would have fitted further on.
+  function automatic string found_later(input int carrier, input int unsigned next, input logic [48:0] beat);
+    for (int unsigned i = next + 1; i < expect_count[carrier] && i < next + 4096; i++)
+      if (case_expect[expect_offset[carrier] + i][48:0] == beat)
+        return $sformatf(", which is RE %0d", i);
+    return "";
+  endfunction
+
+  always @(posedge clk_mod) begin
+    logic [48:0] beat;
+    logic [63:0] entry;
+    logic [WINDOW-1:0] matched;
+    int carrier;
+    int chosen;
+    int unsigned next;
+    int loss;
+    int skips;
+    int missing;
+
+    compare_valid <= 1'b0;
+
+    if (restart_done != restart_request) begin
+      if (frozen && late_beats > 0)
+        $display("%0d east beats after the last reset", late_beats);
+      for (int c = 0; c < CARRIERS; c++) begin
+        expect_offset[c] = case_sizes[68 + c];
+        expect_count[c] = case_sizes[4 + c];
+        position[c] = 0;
+        candidates[c] = 1;
+        skipped[c] = 0;
+        received[c] = 0;
+      end
+      frozen = 1'b0;
+      outputs_epoch = 0;
+      expect_left = expect_total;
+      restart_done = restart_request;
+    end
+    // A new gap opens from the earliest place the stream can have reached, and what the gap before it
+    // skipped is settled there.
+    if (gap_done != gap_request) begin
+      loss = 0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        loss += lowest(candidates[c]);
+        position[c] += lowest(candidates[c]);
+        skipped[c] += lowest(candidates[c]);
+        candidates[c] = '1;
+      end
+      if (loss > LOSS_MAX)
+        report_error($sformatf("one modulator reset lost %0d REs, %0d allowed", loss, LOSS_MAX));
+      gap_done = gap_request;
+    end
+    if (audit_done != audit_request) begin
+      loss = 0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (expect_count[c] == 0)
+          continue;
+        skips = int'(skipped[c]) + lowest(candidates[c]);
+        missing = int'(expect_count[c]) - int'(position[c]) - lowest(candidates[c]);
+        if (missing < 0)
+          missing = 0;
+        if (skips + missing > 0)
+          $display("carrier %0d: %0d REs skipped, %0d missing at the end", c, skips, missing);
+        loss += skips + missing;
+      end
+      if (loss > audit_allowed)
+        report_error($sformatf("%0d expected REs never arrived, %0d allowed", loss, audit_allowed));
+      audit_done = audit_request;
+    end
+    if (freeze_done != freeze_request) begin
+      frozen = 1'b1;
+      late_beats = 0;
+      freeze_done = freeze_request;
+    end
+
+    if (m_axis_tvalid && m_axis_tready) begin
+      beat = {m_axis_tlast, m_axis_tdata};
+      carrier = int'(beat[37:32]);
+      outputs_total++;
+      outputs_epoch++;
+      last_output_cycle = mod_cycles;
+      progress_time = $realtime;
+
+      if (frozen) begin
+        late_beats++;
+        if (late_beats == late_allowed + 1)
+          report_error($sformatf("east beats go on after the reset, at most %0d allowed", late_allowed));
+      end
+
+      matched = '0;
+      for (int k = 0; k < WINDOW; k++)
+        if (candidates[carrier][k] && position[carrier] + k < expect_count[carrier]
+            && case_expect[expect_offset[carrier] + position[carrier] + k][48:0] == beat)
+          matched[k] = 1'b1;
+      chosen = lowest(matched != '0 ? matched : candidates[carrier]);
+      next = position[carrier] + chosen;
+      entry = next < expect_count[carrier] ? case_expect[expect_offset[carrier] + next] : '0;
+
+      if (next >= expect_count[carrier])
+        report_error($sformatf("unexpected RE %013h for carrier %0d after its %0d expected", beat, carrier, expect_count[carrier]));
+      else if (matched == '0)
+        report_error($sformatf("carrier %0d RE %0d: got %013h, expected %013h%s", carrier, next, beat, entry[48:0],
+                               found_later(carrier, next, beat)));
+
+      compare_valid <= 1'b1;
+      compare_match <= matched != '0;
+      compare_filler <= entry[49];
+      compare_wrap <= entry[50];
+      if (matched != '0)
+        candidates[carrier] = matched;
+      if (next < expect_count[carrier])
+        expect_left--;
+      position[carrier]++;
+      received[carrier]++;
+    end
+  end
+
+  task automatic restart_scoreboard();
+    restart_request++;
+    while (restart_done != restart_request)
+      @(posedge clk_mod);
+  endtask
+
+  // Loss is what a stream skipped after a modulator reset plus what never arrived at its end.
+  task automatic audit(input int loss_allowed);
+    audit_allowed = loss_allowed;
+    audit_request++;
+    while (audit_done != audit_request)
+      @(posedge clk_mod);
+  endtask
+
+  task automatic wait_quiet(input int cycles);
+    while (mod_cycles - last_output_cycle < longint'(cycles))
+      @(posedge clk_mod);
+  endtask
+
+  // ASSERTIONS
+  // Every check below is an implication, which passes vacuously on a clock where its antecedent is
+  // false. Each is paired with a cover of its antecedent under the same disable condition, as in
+  // Q&A: Vacuity & Correctness, "Why pair cover properties with assert properties?", and in Vacuous
+  // Success in SVA Implication, "Writing the Cover That Proves an Assertion Checked Something" and "An
+  // Assertion Under Reset for the Whole Test". The simulator does not count covers, so the bench counts
+  // each antecedent itself and fails a run in which a count stays at zero.
+  int west_hold_hits = 0;
+  int east_hold_hits = 0;
+  int west_reset_hits = 0;
+  int east_reset_hits = 0;
+  int filler_hits = 0;
+  int wrap_hits = 0;
+  int error_start_hits = 0;
+  int error_end_hits = 0;
+
+  // west handshake
+  west_hold_check: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+      s_axis_tvalid && !s_axis_tready |=> s_axis_tvalid && $stable(s_axis_tdata) && $stable(s_axis_tuser) && $stable(s_axis_tlast))
+    else report_error("s_axis beat changed or withdrawn before it was accepted");
+  west_hold_cover: cover property (@(posedge clk_core) disable iff (!rst_core_n) s_axis_tvalid && !s_axis_tready);
+  always @(posedge clk_core)
+    if (rst_core_n && s_axis_tvalid && !s_axis_tready)
+      west_hold_hits++;
+
+  // east handshake
+  east_hold_check: assert property (@(posedge clk_mod) disable iff (!rst_mod_n)
+      m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tlast))
+    else report_error("m_axis beat changed or withdrawn before it was accepted");
+  east_hold_cover: cover property (@(posedge clk_mod) disable iff (!rst_mod_n) m_axis_tvalid && !m_axis_tready);
+  always @(posedge clk_mod)
+    if (rst_mod_n && m_axis_tvalid && !m_axis_tready)
+      east_hold_hits++;
+
+  // no west handshake in core reset
+  west_reset_check: assert property (@(posedge clk_core) !rst_core_n && s_axis_tvalid |-> !s_axis_tready)
+    else report_error("s_axis accepted a beat while rst_core_n was asserted");
+  west_reset_cover: cover property (@(posedge clk_core) !rst_core_n && s_axis_tvalid);
+  always @(posedge clk_core)
+    if (!rst_core_n && s_axis_tvalid)
+      west_reset_hits++;
+
+  // no east handshake in modulator reset
+  east_reset_check: assert property (@(posedge clk_mod) !rst_mod_n && m_axis_tready |-> !m_axis_tvalid)
+    else report_error("m_axis offered a beat while rst_mod_n was asserted");
+  east_reset_cover: cover property (@(posedge clk_mod) !rst_mod_n && m_axis_tready);
+  always @(posedge clk_mod)
+    if (!rst_mod_n && m_axis_tready)
+      east_reset_hits++;
+
+  // filler count
+  filler_check: assert property (@(posedge clk_mod) compare_valid && compare_filler |-> compare_match)
+    else report_error("RE read across skipped NULL positions differs from the model");
+  filler_cover: cover property (@(posedge clk_mod) compare_valid && compare_filler);
+  always @(posedge clk_mod)
+    if (compare_valid && compare_filler)
+      filler_hits++;
+
+  // wrap at N_cb
+  wrap_check: assert property (@(posedge clk_mod) compare_valid && compare_wrap |-> compare_match)
+    else report_error("RE read across the wrap at N_cb differs from the model");
+  wrap_cover: cover property (@(posedge clk_mod) compare_valid && compare_wrap);
+  always @(posedge clk_mod)
+    if (compare_valid && compare_wrap)
+      wrap_hits++;
+
+  // AHB ERROR takes two cycles
+  error_start_check: assert property (@(posedge hclk) disable iff (!hresetn)
+      ahb_resp && !ahb_readyout |=> ahb_resp && ahb_readyout)
+    else report_error("AHB ERROR did not complete in its second cycle");
+  error_start_cover: cover property (@(posedge hclk) disable iff (!hresetn) ahb_resp && !ahb_readyout);
+  always @(posedge hclk)
+    if (hresetn && ahb_resp && !ahb_readyout)
+      error_start_hits++;
+
+  error_end_check: assert property (@(posedge hclk) disable iff (!hresetn)
+      ahb_resp && ahb_readyout |-> $past(ahb_resp && !ahb_readyout))
+    else report_error("AHB ERROR completed without its first cycle");
+  error_end_cover: cover property (@(posedge hclk) disable iff (!hresetn) ahb_resp && ahb_readyout);
+  always @(posedge hclk)
+    if (hresetn && ahb_resp && ahb_readyout)
+      error_end_hits++;
+
+  // END OF RUN
+  function automatic void count_cover(input string name, input int hits);
+    $display("cover %-12s %0d", name, hits);
+    if (hits == 0)
+      report_error($sformatf("antecedent %s never fired, so its assertion checked nothing", name));
+  endfunction
+
+  function automatic void end_run();
+    ending = 1'b1;
+    count_cover("west_hold", west_hold_hits);
+    count_cover("east_hold", east_hold_hits);
+    count_cover("west_reset", west_reset_hits);
+    count_cover("east_reset", east_reset_hits);
+    count_cover("filler", filler_hits);
+    count_cover("wrap", wrap_hits);
+    count_cover("error_start", error_start_hits);
+    count_cover("error_end", error_end_hits);
+    $display("run %s: %0d beats in, %0d REs out, %0d core cycles, %0.1f ns", test_name, beats_accepted, outputs_total,
+             core_cycles, $realtime);
+    $display("FIGURE cycles %0d", core_cycles);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  // WATCHDOG
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime - progress_time > STALL_LIMIT_NS) begin
+        report_error($sformatf("watchdog: no beat moved for %0.0f ns", $realtime - progress_time));
+        end_run();
+      end
+      if ($realtime > RUN_LIMIT_NS) begin
+        report_error("watchdog: run time limit reached");
+        end_run();
+      end
+    end
+  end
+
+  // TRAFFIC
+  task automatic configure_case(input bit with_spare);
+    for (int i = 0; i < setup_commands; i++)
+      configure(int'(case_commands[i][133:128]), case_commands[i][127:0], case_commands[i][136]);
+    if (with_spare)
+      configure(spare_carrier, {32'h1, 32'h0, 32'h0, 32'h1}, 1'b0);
+    commands_completed = setup_commands;
+  endtask
+
+  // Commands after the setup wait for their carrier's REs, and the driver holds the beats behind them.
+  task automatic issue_commands();
+    int carrier;
+    for (int i = setup_commands; i < command_count; i++) begin
+      carrier = int'(case_commands[i][133:128]);
+      while (received[carrier] < case_commands[i][191:160])
+        @(posedge clk_mod);
+      configure(carrier, case_commands[i][127:0], case_commands[i][136]);
+      commands_completed = i + 1;
+    end
+  endtask
+
+  task automatic start_traffic_now(input bit with_spare);
+    restart_scoreboard();
+    configure_case(with_spare);
+    flush_driver(1'b1, 1'b0);
+    fork
+      issue_commands();
+    join_none
+  endtask
+
+  task automatic finish_traffic();
+    while (expect_left > 0 || beat_index < beat_count)
+      @(posedge clk_mod);
+    wait_quiet(200);
+    audit(0);
+  endtask
+
+  task automatic stall_when(input int outputs);
+    while (outputs_epoch < outputs)
+      @(posedge clk_mod);
+    stall_east(40);
+  endtask
+
+  // STATUS[3] follows the core only when a command completes, so one is run first.
+  task automatic check_framing(input bit expected);
+    logic [127:0] results;
+    logic [31:0] status;
+    run_command(OP_STATUS, 0, '0, results, 1'b0);
+    read_register(REG_STATUS, status);
+    if (status[3] !== expected || results[31] !== expected)
+      report_error($sformatf("framing flag reads %0d in STATUS and %0d in RESULT3, expected %0d", status[3], results[31],
+                             expected));
+  endtask
+
+  // RESETS
+  task automatic initial_reset();
+    logic [31:0] value;
+    bit error;
+    flush_driver(1'b1, 1'b1);
+    repeat (5) @(negedge hclk);
+    hresetn = 1'b1;
+    read_register(REG_STATUS, value);
+    if (!value[0])
+      report_error("STATUS does not show the core in reset");
+    ahb_access(1'b1, REG_COMMAND, {18'h0, 6'd0, 4'h0, OP_STATUS}, value, error);
+    if (!error)
+      report_error("COMMAND write while the core is in reset got OKAY");
+    flush_driver(1'b0, 1'b0);
+    #3.3 rst_mod_n = 1'b1;
+    #5.1 rst_core_n = 1'b1;
+    wait_core_running();
+    check_registers();
+  endtask
+
+  task automatic check_registers();
+    logic [31:0] value;
+    logic [127:0] results;
+    bit error;
+    check_id(1'b0);
+    write_register(REG_SCRATCH, 32'hA5C3_0F96);
+    read_register(REG_SCRATCH, value);
+    if (value !== 32'hA5C3_0F96)
+      report_error($sformatf("SCRATCH read back %08h", value));
+
+    // other sizes, read-only and unmapped words
+    ahb_access(1'b1, REG_SCRATCH, 32'h0, value, error, 1'b0, 3'b000);
+    if (!error)
+      report_error("byte write got OKAY");
+    ahb_access(1'b0, REG_ID, 32'h0, value, error, 1'b0, 3'b001);
+    if (!error)
+      report_error("halfword read got OKAY");
+    write_register(REG_ID, 32'h0);
+    check_id(1'b0);
+    read_register(12'hFFC, value);
+    if (value !== 32'h0)
+      report_error($sformatf("unmapped word read %08h", value));
+    read_register(REG_SCRATCH, value);
+    if (value !== 32'hA5C3_0F96)
+      report_error($sformatf("SCRATCH changed to %08h by a refused write", value));
+
+    // second command while busy
+    start_command(OP_SNAPSHOT);
+    ahb_access(1'b1, REG_COMMAND, {18'h0, 6'd0, 4'h0, OP_SNAPSHOT}, value, error);
+    if (!error)
+      report_error("COMMAND write while a command is busy got OKAY");
+    wait_core_running();
+
+    // opcodes
+    run_command(4'd5, 0, '0, results, 1'b0);
+    if (!results[96] || !results[30])
+      report_error($sformatf("unknown opcode not refused, RESULT0 %08h RESULT3 %08h", results[127:96], results[31:0]));
+    read_register(REG_COMMAND, value);
+    if (value !== 32'h0000_0005)
+      report_error($sformatf("COMMAND reads %08h after opcode 5", value));
+    run_command(OP_STATUS, 7, '0, results, 1'b0);
+    if (results[100:97] !== 4'b1000)
+      report_error($sformatf("STATUS of an unused carrier gave RESULT0 %08h", results[127:96]));
+  endtask
+
+  task automatic start_command(input logic [3:0] opcode);
+    logic [31:0] unused;
+    bit error;
+    ahb_access(1'b1, REG_COMMAND, {18'h0, 6'd0, 4'h0, opcode}, unused, error);
+    if (error)
+      report_error($sformatf("command %0d got ERROR", opcode));
+  endtask
+
+  // Each reset starts at the current time, which the callers keep off every clock edge, except that
+  // hresetn alone changes on a falling hclk edge as the fabric drives it. With a core reset the spare
+  // block is offered at once, so the first core edge after release already carries a beat, and the
+  // first hclk edge after release always samples an AHB address phase.
+  task automatic pulse_resets_now(input bit core, input bit modulator, input bit host);
+    logic [31:0] value;
+    bit error;
+    if (core) begin
+      late_allowed = modulator ? 0 : LATE_MAX;
+      freeze_request++;
+    end else if (modulator) begin
+      gap_request++;
+    end
+    if (host) begin
+      while (ahb_taken)
+        @(negedge hclk);
+      ahb_taken = 1'b1;
+    end
+
+    if (host && !core && !modulator) begin
+      @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (int'(RESET_NS / HCLK_PERIOD_NS)) @(negedge hclk);
+      hresetn = 1'b1;
+    end else begin
+      hresetn = !host;
+      rst_core_n = !core;
+      rst_mod_n = !modulator;
+      if (core) begin
+        driver_spare = 1'b1;
+        driver_on = 1'b1;
+        flush_request++;
+      end
+      #(RESET_NS);
+      rst_core_n = 1'b1;
+      rst_mod_n = 1'b1;
+      if (host) begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    end
+
+    if (host) begin
+      ahb_taken = 1'b0;
+      ahb_access(1'b1, REG_SCRATCH, 32'h5A3C_F069, value, error, 1'b1);
+      if (error)
+        report_error("SCRATCH write in the first cycle after the AHB reset got ERROR");
+      read_register(REG_SCRATCH, value);
+      if (value !== 32'h5A3C_F069)
+        report_error($sformatf("SCRATCH read back %08h after the AHB reset", value));
+    end else begin
+      check_id(1'b1);
+    end
+
+    if (core) begin
+      while (beat_index < 3 || s_axis_tvalid)
+        @(posedge clk_core);
+    end
+    wait_core_running();
+    check_id(1'b0);
+  endtask
+
+  // STEPS
+  // Traffic starts and reset pulses run in this one process and the runs only post them. The
+  // simulator inlines a task at every call, and the runs would otherwise grow too large to compile.
+  int step_request = 0;
+  int step_done = 0;
+  bit step_is_reset;
+  logic [2:0] step_flags;
+
+  initial begin
+    forever begin
+      wait (step_request != step_done);
+      if (step_is_reset)
+        pulse_resets_now(step_flags[0], step_flags[1], step_flags[2]);
+      else
+        start_traffic_now(step_flags[0]);
+      step_done = step_request;
+    end
+  end
+
+  task automatic post_step(input bit is_reset, input logic [2:0] flags);
+    step_is_reset = is_reset;
+    step_flags = flags;
+    step_request++;
+    wait (step_done == step_request);
+  endtask
+
+  task automatic start_traffic(input bit with_spare);
+    post_step(1'b0, {2'b00, with_spare});
+  endtask
+
+  task automatic pulse_resets(input bit core, input bit modulator, input bit host);
+    post_step(1'b1, {host, modulator, core});
+  endtask
+
+  // Waits until enough east beats have moved, then until a time off every clock edge.
+  task automatic mid_traffic(input int outputs);
+    while (outputs_epoch < outputs)
+      @(posedge clk_mod);
+    #0.37;
+  endtask
+
+  // Holds the east port until the FIFO has filled, opens it, and waits the given time, so that a reset
+  // started next lands in a chosen phase of the FIFO transfers that follow.
+  task automatic open_east(input real delay_ns);
+    ready_low = 1'b1;
+    while (!m_axis_tvalid)
+      @(posedge clk_mod);
+    repeat (24 + $urandom_range(15)) @(posedge clk_mod);
+    #0.1 ready_low = 1'b0;
+    #(0.2 + delay_ns);
+  endtask
+
+  // RUNS
+  task automatic run_plain();
+    start_traffic(1'b0);
+    stall_when(expect_total / 4);
+    finish_traffic();
+  endtask
+
+  task automatic measure(input string figure, input int start_beats, input int start_outputs, input int window,
+                         output real ratio, output longint cycles, output longint data_res);
+    longint cycles_first;
+    longint cycles_last;
+    longint res_first;
+    longint res_last;
+    real start_ns;
+    while (beats_accepted < start_beats || outputs_epoch < start_outputs)
+      @(posedge clk_mod);
+    start_ns = $realtime;
+    snapshot(cycles_first, res_first);
+    repeat (window) @(posedge clk_core);
+    snapshot(cycles_last, res_last);
+    cycles = 32'(cycles_last - cycles_first);
+    data_res = 32'(res_last - res_first);
+    ratio = real'(data_res) / real'(cycles);
+    $display("window %0d to %0d core cycles, %0d data REs", cycles_first, cycles_last, data_res);
+    $display("FIGURE %s %0.4f", figure, ratio);
+    $display("FIGURE %s_start_ns %0.1f", figure, start_ns);
+    $display("FIGURE %s_end_ns %0.1f", figure, $realtime);
+  endtask
+
+  task automatic run_workload();
+    real ratio;
+    longint cycles;
+    longint data_res;
+    start_traffic(1'b0);
+    stall_when(16);
+    measure("data_re_per_cycle", 0, 256, expect_data / 3, ratio, cycles, data_res);
+    finish_traffic();
+  endtask
+
+  // The data RE counter may step by a whole grid word, so the window is allowed 8 labels short.
+  task automatic run_switch();
+    real ratio;
+    longint cycles;
+    longint data_res;
+    start_traffic(1'b0);
+    fork
+      stall_when(16);
+    join_none
+    measure("switch_data_re_per_cycle", 12, 0, expect_data / 3, ratio, cycles, data_res);
+    if (data_res + 8 < cycles)
+      report_error($sformatf("alternating carriers gave %0.4f data REs per cycle, below 1.0", ratio));
+    finish_traffic();
+  endtask
+
+  // One beat in mid block also carries tlast, which must raise the framing flag and change nothing else.
+  task automatic run_backpressure();
+    logic [127:0] results;
+    gap_percent = 30;
+    ready_percent = 60;
+    framing_beat = 0;
+    while (case_beats[framing_beat][48])
+      framing_beat++;
+    start_traffic(1'b0);
+    stall_when(expect_total / 4);
+    finish_traffic();
+    check_framing(1'b1);
+    run_command(OP_CLEAR, 0, '0, results, 1'b0);
+    framing_beat = -1;
+  endtask
+
+  // A SNAPSHOT is left in flight when the reset starts, so the reset has to abandon it.
+  task automatic run_reset_core();
+    start_traffic(1'b1);
+    stall_when(expect_total / 8);
+    mid_traffic(expect_total / 3);
+    start_command(OP_SNAPSHOT);
+    #0.37;
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    for (int step = 0; step < SWEEP_STEPS / 2; step++) begin
+      start_traffic(1'b1);
+      open_east(2 * SWEEP_STEP_NS * step);
+      pulse_resets(1'b1, 1'b0, 1'b0);
+    end
+    start_traffic(1'b1);
+    finish_traffic();
+  endtask
+
+  // The core runs on through a modulator reset, so the old traffic must resume after one gap per reset.
+  // Each step of the sweep lets the stream run on before the next, so that every carrier can show
+  // where it resumed, and only the total loss is held to the bound.
+  task automatic run_reset_mod();
+    start_traffic(1'b0);
+    stall_when(expect_total / 8);
+    mid_traffic(expect_total / 3);
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    while (beat_index < beat_count)
+      @(posedge clk_core);
+    wait_quiet(3000);
+    audit(LOSS_MAX);
+
+    start_traffic(1'b0);
+    for (int step = 0; step < SWEEP_STEPS / 2; step++) begin
+      open_east(2 * SWEEP_STEP_NS * step);
+      pulse_resets(1'b0, 1'b1, 1'b0);
+      mid_traffic(outputs_epoch + 64);
+    end
+    while (beat_index < beat_count)
+      @(posedge clk_core);
+    wait_quiet(3000);
+    audit(LOSS_MAX * SWEEP_STEPS / 2);
+
+    start_traffic(1'b0);
+    finish_traffic();
+  endtask
+
+  // hresetn steps through every hclk cycle of a command crossing to the core and back.
+  task automatic run_reset_ahb();
+    longint cycles;
+    longint data_res;
+    longint cycles_before;
+    start_traffic(1'b0);
+    stall_when(expect_total / 8);
+    mid_traffic(expect_total / 3);
+    start_command(OP_SNAPSHOT);
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    finish_traffic();
+
+    cycles_before = 0;
+    for (int step = 0; step < 8; step++) begin
+      start_command(OP_SNAPSHOT);
+      repeat (step) @(posedge hclk);
+      pulse_resets(1'b0, 1'b0, 1'b1);
+      snapshot(cycles, data_res);
+      if (cycles <= cycles_before)
+        report_error($sformatf("SNAPSHOT after the AHB reset gave cycle count %0d", cycles));
+      cycles_before = cycles;
+    end
+
+    start_traffic(1'b0);
+    finish_traffic();
+  endtask
+
+  // Each step starts all resets a little later after the east port opens than the step before, so they
+  // land in every phase of a FIFO transfer.
+  task automatic run_reset_all();
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      start_traffic(1'b1);
+      open_east(SWEEP_STEP_NS * step);
+      pulse_resets(1'b1, 1'b1, 1'b1);
+    end
+    start_traffic(1'b1);
+    stall_when(expect_total / 4);
+    finish_traffic();
+  endtask
+
+  // MAIN
+  // The runs are spread over three processes to keep each one small enough to compile quickly.
+  bit set_up = 1'b0;
+
+  task automatic close_run();
+    check_framing(framing_beat >= 0);
+    end_run();
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    case (test_name)
+      "workload", "short", "long", "switch", "host", "qpsk_grid": case_name = test_name;
+      "backpressure": case_name = "unequal";
+      "reset_core", "reset_mod", "reset_ahb", "reset_all": case_name = "traffic";
+      default: begin
+        report_error($sformatf("unknown run %s", test_name));
+        end_run();
+      end
+    endcase
+    load_case(case_name);
+    for (int i = 0; i < 3; i++)
+      spare_beats[i] = spare_beat(i);
+    initial_reset();
+    set_up = 1'b1;
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name inside {"workload", "switch", "backpressure", "short", "long", "host", "qpsk_grid"}) begin
+      case (test_name)
+        "workload": run_workload();
+        "switch": run_switch();
+        "backpressure": run_backpressure();
+        default: run_plain();
+      endcase
+      close_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name inside {"reset_core", "reset_mod"}) begin
+      if (test_name == "reset_core")
+        run_reset_core();
+      else
+        run_reset_mod();
+      close_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name inside {"reset_ahb", "reset_all"}) begin
+      if (test_name == "reset_ahb")
+        run_reset_ahb();
+      else
+        run_reset_all();
+      close_run();
+    end
+  end
+
+endmodule
