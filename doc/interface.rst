@@ -564,9 +564,9 @@ ports:
      - First cycle after release
    * - ``rst_core_n``
      - ``s_axis_tready`` falls with ``rst_core_n``, so no beat is accepted. A block cut off by
-       the reset is lost. On the east port, beats still in the FIFO are dropped once the reset
-       reaches ``clk_mod``, and the beat already in the output register stays until accepted,
-       so at most 4 REs leave after ``rst_core_n`` falls. On the host port STATUS[0] reads 1
+       the reset is lost. The output FIFO is not reset by ``rst_core_n``, so the REs already
+       in it and in the output register still leave, at most 17, and a beat already offered
+       stays until it is accepted. On the host port STATUS[0] reads 1
        within three ``hclk`` cycles, a command in flight is abandoned (STATUS[1] falls and the
        RESULT registers keep their values), a COMMAND write gets ERROR, and every other access
        is served.
@@ -593,9 +593,8 @@ ports:
        in flight is abandoned. It may have executed already, in which case its effect stays
        and its result is lost. The streams and the carrier configuration are not affected.
      - Transfers are served at once, since ``hresetn`` has no synchronizer.
-     - A transfer in the first ``hclk`` cycle is accepted and gets OKAY, except a write to
-       COMMAND, which gets ERROR while the core-reset synchronizer on ``hclk`` refills. A read
-       of STATUS in that cycle has bit 0 set.
+     - A transfer in the first ``hclk`` cycle is accepted and gets OKAY, a write to COMMAND
+       included, because the core-reset synchronizer on ``hclk`` is not reset by ``hresetn``.
 
 When all three resets are asserted together, each part behaves as above, and the block leaves
 reset with every carrier unconfigured.

@@ -141,8 +141,8 @@ Reset structure
 
 * ``rst_core_n`` enters ``u_core_reset_sync``, which asserts at once and releases two
   ``clk_core`` edges after the pin rises. Its output resets the whole core domain. The pin
-  level is also synchronized into ``clk_mod`` and into ``hclk`` by two-flop synchronizers,
-  which assert and release in the receiving domain.
+  level is also synchronized into ``hclk`` by a two-flop synchronizer, which asserts and
+  releases in that domain.
 * ``rst_mod_n`` enters ``u_mod_reset_sync`` in the same way and resets the FIFO read side and
   the east output register. Its level is synchronized into ``clk_core``.
 * ``hresetn`` is the AHB-Lite reset. The fabric releases it synchronously to ``hclk``, so it is
@@ -161,14 +161,15 @@ interface specification. In summary:
 
 * ``rst_core_n`` clears the ingest, sequencer, reader, scrambler, grid writer, readout and the
   carrier table, including every carrier's configuration. SRAM contents stay but are never
-  read again before they are rewritten. The FIFO read side is held in reset through the core
-  reset seen on ``clk_mod``, so beats still queued are dropped. The east output register is
-  reset only by ``rst_mod_n``, so a beat it already offers stays until it is accepted. On the
+  read again before they are rewritten. The output FIFO is not touched, because an
+  asynchronously asserted reset on its push enable could split a pointer update. The REs
+  already queued still leave, and a beat already offered stays until it is accepted. On the
   host side the handshake flops are held in reset, a command in flight is abandoned, and a
   write to COMMAND gets an ERROR response until the core is out of reset.
 * ``rst_mod_n`` clears the FIFO read side and the east output register. The write side is held
   in reset through the ``clk_mod`` reset seen on ``clk_core``, so it is released only after
-  the read side. While the write side is in reset the FIFO reports full and the readout holds
+  the read side, and only this reset clears the write pointer. The first reset after power-up
+  must therefore include ``rst_mod_n``. While the write side is in reset the FIFO reports full and the readout holds
   its next RE. The core keeps running and fills the grid segments until the slots stall.
 * ``hresetn`` clears the host registers and, through its synchronizer, the core side of the
   command handshake. A command in flight is abandoned. The carrier configuration and the data

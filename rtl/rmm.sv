@@ -1,6 +1,6 @@
 // Rate-matching and resource-grid slice: ports, resets, memories and unit wiring.
 module rmm #(
-  parameter int COMPACT_WIDTH = 32
+  parameter int COMPACT_WIDTH = 16
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -231,6 +231,7 @@ module rmm #(
   rmm_ingest u_ingest (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tuser      (s_axis_tuser),
     .s_axis_tlast      (s_axis_tlast),

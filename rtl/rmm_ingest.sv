@@ -1,4 +1,4 @@
-// Coded-block ingest: takes the encoder stream, sub-block interleaves it and loads it into a circular-buffer region.
+// Ingest of coded blocks, sub-block interleaved on their way into a circular-buffer region.
 module rmm_ingest (
   input  logic         clk,
   input  logic         rst_n,
@@ -159,12 +159,12 @@ module rmm_ingest (
   assign skid_pop        = first_beat_take || (skid_count != 2'd0 && beat_can_take && state == LOAD && beats_left != 9'd0);
   assign expected_last   = (state == IDLE) ? head_beats == 9'd1 : beats_left == 9'd1;
 
-  // The row pattern follows from N_D alone. With N_D of 17 or more, even beats complete
-  // a row, with N_D from 1 to 16 odd beats, and with N_D = 0 even beats from the third on.
-  // The last beat always completes the last row.
+  // The row pattern follows from N_D alone, which is 4, 12, 20 or 28 for every turbo
+  // block size. With N_D of 17 or more even beats complete a row, otherwise odd beats,
+  // and the last beat always completes the last row.
   assign next_nd      = first_beat_take ? head_nd : block_nd;
   assign next_odd     = !first_beat_take && !beat_number[0];
-  assign next_row_out = expected_last || (next_nd >= 5'd17 ? !next_odd : next_nd != 5'd0 ? next_odd : !next_odd && !first_beat_take);
+  assign next_row_out = expected_last || (next_nd >= 5'd17 ? !next_odd : next_odd);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,20 +189,20 @@ module rmm_ingest (
       beat_tdata   <= head_tdata;
       beat_last    <= expected_last;
       beat_row_out <= next_row_out;
-      beat_number <= first_beat_take ? 9'd0 : beat_number + 9'd1;
+      beat_number  <= first_beat_take ? 9'd0 : beat_number + 9'd1;
     end
     if (first_beat_take) begin
-      block_carrier <= head_tuser[5:0];
-      block_k       <= head_k;
-      block_r       <= head_r;
-      block_nd      <= head_nd;
-      block_f       <= head_tuser[24:19];
-      block_e       <= head_tuser[41:25];
-      block_rv      <= head_tuser[43:42];
-      block_first   <= head_tuser[44];
-      block_last    <= head_tuser[45];
-      block_region  <= region_pick;
-      block_base    <= (region_pick == 2'd0) ? 10'd0 : (region_pick == 2'd1) ? 10'd341 : 10'd682;
+      block_carrier   <= head_tuser[5:0];
+      block_k         <= head_k;
+      block_r         <= head_r;
+      block_nd        <= head_nd;
+      block_f         <= head_tuser[24:19];
+      block_e         <= head_tuser[41:25];
+      block_rv        <= head_tuser[43:42];
+      block_first     <= head_tuser[44];
+      block_last      <= head_tuser[45];
+      block_region    <= region_pick;
+      block_base      <= (region_pick == 2'd0) ? 10'd0 : (region_pick == 2'd1) ? 10'd341 : 10'd682;
       systematic_long <= head_r >= 8'd64;
       parity_long     <= head_r >= 8'd32;
     end
@@ -210,31 +210,30 @@ module rmm_ingest (
 
   // ROW ASSEMBLY
   // Rows are 32 positions of y. The parity-2 row is taken one position later, since
-  // its column c reads y2 at P(c) + 1, and its very last position is y2 at 0 again.
+  // its column c reads y2 at P(c) + 1. Its very last position wraps to y2 at 0, which
+  // is always a dummy bit because N_D is never 0.
   logic [47:0] window_systematic;
   logic [47:0] window_parity1;
   logic [47:0] window_parity2;
   logic [5:0]  window_fill;
   logic [7:0]  rows_sent;
-  logic        parity2_first;       // y2 at position 0, needed again at the block end
 
-  logic        beat_first;
-  logic [15:0] filler_mask;
-  logic [15:0] beat_systematic;
-  logic [15:0] beat_parity1;
-  logic [5:0]  fill_now;
-  logic [6:0]  fill_after;
+  logic         beat_first;
+  logic [15:0]  filler_mask;
+  logic [15:0]  beat_systematic;
+  logic [15:0]  beat_parity1;
+  logic [5:0]   fill_now;
+  logic [6:0]   fill_after;
+  logic [47:0]  joined_systematic;
+  logic [47:0]  joined_parity1;
+  logic [47:0]  joined_parity2;
   logic [104:0] row_new;
-  logic [47:0] joined_systematic;
-  logic [47:0] joined_parity1;
-  logic [47:0] joined_parity2;
-  logic        parity2_first_now;
 
   assign beat_first = beat_number == 9'd0;
   assign fill_now   = beat_first ? 6'(block_nd) : window_fill;
   assign fill_after = 7'(fill_now) + 7'd16;
 
-  // Fillers of d0 and d1 are NULL, so they are stored as 0.
+  // Fillers of d0 and d1 are NULL and are stored as 0.
   for (genvar lane = 0; lane < 16; lane++) begin : g_filler
     assign filler_mask[lane] = 13'({beat_number, 4'(lane)}) < 13'(block_f);
   end
@@ -245,8 +244,6 @@ module rmm_ingest (
   assign joined_systematic = (beat_first ? 48'd0 : window_systematic) | (48'(beat_systematic) << fill_now);
   assign joined_parity1    = (beat_first ? 48'd0 : window_parity1)    | (48'(beat_parity1) << fill_now);
   assign joined_parity2    = (beat_first ? 48'd0 : window_parity2)    | (48'(beat_tdata[47:32]) << fill_now);
-
-  assign parity2_first_now = beat_first ? (block_nd == 5'd0 && beat_tdata[32]) : parity2_first;
 
   // A row leaves once the parity-2 row is also complete, or on the last beat. The
   // funnel only looks at the registered row count, which keeps it off the long
@@ -267,7 +264,7 @@ module rmm_ingest (
 
   assign row_new[31:0]   = joined_systematic[31:0];
   assign row_new[63:32]  = joined_parity1[31:0];
-  assign row_new[95:64]  = beat_last ? {parity2_first_now, joined_parity2[31:1]} : joined_parity2[32:1];
+  assign row_new[95:64]  = beat_last ? {1'b0, joined_parity2[31:1]} : joined_parity2[32:1];
   assign row_new[103:96] = beat_first ? 8'd0 : rows_sent;
   assign row_new[104]    = beat_last;
 
@@ -296,7 +293,6 @@ module rmm_ingest (
 
   always_ff @(posedge clk) begin
     if (funnel_take) begin
-      parity2_first <= parity2_first_now;
       if (beat_row_out) begin
         window_systematic <= joined_systematic >> 32;
         window_parity1    <= joined_parity1 >> 32;
@@ -361,7 +357,7 @@ module rmm_ingest (
   logic        s1_can_load;
   logic        all_idle;
 
-  // Lowest set bit through a prefix OR, so the search is six levels deep and not a chain.
+  // Lowest set bit from a prefix OR, which keeps the search six levels deep instead of a chain.
   function automatic logic [63:0] lowest_unit(input logic [63:0] units);
     logic [63:0] below;
     below = units << 1;
@@ -481,7 +477,7 @@ module rmm_ingest (
   logic [14:0] unit_start;
   logic [63:0] wrap_word;
 
-  assign column_product   = 13'(block_r) * 13'(s1_unit[4:0]);
+  assign column_product = 13'(block_r) * 13'(s1_unit[4:0]);
 
   always_comb begin
     if (s1_unit == WRAP_UNIT)

@@ -24,8 +24,8 @@ module rmm_ingest_bank_queue (
   localparam int INDEX = $clog2(DEPTH);
 
   // ENTRIES
-  logic [7:0]  entry_row   [0:DEPTH-1];
-  logic [63:0] entry_data  [0:DEPTH-1];
+  logic [7:0]       entry_row  [0:DEPTH-1];
+  logic [63:0]      entry_data [0:DEPTH-1];
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] entry_merge;        // still needs the stored word
   logic [DEPTH-1:0] entry_read;         // read of the stored word issued

@@ -18,8 +18,8 @@ module rmm_ingest_columns (
   logic [63:0] systematic [0:31];
   logic [63:0] parity     [0:31];
 
-  // The registers only move on a row, so they sit behind clock gates instead of
-  // hold multiplexers. Each gate drives four columns of each kind.
+  // The registers move only on a row and sit behind clock gates instead of hold
+  // multiplexers. Each gate drives four columns of each kind.
   logic [7:0]  group_clk;
 
   for (genvar group = 0; group < 8; group++) begin : g_gate

@@ -295,6 +295,8 @@ module rmm_reader #(
   end
 
   // Chunk generator, first half: unit patterns and unit starts of the next chunk.
+  // The valid flags ahead of p come in W-bit chunks from this generator, which both
+  // slots share, so the position loop never waits on the NULL arithmetic.
   logic [6:0]  g1_unit;
   logic [7:0]  g1_offset;
   logic [7:0]  g1_distance;

@@ -9,7 +9,6 @@ module rmm_tb;
   localparam int CARRIERS = 64;
   localparam int WINDOW = 64;             // skip offsets tried after a modulator reset
   localparam int LOSS_MAX = 17;           // 16 FIFO entries and the output register
-  localparam int LATE_MAX = 4;            // east beats allowed after a core reset alone
   localparam int SWEEP_STEPS = 24;
   localparam real SWEEP_STEP_NS = 0.33;
   localparam real MOD_PERIOD_NS = 1.017253;
@@ -626,6 +625,17 @@ module rmm_tb;
   // Success in SVA Implication, "Writing the Cover That Proves an Assertion Checked Something" and "An
   // Assertion Under Reset for the Whole Test". The simulator does not count covers, so the bench counts
   // each antecedent itself and fails a run in which a count stays at zero.
+  // A reset pin held low from time zero has no falling edge, so the reset synchronizers act only on
+  // their first clock edge, and the ports are not judged before it.
+  bit core_reset_acted = 1'b0;
+  bit mod_reset_acted = 1'b0;
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      core_reset_acted <= 1'b1;
+  always @(posedge clk_mod)
+    if (!rst_mod_n)
+      mod_reset_acted <= 1'b1;
+
   int west_hold_hits = 0;
   int east_hold_hits = 0;
   int west_reset_hits = 0;
@@ -654,19 +664,19 @@ module rmm_tb;
       east_hold_hits++;
 
   // no west handshake in core reset
-  west_reset_check: assert property (@(posedge clk_core) !rst_core_n && s_axis_tvalid |-> !s_axis_tready)
+  west_reset_check: assert property (@(posedge clk_core) core_reset_acted && !rst_core_n && s_axis_tvalid |-> !s_axis_tready)
     else report_error("s_axis accepted a beat while rst_core_n was asserted");
-  west_reset_cover: cover property (@(posedge clk_core) !rst_core_n && s_axis_tvalid);
+  west_reset_cover: cover property (@(posedge clk_core) core_reset_acted && !rst_core_n && s_axis_tvalid);
   always @(posedge clk_core)
-    if (!rst_core_n && s_axis_tvalid)
+    if (core_reset_acted && !rst_core_n && s_axis_tvalid)
       west_reset_hits++;
 
   // no east handshake in modulator reset
-  east_reset_check: assert property (@(posedge clk_mod) !rst_mod_n && m_axis_tready |-> !m_axis_tvalid)
+  east_reset_check: assert property (@(posedge clk_mod) mod_reset_acted && !rst_mod_n && m_axis_tready |-> !m_axis_tvalid)
     else report_error("m_axis offered a beat while rst_mod_n was asserted");
-  east_reset_cover: cover property (@(posedge clk_mod) !rst_mod_n && m_axis_tready);
+  east_reset_cover: cover property (@(posedge clk_mod) mod_reset_acted && !rst_mod_n && m_axis_tready);
   always @(posedge clk_mod)
-    if (!rst_mod_n && m_axis_tready)
+    if (mod_reset_acted && !rst_mod_n && m_axis_tready)
       east_reset_hits++;
 
   // filler count
@@ -874,12 +884,13 @@ module rmm_tb;
   // Each reset starts at the current time, which the callers keep off every clock edge, except that
   // hresetn alone changes on a falling hclk edge as the fabric drives it. With a core reset the spare
   // block is offered at once, so the first core edge after release already carries a beat, and the
-  // first hclk edge after release always samples an AHB address phase.
-  task automatic pulse_resets_now(input bit core, input bit modulator, input bit host);
+  // first hclk edge after release always samples an AHB address phase. After hresetn alone that first
+  // transfer is a SCRATCH write, or a SNAPSHOT written to COMMAND when command_first is set.
+  task automatic pulse_resets_now(input bit core, input bit modulator, input bit host, input bit command_first);
     logic [31:0] value;
     bit error;
     if (core) begin
-      late_allowed = modulator ? 0 : LATE_MAX;
+      late_allowed = modulator ? 0 : LOSS_MAX;
       freeze_request++;
     end else if (modulator) begin
       gap_request++;
@@ -913,7 +924,12 @@ module rmm_tb;
       end
     end
 
-    if (host) begin
+    if (host && command_first) begin
+      ahb_taken = 1'b0;
+      ahb_access(1'b1, REG_COMMAND, {18'h0, 6'd0, 4'h0, OP_SNAPSHOT}, value, error, 1'b1);
+      if (error)
+        report_error("COMMAND write in the first cycle after the AHB reset got ERROR");
+    end else if (host) begin
       ahb_taken = 1'b0;
       ahb_access(1'b1, REG_SCRATCH, 32'h5A3C_F069, value, error, 1'b1);
       if (error)
@@ -939,20 +955,20 @@ module rmm_tb;
   int step_request = 0;
   int step_done = 0;
   bit step_is_reset;
-  logic [2:0] step_flags;
+  logic [3:0] step_flags;
 
   initial begin
     forever begin
       wait (step_request != step_done);
       if (step_is_reset)
-        pulse_resets_now(step_flags[0], step_flags[1], step_flags[2]);
+        pulse_resets_now(step_flags[0], step_flags[1], step_flags[2], step_flags[3]);
       else
         start_traffic_now(step_flags[0]);
       step_done = step_request;
     end
   end
 
-  task automatic post_step(input bit is_reset, input logic [2:0] flags);
+  task automatic post_step(input bit is_reset, input logic [3:0] flags);
     step_is_reset = is_reset;
     step_flags = flags;
     step_request++;
@@ -960,11 +976,11 @@ module rmm_tb;
   endtask
 
   task automatic start_traffic(input bit with_spare);
-    post_step(1'b0, {2'b00, with_spare});
+    post_step(1'b0, {3'b000, with_spare});
   endtask
 
-  task automatic pulse_resets(input bit core, input bit modulator, input bit host);
-    post_step(1'b1, {host, modulator, core});
+  task automatic pulse_resets(input bit core, input bit modulator, input bit host, input bit command_first = 1'b0);
+    post_step(1'b1, {command_first, host, modulator, core});
   endtask
 
   // Waits until enough east beats have moved, then until a time off every clock edge.
@@ -1055,14 +1071,24 @@ module rmm_tb;
     framing_beat = -1;
   endtask
 
-  // A SNAPSHOT is left in flight when the reset starts, so the reset has to abandon it.
+  // The first reset lands with the east port held long enough to fill the FIFO, so exactly the 16
+  // entries and the output register must leave once the port opens. A SNAPSHOT is left in flight
+  // when that reset starts, so the reset has to abandon it.
   task automatic run_reset_core();
     start_traffic(1'b1);
     stall_when(expect_total / 8);
     mid_traffic(expect_total / 3);
+    ready_low = 1'b1;
+    repeat (100) @(posedge clk_mod);
     start_command(OP_SNAPSHOT);
     #0.37;
     pulse_resets(1'b1, 1'b0, 1'b0);
+    ready_low = 1'b0;
+    repeat (100) @(posedge clk_mod);
+    if (late_beats != LOSS_MAX)
+      report_error($sformatf("%0d east beats left after a core reset with the FIFO full, %0d expected", late_beats,
+                             LOSS_MAX));
+
     for (int step = 0; step < SWEEP_STEPS / 2; step++) begin
       start_traffic(1'b1);
       open_east(2 * SWEEP_STEP_NS * step);
@@ -1100,11 +1126,11 @@ module rmm_tb;
     finish_traffic();
   endtask
 
-  // hresetn steps through every hclk cycle of a command crossing to the core and back.
+  // hresetn steps through every hclk cycle of a command crossing to the core and back. Each step's
+  // first transfer after release starts a SNAPSHOT, whose cycle count shows that it ran.
   task automatic run_reset_ahb();
-    longint cycles;
-    longint data_res;
-    longint cycles_before;
+    logic [31:0] cycles;
+    logic [31:0] cycles_before;
     start_traffic(1'b0);
     stall_when(expect_total / 8);
     mid_traffic(expect_total / 3);
@@ -1116,8 +1142,8 @@ module rmm_tb;
     for (int step = 0; step < 8; step++) begin
       start_command(OP_SNAPSHOT);
       repeat (step) @(posedge hclk);
-      pulse_resets(1'b0, 1'b0, 1'b1);
-      snapshot(cycles, data_res);
+      pulse_resets(1'b0, 1'b0, 1'b1, 1'b1);
+      read_register(REG_RESULT0, cycles);
       if (cycles <= cycles_before)
         report_error($sformatf("SNAPSHOT after the AHB reset gave cycle count %0d", cycles));
       cycles_before = cycles;
