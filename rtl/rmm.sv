@@ -474,6 +474,7 @@ module rmm #(
   rmm_carrier_table u_carrier_table (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .test_mode            (test_mode),
     .cmd_req              (cmd_req),
     .cmd_opcode           (cmd_opcode),
     .cmd_carrier          (cmd_carrier),

@@ -2,6 +2,7 @@
 module rmm_carrier_table (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // HOST COMMANDS
   input  logic         cmd_req,
@@ -82,48 +83,70 @@ module rmm_carrier_table (
   assign carrier_busy    = carrier_active[cmd_carrier] | carrier_has_data[cmd_carrier] | carrier_loading;
 
   // CONFIGURATION
-  logic [30:0] c_init [64];
-  logic [1:0]  modulation [64];
-  logic [11:0] scale [64];
-  logic [9:0]  seg_offset [64];
-  logic [10:0] seg_length [64];
-  logic [11:0] symbol_length [64];
-  logic [3:0]  rs_spacing [64];
-  logic [3:0]  rs_offset [64];
-  logic        configure;
-  logic        configure_segment;
+  logic [63:0][30:0] c_init;
+  logic [63:0][1:0]  modulation;
+  logic [63:0][11:0] scale;
+  logic [63:0][9:0]  seg_offset;
+  logic [63:0][10:0] seg_length;
+  logic [63:0][11:0] symbol_length;
+  logic [63:0][3:0]  rs_spacing;
+  logic [63:0][3:0]  rs_offset;
+  logic              configure;
+  logic              configure_segment;
+  logic [44:0]       common_data;               // {scale, modulation, c_init}
+  logic [40:0]       segment_data;              // {rs offset, rs spacing, symbol length, segment}
 
   assign configure         = execute && cmd_opcode == OPCODE_CONFIGURE;
   assign configure_segment = configure & ~carrier_busy;
 
-  // Segment, symbol length and comb change only on an idle carrier, since the grid writer
-  // and readout hold pointers into the segment.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 64; c++) begin
-        c_init[c]        <= '0;
-        modulation[c]    <= '0;
-        scale[c]         <= '0;
-        seg_offset[c]    <= '0;
-        seg_length[c]    <= '0;
-        symbol_length[c] <= '0;
-        rs_spacing[c]    <= '0;
-        rs_offset[c]     <= '0;
-      end
-    end else begin
-      if (configure) begin
-        c_init[cmd_carrier]     <= cmd_data[30:0];
-        modulation[cmd_carrier] <= cmd_data[33:32];
-        scale[cmd_carrier]      <= cmd_data[59:48];
-      end
-      if (configure_segment) begin
-        seg_offset[cmd_carrier]    <= cmd_data[73:64];
-        seg_length[cmd_carrier]    <= cmd_data[90:80];
-        symbol_length[cmd_carrier] <= cmd_data[107:96];
-        rs_spacing[cmd_carrier]    <= cmd_data[111:108];
-        rs_offset[cmd_carrier]     <= cmd_data[115:112];
-      end
+  // Every carrier's registers sit behind two clock gates instead of hold multiplexers. The
+  // common gate opens on every CONFIGURE of the carrier, the segment gate only when the carrier
+  // is idle, since the grid writer and readout hold pointers into the segment. Both open during
+  // reset, when the write data is forced to zero, so the reset meets no per-carrier logic.
+  assign common_data  = rst_n ? {cmd_data[59:48], cmd_data[33:32], cmd_data[30:0]} : '0;
+  assign segment_data = rst_n ? {cmd_data[115:112], cmd_data[111:108], cmd_data[107:96], cmd_data[90:80], cmd_data[73:64]} : '0;
+
+  for (genvar c = 0; c < 64; c++) begin : g_carrier
+    logic        common_write;
+    logic        segment_write;
+    logic        common_clk;
+    logic        segment_clk;
+    logic [44:0] common_word;
+    logic [40:0] segment_word;
+
+    assign common_write  = !rst_n || (configure && cmd_carrier == 6'(c));
+    assign segment_write = !rst_n || (configure_segment && cmd_carrier == 6'(c));
+
+    rmm_clock_gate u_common_gate (
+      .clk         (clk),
+      .enable      (common_write),
+      .test_enable (test_mode),
+      .gated_clk   (common_clk)
+    );
+
+    rmm_clock_gate u_segment_gate (
+      .clk         (clk),
+      .enable      (segment_write),
+      .test_enable (test_mode),
+      .gated_clk   (segment_clk)
+    );
+
+    always_ff @(posedge common_clk) begin
+      common_word <= common_data;
     end
+
+    always_ff @(posedge segment_clk) begin
+      segment_word <= segment_data;
+    end
+
+    assign c_init[c]        = common_word[30:0];
+    assign modulation[c]    = common_word[32:31];
+    assign scale[c]         = common_word[44:33];
+    assign seg_offset[c]    = segment_word[9:0];
+    assign seg_length[c]    = segment_word[20:10];
+    assign symbol_length[c] = segment_word[32:21];
+    assign rs_spacing[c]    = segment_word[36:33];
+    assign rs_offset[c]     = segment_word[40:37];
   end
 
   always_ff @(posedge clk) begin

@@ -168,6 +168,10 @@ module rmm_grid_writer #(
   logic [11:0] label_word [4];
   logic [9:0]  label_offset;
   logic [10:0] label_length;
+  logic [3:0]  label_start;                     // open labels of the slot's word
+  logic [7:0]  label_start_select;              // one-hot copy of label_start
+  logic [7:0]  label_before;                    // positions below label_start
+  logic [3:0]  start_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,6 +189,10 @@ module rmm_grid_writer #(
     label_last   <= turn_last;
     label_offset <= cfg_wr_seg_offset;
     label_length <= cfg_wr_seg_length;
+    label_start  <= start_next;
+    label_start_select <= 8'd1 << start_next;
+    for (int w = 0; w < 8; w++)
+      label_before[w] <= 4'(w) < start_next;
     for (int i = 0; i < 4; i++) begin
       label_word[i][7:0] <= label_index[i];
       label_word[i][9:8] <= turn_mod;
@@ -196,32 +204,41 @@ module rmm_grid_writer #(
   // LABELS INTO THE OPEN WORD
   // Full turns keep word boundaries on turn boundaries, so one turn never fills more than
   // one word. A label that would fall past position 7 is dropped. The first turn of a block
-  // always forms a label, since it carries at least Qm bits.
+  // always forms a label, since it carries at least Qm bits. The open count of the next
+  // label's slot is taken a cycle early, from the label register when it updates that slot,
+  // so the label placement starts from flops.
   logic [12:0] open_label [2][8];
   logic [3:0]  open_count [2];
   logic [5:0]  open_carrier [2];
-  logic [3:0]  word_start;
   logic [3:0]  word_count;
   logic [12:0] new_label [4];
   logic [12:0] merged_label [8];
+  logic [7:0]  label_placed;
   logic        word_done;
 
   always_comb begin
-    word_start = open_count[label_slot];
-    word_count = word_start + 4'(label_total);
+    word_count = label_start + 4'(label_total);
 
     for (int i = 0; i < 4; i++)
       new_label[i] = {i == 0 && label_first, label_word[i]};
 
     for (int w = 0; w < 8; w++) begin
-      merged_label[w] = open_label[label_slot][w];
+      merged_label[w] = label_before[w] ? open_label[label_slot][w] : 13'd0;
+      label_placed[w] = label_before[w];
       for (int i = 0; i < 4; i++) begin
-        if (4'(w) == word_start + 4'(i) && 3'(i) < label_total)
+        if (i <= w && label_start_select[w - i] && 3'(i) < label_total) begin
           merged_label[w] = new_label[i];
+          label_placed[w] = 1'b1;
+        end
       end
     end
 
     word_done = label_valid && (word_count >= 4'd8 || (label_last && word_count != 4'd0));
+
+    if (label_valid && label_slot == turn_slot)
+      start_next = word_done ? 4'd0 : word_count;
+    else
+      start_next = open_count[turn_slot];
   end
 
   // Labels are counted as they join a word rather than when the word is written, which keeps
@@ -298,7 +315,7 @@ module rmm_grid_writer #(
     else
       word_pointer <= table_pointer;
     for (int w = 0; w < 8; w++)
-      word_data[16 * w +: 16] <= 4'(w) < word_count ? {3'b100, merged_label[w]} : 16'd0;
+      word_data[16 * w +: 16] <= label_placed[w] ? {3'b100, merged_label[w]} : 16'd0;
   end
 
   // GRID WRITE
@@ -335,9 +352,30 @@ module rmm_grid_writer #(
   assign gr_wr_row  = {4{grid_row}};
   assign gr_wr_data = {4{grid_data}};
 
+  // The fill count steps from flops and the resets are applied only at the register input, so
+  // the core reset does not reach the adder.
+  logic [63:0] word_here;
+  logic [63:0] consumed_here;
+  logic [63:0] segment_clear;
+  logic [10:0] fill_next [64];
+
+  always_comb begin
+    for (int c = 0; c < 64; c++) begin
+      word_here[c]     = word_kept && word_carrier == 6'(c);
+      consumed_here[c] = word_consumed_valid && word_consumed_carrier == 6'(c);
+      segment_clear[c] = seg_reset_valid && seg_reset_carrier == 6'(c);
+      if (word_here[c] && !consumed_here[c])
+        fill_next[c] = fill[c] + 11'd1;
+      else if (consumed_here[c] && !word_here[c])
+        fill_next[c] = fill[c] - 11'd1;
+      else
+        fill_next[c] = fill[c];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 64; c++) begin
-      if (!rst_n || (seg_reset_valid && seg_reset_carrier == 6'(c))) begin
+      if (!rst_n || segment_clear[c]) begin
         write_pointer[c]  <= '0;
         fill[c]           <= '0;
         segment_length[c] <= '0;
@@ -346,10 +384,7 @@ module rmm_grid_writer #(
           write_pointer[c] <= pointer_value;
         if (word_valid && word_carrier == 6'(c))
           segment_length[c] <= word_length;
-        if (word_kept && word_carrier == 6'(c) && !(word_consumed_valid && word_consumed_carrier == 6'(c)))
-          fill[c] <= fill[c] + 11'd1;
-        else if (word_consumed_valid && word_consumed_carrier == 6'(c) && !(word_kept && word_carrier == 6'(c)))
-          fill[c] <= fill[c] - 11'd1;
+        fill[c] <= fill_next[c];
       end
     end
   end

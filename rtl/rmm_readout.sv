@@ -230,15 +230,21 @@ module rmm_readout (
   end
 
   // Labels are packed from position 0, so the highest valid label ends the word. The writer
-  // never writes a word without a label.
+  // never writes a word without a label. The last label is found in every bank before the
+  // bank select, which keeps the wide select off the path into current_last.
+  logic [2:0] bank_last [4];
+
   assign landing_push = landing_stage[2];
 
   always_comb begin
-    landing_last = '0;
-    for (int w = 0; w < 8; w++) begin
-      if (landing_word[16 * w + 15])
-        landing_last = 3'(w);
+    for (int b = 0; b < 4; b++) begin
+      bank_last[b] = '0;
+      for (int w = 0; w < 8; w++) begin
+        if (gr_rdata[128 * b + 16 * w + 15])
+          bank_last[b] = 3'(w);
+      end
     end
+    landing_last = bank_last[landing_bank];
   end
 
   // WORD RING
@@ -296,13 +302,21 @@ module rmm_readout (
   logic [3:0]  phase_next;
   logic        load_position;
   logic [5:0]  next_carrier;
+  logic        word_ending;                     // word_finished before the flow term
+  logic        load_idle;
+  logic        load_after;
+  logic [11:0] flow_position;
+  logic [3:0]  flow_phase;
+  logic [11:0] held_position;
+  logic [3:0]  held_phase;
 
   assign flow          = !spare_valid;
   assign emit          = flow && current_valid;
   // Two reference REs in a row occur only across a symbol wrap. The run is capped at two so that
   // a spacing of 1 or a one-RE symbol cannot hold the readout on one carrier forever.
   assign reference_now = current_spacing != 4'd0 && current_phase == current_rs_offset && current_rs_run != 2'd2;
-  assign word_finished = emit && !reference_now && current_index == current_last;
+  assign word_ending   = current_valid && !reference_now && current_index == current_last;
+  assign word_finished = flow && word_ending;
   assign symbol_wrap   = current_position + 12'd1 == current_symbol_length;
   assign position_next = symbol_wrap ? 12'd0 : current_position + 12'd1;
   assign phase_next    = symbol_wrap || current_phase + 4'd1 == current_spacing ? 4'd0 : current_phase + 4'd1;
@@ -311,7 +325,31 @@ module rmm_readout (
   assign next_settings = ring_count >= 2'd2 ? ring_settings[ring_read_next] : landing_settings;
   assign next_position = ring_count >= 2'd2 ? ring_position[ring_read_next] : landing_position;
   assign next_phase    = ring_count >= 2'd2 ? ring_phase[ring_read_next] : landing_phase;
-  assign load_position = ring_count == 2'd0 ? landing_push : word_finished && (ring_count >= 2'd2 || landing_push);
+  assign load_idle     = ring_count == 2'd0 && landing_push;
+  assign load_after    = word_ending && (ring_count >= 2'd2 || landing_push);
+  assign load_position = load_idle || (flow && load_after);
+
+  // The position is formed for both values of flow and selected last, because spare_valid has
+  // a large fanout and arrives late.
+  always_comb begin
+    if (load_idle || (load_after && next_carrier != current_carrier)) begin
+      flow_position = next_position;
+      flow_phase    = next_phase;
+    end else if (current_valid) begin
+      flow_position = position_next;
+      flow_phase    = phase_next;
+    end else begin
+      flow_position = current_position;
+      flow_phase    = current_phase;
+    end
+    if (load_idle) begin
+      held_position = next_position;
+      held_phase    = next_phase;
+    end else begin
+      held_position = current_position;
+      held_phase    = current_phase;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,16 +373,7 @@ module rmm_readout (
       current_symbol_length <= next_settings[23:12];
       current_spacing       <= next_settings[27:24];
       current_rs_offset     <= next_settings[31:28];
-      if (word_finished && next_carrier == current_carrier) begin
-        current_position <= position_next;
-        current_phase    <= phase_next;
-      end else begin
-        current_position <= next_position;
-        current_phase    <= next_phase;
-      end
     end else if (emit) begin
-      current_position <= position_next;
-      current_phase    <= phase_next;
       if (reference_now) begin
         current_rs_run <= current_rs_run + 2'd1;
       end else begin
@@ -352,6 +381,8 @@ module rmm_readout (
         current_index  <= current_index + 3'd1;
       end
     end
+    current_position <= flow ? flow_position : held_position;
+    current_phase    <= flow ? flow_phase : held_phase;
   end
 
   // RING UPDATES

@@ -166,11 +166,16 @@ module rmm_sequencer (
 
   // SLOT EVENTS
   // A take in a turn that also ends a block belongs to the next block, unless the slot was
-  // idle, in which case the taken block started and ended in that one turn.
+  // idle, in which case the taken block started and ended in that one turn. The carrier that
+  // leaves is decoded and compared for both cases from flops, because offer_take and slot_end
+  // come late from the reader and should meet only the last gates.
   logic [1:0]         take;
   logic [1:0]         keep;
   logic [1:0]         leave;
-  logic [5:0]         leave_carrier [2];
+  logic [1:0]         leave_offered;            // the slot leaves the carrier it just took
+  logic [63:0]        offer_select [2];
+  logic [63:0]        held_select [2];
+  logic [63:0]        leave_select [2];
   logic [1:0]         held_active_next;
   logic [5:0]         held_carrier_next [2];
   logic [ENTRIES-1:0] taken;
@@ -182,7 +187,10 @@ module rmm_sequencer (
       taken = taken | ({ENTRIES{offer_take[s]}} & offer_pick[s]);
       keep[s] = take[s] && held_active[s] && offer_carrier[6*s +: 6] == held_carrier[s];
       leave[s] = slot_end[s] & ~keep[s];
-      leave_carrier[s] = (take[s] && !held_active[s]) ? offer_carrier[6*s +: 6] : held_carrier[s];
+      leave_offered[s] = take[s] && !held_active[s];
+      offer_select[s] = 64'd1 << offer_carrier[6*s +: 6];
+      held_select[s] = 64'd1 << held_carrier[s];
+      leave_select[s] = leave_offered[s] ? offer_select[s] : held_select[s];
 
       held_active_next[s] = held_active[s];
       held_carrier_next[s] = held_carrier[s];
@@ -333,8 +341,10 @@ module rmm_sequencer (
         context_saved[final_carrier]  <= 1'b1;
       end
       for (int s = 0; s < 2; s++) begin
-        if (leave[s])
-          awaiting_final[leave_carrier[s]] <= 1'b1;
+        for (int c = 0; c < 64; c++) begin
+          if (leave[s] && leave_select[s][c])
+            awaiting_final[c] <= 1'b1;
+        end
       end
     end
   end
@@ -343,17 +353,25 @@ module rmm_sequencer (
   // into the vector of 64 carriers.
   logic               desc_waiting;
   logic [ENTRIES-1:0] entry_waiting_next;
+  logic [1:0]         leave_is_desc;
+  logic [ENTRIES-1:0] leave_is_entry [2];
 
   always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      leave_is_desc[s] = leave_offered[s] ? offer_carrier[6*s +: 6] == desc_carrier : held_carrier[s] == desc_carrier;
+      for (int i = 0; i < ENTRIES; i++)
+        leave_is_entry[s][i] = leave_offered[s] ? offer_carrier[6*s +: 6] == entry_carrier[i] : held_carrier[s] == entry_carrier[i];
+    end
+
     desc_waiting = awaiting_final[desc_carrier] & ~(leave_final && final_carrier == desc_carrier);
     for (int s = 0; s < 2; s++) begin
-      if (leave[s] && leave_carrier[s] == desc_carrier)
+      if (leave[s] && leave_is_desc[s])
         desc_waiting = 1'b1;
     end
     for (int i = 0; i < ENTRIES; i++) begin
       entry_waiting_next[i] = entry_waiting[i] & ~(leave_final && final_carrier == entry_carrier[i]);
       for (int s = 0; s < 2; s++) begin
-        if (leave[s] && leave_carrier[s] == entry_carrier[i])
+        if (leave[s] && leave_is_entry[s][i])
           entry_waiting_next[i] = 1'b1;
       end
       if (desc_accept && int'(desc_region) == i)
@@ -372,11 +390,16 @@ module rmm_sequencer (
   // CONFIGURATION LOOKUP
   // A new entry looks up its carrier on arrival, and the entries are refreshed in turn
   // otherwise, so a c_init or modulation update reaches a waiting block within three cycles.
-  logic [1:0] refresh_index;
-  logic [1:0] lookup_index;
+  // The lookup carrier is registered, so the carrier table read starts at a flop. The entry
+  // under lookup takes the table output directly in that cycle and stores it at the next edge,
+  // so an entry that becomes valid is offered with its carrier's current c_init at once.
+  logic [1:0]  refresh_index;
+  logic [1:0]  lookup_index;
+  logic [5:0]  lookup_carrier;
+  logic [30:0] entry_c_init_now [ENTRIES];
+  logic [1:0]  entry_cfg_mod_now [ENTRIES];
 
-  assign lookup_index    = desc_accept ? desc_region : refresh_index;
-  assign cfg_seq_carrier = desc_accept ? desc_carrier : entry_carrier[refresh_index];
+  assign cfg_seq_carrier = lookup_carrier;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -386,8 +409,17 @@ module rmm_sequencer (
     end else begin
       refresh_index <= refresh_index + 1'b1;
     end
+    lookup_index   <= desc_accept ? desc_region : refresh_index;
+    lookup_carrier <= desc_accept ? desc_carrier : entry_carrier[refresh_index];
     entry_c_init[lookup_index]  <= cfg_seq_c_init;
     entry_cfg_mod[lookup_index] <= cfg_seq_mod;
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_c_init_now[i]  = lookup_index == 2'(i) ? cfg_seq_c_init : entry_c_init[i];
+      entry_cfg_mod_now[i] = lookup_index == 2'(i) ? cfg_seq_mod : entry_cfg_mod[i];
+    end
   end
 
   // TABLE UPDATE
@@ -528,9 +560,9 @@ module rmm_sequencer (
         next_last[q]    |= pick[q][i] & entry_last[i];
         next_x1[q]      |= {31{pick[q][i]}} & entry_x1[i];
         next_x2[q]      |= {31{pick[q][i]}} & entry_x2[i];
-        next_c_init[q]  |= {31{pick[q][i]}} & entry_c_init[i];
+        next_c_init[q]  |= {31{pick[q][i]}} & entry_c_init_now[i];
         if (entry_start)
-          next_mod[q] |= {2{pick[q][i]}} & entry_cfg_mod[i];
+          next_mod[q] |= {2{pick[q][i]}} & entry_cfg_mod_now[i];
         else if (pick_continues[q])
           next_mod[q] |= {2{pick[q][i]}} & held_mod[q];
         else
@@ -591,20 +623,29 @@ module rmm_sequencer (
   end
 
   // COUNTERS
-  // The label count is registered before the adder, so the data RE count lags the grid
-  // writes by one cycle, which a difference of two snapshots does not see.
-  logic [3:0] labels_written;
+  // The data RE sum is split at bit 8. The low part adds the label count as it arrives, and
+  // its carry moves the upper part one cycle later, with the low part delayed to match. The
+  // count lags the grid writes by one cycle, which a difference of two snapshots does not see.
+  logic [7:0]  data_res_low;
+  logic        data_res_carry;
+  logic [7:0]  data_res_low_delayed;
+  logic [23:0] data_res_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      labels_written <= '0;
-      perf_cycles    <= '0;
-      perf_data_res  <= '0;
+      perf_cycles          <= '0;
+      data_res_low         <= '0;
+      data_res_carry       <= 1'b0;
+      data_res_low_delayed <= '0;
+      data_res_high        <= '0;
     end else begin
-      labels_written <= grid_labels_written;
-      perf_cycles    <= perf_cycles + 1'b1;
-      perf_data_res  <= perf_data_res + 32'(labels_written);
+      perf_cycles                    <= perf_cycles + 1'b1;
+      {data_res_carry, data_res_low} <= 9'(data_res_low) + 9'(grid_labels_written);
+      data_res_low_delayed           <= data_res_low;
+      data_res_high                  <= data_res_high + 24'(data_res_carry);
     end
   end
+
+  assign perf_data_res = {data_res_high, data_res_low_delayed};
 
 endmodule
