@@ -48,7 +48,7 @@ module rmm_reader #(
   localparam int UNITS = (WINDOW + 1) / 2;    // unit starts that can fall in one chunk
   localparam int GROUPS = (WINDOW + 7) / 8;
   localparam int GROUP_BITS = 8 * GROUPS;
-  localparam int TURN_TO_OUTPUT = 5;          // cycles from a turn's first stage to rd_out
+  localparam int TURN_TO_OUTPUT = 6;          // cycles from a turn's first stage to rd_out
 
   // A unit is R consecutive positions of w: one column of stream 0, or half a column
   // of the interleaved streams 1 and 2. NULL positions only occur in the first six
@@ -146,6 +146,25 @@ module rmm_reader #(
     return thermometer_sum(quads[0], quads[1]);
   endfunction
 
+  // Thermometers of the ones below each bit of a byte, bit i at [8i+7:8i]. They are
+  // merged as a prefix tree, which avoids the carry chain of a running count.
+  function automatic logic [63:0] byte_prefix(input logic [7:0] bits);
+    logic [7:0] pair01;
+    logic [7:0] pair45;
+    logic [7:0] quad;
+    pair01 = {6'd0, bits[0] & bits[1], bits[0] | bits[1]};
+    pair45 = {6'd0, bits[4] & bits[5], bits[4] | bits[5]};
+    quad = thermometer_sum(pair01, {6'd0, bits[2] & bits[3], bits[2] | bits[3]});
+    return {thermometer_sum(quad, thermometer_sum(pair45, {7'd0, bits[6]})),
+            thermometer_sum(quad, pair45),
+            thermometer_sum(quad, {7'd0, bits[4]}),
+            quad,
+            thermometer_sum(pair01, {7'd0, bits[2]}),
+            pair01,
+            {7'd0, bits[0]},
+            8'd0};
+  endfunction
+
   function automatic logic [2:0] nth_one_in_byte(input logic [7:0] bits, input logic [3:0] rank);
     logic [3:0] count;
     logic [2:0] place;
@@ -161,6 +180,7 @@ module rmm_reader #(
 
   // SLOT STATE
   logic              phase;
+  logic              slot_after;           // copy of ~phase that takes half of its load
   logic [1:0]        busy;
   logic [1:0]        first_turn_pending;
   logic [2:0]        since_first [2];
@@ -185,11 +205,28 @@ module rmm_reader #(
   logic [7:0]        unit_offset [2];
   logic [7:0]        unit_distance [2];    // R minus the unit offset
 
+  // The slot in the second stage takes the first stage in the next cycle, so its state
+  // is copied at the same edge. This keeps the phase select out of both loops.
+  logic              front_busy;
+  logic              front_last;
+  logic              front_take_allowed;
+  logic [3:0]        front_count;
+  logic [WINDOW-1:0] front_window;
+  logic [5:0]        front_mask_pointer;
+  logic [6:0]        front_unit;
+  logic [7:0]        front_offset;
+  logic [7:0]        front_distance;
+  logic [7:0]        front_rows;
+  logic [6:0]        front_null_limit;
+  logic [4:0]        front_dummy;
+
   // FIRST STAGE
   logic              s1_slot;
   logic              s1_turn;
   logic              s1_last;
   logic              s1_take;
+  logic              s1_stall;
+  logic              s1_offer_valid;
   logic [3:0]        s1_count;
   logic [5:0]        s1_offer_carrier;
   logic [1:0]        s1_offer_region;
@@ -200,30 +237,24 @@ module rmm_reader #(
   logic [1:0]        s1_offer_version;
 
   assign s1_slot = phase;
-  assign s1_turn = busy[s1_slot] & ~slot_stall[s1_slot];
-  assign s1_last = last_turn[s1_slot];
-  assign s1_count = s1_last ? bits_left[s1_slot][3:0] : 4'd8;
+  assign s1_turn = front_busy & ~s1_stall;
+  assign s1_last = front_last;
+  assign s1_count = front_count;
 
-  assign s1_offer_carrier = offer_carrier[6*s1_slot +: 6];
-  assign s1_offer_region = offer_region[2*s1_slot +: 2];
-  assign s1_offer_rows = offer_r[8*s1_slot +: 8];
-  assign s1_offer_dummy = offer_nd[5*s1_slot +: 5];
-  assign s1_offer_filler = offer_f[6*s1_slot +: 6];
-  assign s1_offer_bits = offer_e[17*s1_slot +: 17];
-  assign s1_offer_version = offer_rv[2*s1_slot +: 2];
+  // stall and offer of this turn's slot
+  assign s1_stall = slot_after ? slot_stall[0] : slot_stall[1];
+  assign s1_offer_valid = slot_after ? offer_valid[0] : offer_valid[1];
+  assign s1_offer_carrier = slot_after ? offer_carrier[5:0] : offer_carrier[11:6];
+  assign s1_offer_region = slot_after ? offer_region[1:0] : offer_region[3:2];
+  assign s1_offer_rows = slot_after ? offer_r[7:0] : offer_r[15:8];
+  assign s1_offer_dummy = slot_after ? offer_nd[4:0] : offer_nd[9:5];
+  assign s1_offer_filler = slot_after ? offer_f[5:0] : offer_f[11:6];
+  assign s1_offer_bits = slot_after ? offer_e[16:0] : offer_e[33:17];
+  assign s1_offer_version = slot_after ? offer_rv[1:0] : offer_rv[3:2];
 
-  // The scrambler holds one pending block a slot, which it reads at the block's first
-  // output turn, so a slot takes again only after that turn has reached the output.
-  logic s1_take_allowed;
-  assign s1_take_allowed = ~first_turn_pending[s1_slot] & (since_first[s1_slot] >= 3'(TURN_TO_OUTPUT));
-  assign s1_take = offer_valid[s1_slot] & s1_take_allowed & (~busy[s1_slot] | (s1_turn & s1_last));
-
-  always_comb begin
-    offer_take = 2'b00;
-    slot_end = 2'b00;
-    offer_take[s1_slot] = s1_take;
-    slot_end[s1_slot] = s1_turn & s1_last;
-  end
+  assign s1_take = s1_offer_valid & front_take_allowed & (~front_busy | (s1_turn & s1_last));
+  assign offer_take = slot_after ? {1'b0, s1_take} : {s1_take, 1'b0};
+  assign slot_end = slot_after ? {1'b0, s1_turn & s1_last} : {s1_turn & s1_last, 1'b0};
 
   assign slot_busy = busy;
   assign slot_carrier = {carrier[1], carrier[0]};
@@ -239,20 +270,43 @@ module rmm_reader #(
   logic [GROUPS-1:0]     s1_group_hit;
   logic [2:0]            s1_group;
   logic [2:0]            s1_place;            // n-th valid bit within the group
-  logic [6:0]            s1_shift_base;
+  logic [6:0]            s1_shift;            // mask pointer plus the advance
+  logic [7:0]            s1_chunk_shift;      // end of the loaded masks minus s1_shift
   logic [8:0]            s1_position_high;    // p div 64, plus one
   logic [15:0]           s1_position_less;    // p - N_cb
   logic [9:0]            s1_less_high;        // its bits 15 to 6, plus one
 
-  assign s1_window = GROUP_BITS'(window[s1_slot]);
+  assign s1_window = GROUP_BITS'(front_window);
 
-  // place of the r-th valid bit of every group, for every r, ready before the prefix counts
-  logic [2:0] s1_places [GROUPS][8];
+  // One-hot of the r-th valid bit of every group, for every r, ready before the
+  // prefix counts. Bit i is the r-th when exactly r - 1 valid bits lie below it.
+  logic [63:0] s1_below [GROUPS];
+  logic [7:0]  s1_hot [GROUPS][8];
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++)
-      for (int r = 1; r <= 8; r++)
-        s1_places[g][r-1] = nth_one_in_byte(s1_window[8*g +: 8], 4'(r));
+      s1_below[g] = byte_prefix(s1_window[8*g +: 8]);
+    for (int g = 0; g < GROUPS; g++)
+      for (int i = 0; i < 8; i++) begin
+        s1_hot[g][0][i] = s1_window[8*g+i] & ~s1_below[g][8*i];
+        for (int r = 2; r <= 8; r++)
+          s1_hot[g][r-1][i] = s1_window[8*g+i] & s1_below[g][8*i+r-2] & ~s1_below[g][8*i+r-1];
+      end
+  end
+
+  // Both shift amounts of the second stage, for every group and place. They depend on
+  // the pointer only, so the search picks them like the place and no adder follows it.
+  logic [7:0] s1_masks_end;
+  logic [6:0] s1_shift_table [GROUPS][8];
+  logic [7:0] s1_chunk_table [GROUPS][8];
+
+  always_comb begin
+    s1_masks_end = mask_next_valid[s1_slot] ? 8'(2 * WINDOW) : 8'(WINDOW);
+    for (int g = 0; g < GROUPS; g++)
+      for (int p = 0; p < 8; p++) begin
+        s1_shift_table[g][p] = {1'b0, front_mask_pointer} + 7'(8 * g + 1 + p);
+        s1_chunk_table[g][p] = s1_masks_end - {2'b00, front_mask_pointer} - 8'(8 * g + 1 + p);
+      end
   end
 
   always_comb begin
@@ -268,7 +322,8 @@ module rmm_reader #(
     end
     s1_group = 3'd0;
     s1_place = 3'd0;
-    s1_shift_base = 7'd0;
+    s1_shift = 7'd0;
+    s1_chunk_shift = 8'd0;
     s1_count_select = 9'd1 << s1_count;
     for (int g = 0; g < GROUPS; g++) begin
       s1_group_hit[g] = ~s1_prefix_levels[g][3'(s1_count - 4'd1)] & s1_prefix_levels[g+1][3'(s1_count - 4'd1)];
@@ -284,9 +339,14 @@ module rmm_reader #(
       if (s1_group_hit[g]) begin
         s1_group = s1_group | 3'(g);
         for (int k = 0; k < 8; k++)
-          if (s1_rank_select[k])
-            s1_place = s1_place | s1_places[g][k];
-        s1_shift_base = s1_shift_base | ({1'b0, mask_pointer[s1_slot]} + 7'(8 * g + 1));
+          if (s1_rank_select[k]) begin
+            for (int p = 0; p < 8; p++)
+              if (s1_hot[g][k][p]) begin
+                s1_place = s1_place | 3'(p);
+                s1_shift = s1_shift | s1_shift_table[g][p];
+                s1_chunk_shift = s1_chunk_shift | s1_chunk_table[g][p];
+              end
+          end
       end
     end
     s1_position_high = position[s1_slot][14:6] + 9'd1;
@@ -297,16 +357,51 @@ module rmm_reader #(
   // Chunk generator, first half: unit patterns and unit starts of the next chunk.
   // The valid flags ahead of p come in W-bit chunks from this generator, which both
   // slots share, so the position loop never waits on the NULL arithmetic.
-  logic [6:0]  g1_unit;
-  logic [7:0]  g1_offset;
-  logic [7:0]  g1_distance;
-  logic [6:0]  g1_near;
-  logic [7:0]  g1_rows;
-  logic [2:0]  g1_rows_small;            // R, or 6 for R of 6 and more
-  logic [6:0]  g1_null_limit;
-  logic [4:0]  g1_dummy;
-  logic [6:0]  g1_pattern [UNITS+1];
-  logic [7:0]  g1_start_full [1:UNITS];
+  // A taken block starts at a fixed unit with no offset, so its patterns and starts
+  // depend on the offer alone. They are built beside those of the running block and
+  // the late take only selects between the two.
+  logic [2:0]     run_rows_small;          // R, or 6 for R of 6 and more
+  logic [6:0]     run_near;
+  logic [6:0]     run_pattern [UNITS+1];
+  logic [7:0]     run_start_full [1:UNITS];
+  logic [2:0]     take_rows_small;
+  logic [6:0]     take_null_limit;
+  logic [6:0]     take_pattern [UNITS+1];
+  logic [5:0]     take_start [1:UNITS];    // unit start minus one
+  logic [UNITS:1] take_inside;
+
+  always_comb begin
+    run_rows_small = (front_rows >= 8'd6) ? 3'd6 : front_rows[2:0];
+    run_near = (front_distance >= 8'd64) ? 7'd64 : front_distance[6:0];
+    for (int m = 0; m <= UNITS; m++)
+      run_pattern[m] = unit_pattern(front_unit + 7'(m), run_rows_small, front_null_limit, front_dummy);
+    for (int m = 1; m <= UNITS; m++)
+      run_start_full[m] = {1'b0, run_near} + {1'b0, rows_multiple(front_rows, m - 1)};
+
+    take_rows_small = (s1_offer_rows >= 8'd6) ? 3'd6 : s1_offer_rows[2:0];
+    take_null_limit = {2'b00, s1_offer_dummy} + {1'b0, s1_offer_filler};
+    for (int m = 0; m <= UNITS; m++) begin
+      take_pattern[m] = 7'd0;
+      for (int v = 0; v < 4; v++)
+        if (s1_offer_version == 2'(v))
+          take_pattern[m] = unit_pattern(first_unit(2'(v)) + 7'(m), take_rows_small, take_null_limit, s1_offer_dummy);
+    end
+
+    // Unit m of a new block starts at m R, which R of 2 or more keeps exact. Starts
+    // beyond the window are never used, so the low bits of the product suffice.
+    for (int m = 1; m <= UNITS; m++) begin
+      take_start[m] = 6'(m) * s1_offer_rows[5:0] - 6'd1;
+      take_inside[m] = s1_offer_rows <= 8'(WINDOW / m);
+    end
+  end
+
+  logic [6:0]     g1_unit;
+  logic [7:0]     g1_offset;
+  logic [7:0]     g1_distance;
+  logic [7:0]     g1_rows;
+  logic [6:0]     g1_null_limit;
+  logic [6:0]     g1_pattern [UNITS+1];
+  logic [5:0]     g1_start [1:UNITS];      // unit start minus one
   logic [UNITS:1] g1_inside;
 
   always_comb begin
@@ -315,23 +410,24 @@ module rmm_reader #(
       g1_offset = 8'd0;
       g1_distance = s1_offer_rows;
       g1_rows = s1_offer_rows;
-      g1_null_limit = {2'b00, s1_offer_dummy} + {1'b0, s1_offer_filler};
-      g1_dummy = s1_offer_dummy;
+      g1_null_limit = take_null_limit;
+      for (int m = 0; m <= UNITS; m++)
+        g1_pattern[m] = take_pattern[m];
+      for (int m = 1; m <= UNITS; m++)
+        g1_start[m] = take_start[m];
+      g1_inside = take_inside;
     end else begin
-      g1_unit = unit[s1_slot];
-      g1_offset = unit_offset[s1_slot];
-      g1_distance = unit_distance[s1_slot];
-      g1_rows = rows[s1_slot];
-      g1_null_limit = null_limit[s1_slot];
-      g1_dummy = dummy_count[s1_slot];
-    end
-    g1_rows_small = (g1_rows >= 8'd6) ? 3'd6 : g1_rows[2:0];
-    for (int m = 0; m <= UNITS; m++)
-      g1_pattern[m] = unit_pattern(g1_unit + 7'(m), g1_rows_small, g1_null_limit, g1_dummy);
-    g1_near = (g1_distance >= 8'd64) ? 7'd64 : g1_distance[6:0];
-    for (int m = 1; m <= UNITS; m++) begin
-      g1_start_full[m] = {1'b0, g1_near} + {1'b0, rows_multiple(g1_rows, m - 1)};
-      g1_inside[m] = g1_start_full[m] <= 8'(WINDOW);
+      g1_unit = front_unit;
+      g1_offset = front_offset;
+      g1_distance = front_distance;
+      g1_rows = front_rows;
+      g1_null_limit = front_null_limit;
+      for (int m = 0; m <= UNITS; m++)
+        g1_pattern[m] = run_pattern[m];
+      for (int m = 1; m <= UNITS; m++) begin
+        g1_start[m] = run_start_full[m][5:0] - 6'd1;
+        g1_inside[m] = run_start_full[m] <= 8'(WINDOW);
+      end
     end
   end
 
@@ -374,7 +470,9 @@ module rmm_reader #(
   logic              s2_take;
   logic [2:0]        s2_group;
   logic [2:0]        s2_place;
-  logic [6:0]        s2_shift_base;
+  logic [6:0]        s2_shift;
+  logic [7:0]        s2_chunk_shift;
+  logic [2*WINDOW-1:0] s2_masks;           // next and current mask, or current alone
   logic [15:0]       s2_position_less;
   logic [8:0]        s2_position_high;
   logic [9:0]        s2_less_high;
@@ -400,7 +498,12 @@ module rmm_reader #(
     s2_slot <= s1_slot;
     s2_group <= s1_group;
     s2_place <= s1_place;
-    s2_shift_base <= s1_shift_base;
+    s2_shift <= s1_shift;
+    s2_chunk_shift <= s1_chunk_shift;
+    if (mask_next_valid[s1_slot])
+      s2_masks <= {mask_next[s1_slot], mask_current[s1_slot]};
+    else
+      s2_masks <= {{WINDOW{1'b0}}, mask_current[s1_slot]};
     s2_position_less <= s1_position_less;
     s2_position_high <= s1_position_high;
     s2_less_high <= s1_less_high;
@@ -412,7 +515,7 @@ module rmm_reader #(
     g2_distance <= g1_distance;
     g2_rows <= g1_rows;
     for (int m = 1; m <= UNITS; m++)
-      g2_start[m] <= g1_start_full[m][5:0] - 6'd1;
+      g2_start[m] <= g1_start[m];
   end
 
   // Chunk generator, second half: place the unit patterns and step to the next chunk.
@@ -450,9 +553,6 @@ module rmm_reader #(
 
   // Window search, second half: the advance and the next window
   logic [5:0]          s2_advance;
-  logic [6:0]          s2_shift;
-  logic [2*WINDOW-1:0] s2_masks;
-  logic [7:0]          s2_chunk_shift;
   logic [WINDOW-1:0]   s2_window_next;
   logic                s2_crossed;
   logic [6:0]          s2_position_low;
@@ -465,16 +565,8 @@ module rmm_reader #(
 
   always_comb begin
     s2_advance = {s2_group, s2_place} + 6'd1;
-    s2_shift = s2_shift_base + {4'd0, s2_place};
-    // The registered masks pass the full funnel, and the chunk, which arrives late,
-    // only one shifter whose amount is known early.
-    if (mask_next_valid[s2_slot]) begin
-      s2_masks = {mask_next[s2_slot], mask_current[s2_slot]};
-      s2_chunk_shift = 8'(2 * WINDOW) - {1'b0, s2_shift};
-    end else begin
-      s2_masks = {{WINDOW{1'b0}}, mask_current[s2_slot]};
-      s2_chunk_shift = 8'(WINDOW) - {1'b0, s2_shift};
-    end
+
+    // The chunk arrives late, so it passes only one shifter.
     s2_window_next = WINDOW'(s2_masks >> s2_shift) | WINDOW'(g2_chunk << s2_chunk_shift);
     s2_crossed = s2_shift >= 7'(WINDOW);
 
@@ -497,16 +589,76 @@ module rmm_reader #(
     endcase
   end
 
+  // FRONT COPIES
+  logic       s2_moves;
+  logic       s2_steps;                    // the slot's generator moves to the next chunk
+  logic [5:0] s2_pointer_next;
+
+  assign s2_moves = s2_take | s2_turn;
+  assign s2_steps = s2_take | (s2_turn & (~mask_next_valid[s2_slot] | s2_crossed));
+
+  always_comb begin
+    if (s2_take)
+      s2_pointer_next = 6'd0;
+    else if (mask_next_valid[s2_slot])
+      s2_pointer_next = s2_crossed ? 6'(s2_shift - 7'(WINDOW)) : s2_shift[5:0];
+    else
+      s2_pointer_next = s2_crossed ? 6'd0 : s2_shift[5:0];
+  end
+
+  // The scrambler holds one pending block a slot, which it reads at the block's first
+  // output turn, so a slot takes again only once that turn is at the output. A take in
+  // that same cycle is safe because the scrambler loads the pending block at the edge.
+  // The age is compared one cycle early here, against one less.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_busy <= 1'b0;
+      front_take_allowed <= 1'b1;
+    end else begin
+      front_busy <= busy[slot_after];
+      front_take_allowed <= ~first_turn_pending[slot_after] & (since_first[slot_after] >= 3'(TURN_TO_OUTPUT - 2));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    front_last <= last_turn[slot_after];
+    front_count <= last_turn[slot_after] ? bits_left[slot_after][3:0] : 4'd8;
+    front_rows <= rows[slot_after];
+    front_null_limit <= null_limit[slot_after];
+    front_dummy <= dummy_count[slot_after];
+
+    if (s2_take)
+      front_window <= g2_chunk;
+    else if (s2_turn)
+      front_window <= s2_window_next;
+    else
+      front_window <= window[slot_after];
+
+    front_mask_pointer <= s2_moves ? s2_pointer_next : mask_pointer[slot_after];
+
+    if (s2_steps) begin
+      front_unit <= g2_unit_next;
+      front_offset <= g2_offset_next;
+      front_distance <= g2_distance_next;
+    end else begin
+      front_unit <= unit[slot_after];
+      front_offset <= unit_offset[slot_after];
+      front_distance <= unit_distance[slot_after];
+    end
+  end
+
   // SLOT UPDATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 1'b0;
+      slot_after <= 1'b1;
       busy <= 2'b00;
       first_turn_pending <= 2'b00;
       since_first[0] <= 3'd7;
       since_first[1] <= 3'd7;
     end else begin
       phase <= ~phase;
+      slot_after <= phase;
       for (int s = 0; s < 2; s++) begin
         if (s1_slot == 1'(s) && s1_turn && first_turn_pending[s])
           since_first[s] <= 3'd0;
@@ -555,10 +707,6 @@ module rmm_reader #(
           window[s] <= g2_chunk;
           mask_current[s] <= g2_chunk;
           mask_next_valid[s] <= 1'b0;
-          mask_pointer[s] <= 6'd0;
-          unit[s] <= g2_unit_next;
-          unit_offset[s] <= g2_offset_next;
-          unit_distance[s] <= g2_distance_next;
         end else if (s2_turn) begin
           position[s] <= s2_position_next;
           window[s] <= s2_window_next;
@@ -566,26 +714,20 @@ module rmm_reader #(
             if (s2_crossed) begin
               mask_current[s] <= mask_next[s];
               mask_next[s] <= g2_chunk;
-              mask_pointer[s] <= 6'(s2_shift - 7'(WINDOW));
-              unit[s] <= g2_unit_next;
-              unit_offset[s] <= g2_offset_next;
-              unit_distance[s] <= g2_distance_next;
-            end else begin
-              mask_pointer[s] <= s2_shift[5:0];
             end
+          end else if (s2_crossed) begin
+            mask_current[s] <= g2_chunk;
           end else begin
-            if (s2_crossed) begin
-              mask_current[s] <= g2_chunk;
-              mask_pointer[s] <= 6'd0;
-            end else begin
-              mask_next[s] <= g2_chunk;
-              mask_next_valid[s] <= 1'b1;
-              mask_pointer[s] <= s2_shift[5:0];
-            end
-            unit[s] <= g2_unit_next;
-            unit_offset[s] <= g2_offset_next;
-            unit_distance[s] <= g2_distance_next;
+            mask_next[s] <= g2_chunk;
+            mask_next_valid[s] <= 1'b1;
           end
+        end
+        if (s2_moves)
+          mask_pointer[s] <= s2_pointer_next;
+        if (s2_steps) begin
+          unit[s] <= g2_unit_next;
+          unit_offset[s] <= g2_offset_next;
+          unit_distance[s] <= g2_distance_next;
         end
       end
     end
@@ -618,7 +760,7 @@ module rmm_reader #(
     d1_count <= s1_count;
     d1_bank <= s1_word[1:0];
     d1_offset <= position[s1_slot][5:0];
-    d1_window <= window[s1_slot];
+    d1_window <= front_window;
     for (int g = 0; g <= GROUPS; g++)
       d1_prefix_levels[g] <= s1_prefix_levels[g];
     d1_flags <= {first_turn_pending[s1_slot],
@@ -675,19 +817,29 @@ module rmm_reader #(
   logic       d4_slot;
   logic [5:0] d4_carrier;
   logic [3:0] d4_count;
-  logic [1:0] d4_bank;
+  logic [3:0] d4_bank;                     // one-hot bank of the low word
   logic [6:0] d4_index [8];
   logic [3:0] d4_flags;
+
+  logic         d5_valid;
+  logic         d5_slot;
+  logic [5:0]   d5_carrier;
+  logic [3:0]   d5_count;
+  logic [127:0] d5_pair;
+  logic [6:0]   d5_index [8];
+  logic [3:0]   d5_flags;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d2_valid <= 1'b0;
       d3_valid <= 1'b0;
       d4_valid <= 1'b0;
+      d5_valid <= 1'b0;
     end else begin
       d2_valid <= d1_valid;
       d3_valid <= d2_valid;
       d4_valid <= d3_valid;
+      d5_valid <= d4_valid;
     end
   end
 
@@ -726,33 +878,49 @@ module rmm_reader #(
     d4_slot <= d3_slot;
     d4_carrier <= d3_carrier;
     d4_count <= d3_count;
-    d4_bank <= d3_bank;
+    d4_bank <= 4'b0001 << d3_bank;
     for (int k = 0; k < 8; k++)
       d4_index[k] <= d3_index[k];
     d4_flags <= d3_flags;
   end
 
-  // Bank data arrive in this cycle: pick the bits
-  logic [63:0]  d4_low_word;
-  logic [63:0]  d4_high_word;
-  logic [127:0] d4_pair;
-  logic [7:0]   d4_bits;
-  logic [1:0]   d4_bank_next;
+  // Bank data arrive in this cycle and are only registered, because the macro outputs
+  // come in late across the bank row. The bits are picked one cycle later.
+  logic [63:0] d4_low_word;
+  logic [63:0] d4_high_word;
 
   always_comb begin
-    d4_bank_next = d4_bank + 2'd1;
-    d4_low_word = cb_rdata[64*d4_bank +: 64];
-    d4_high_word = cb_rdata[64*d4_bank_next +: 64];
-    d4_pair = {d4_high_word, d4_low_word};
+    d4_low_word = 64'd0;
+    d4_high_word = 64'd0;
+    for (int b = 0; b < 4; b++) begin
+      d4_low_word = d4_low_word | ({64{d4_bank[b]}} & cb_rdata[64*b +: 64]);
+      d4_high_word = d4_high_word | ({64{d4_bank[b]}} & cb_rdata[64*((b+1)%4) +: 64]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d5_slot <= d4_slot;
+    d5_carrier <= d4_carrier;
+    d5_count <= d4_count;
+    d5_pair <= {d4_high_word, d4_low_word};
     for (int k = 0; k < 8; k++)
-      d4_bits[k] = (4'(k) < d4_count) & d4_pair[d4_index[k]];
+      d5_index[k] <= d4_index[k];
+    d5_flags <= d4_flags;
+  end
+
+  // BIT PICK
+  logic [7:0] d5_bits;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      d5_bits[k] = (4'(k) < d5_count) & d5_pair[d5_index[k]];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       rd_out_valid <= 1'b0;
     else
-      rd_out_valid <= d4_valid;
+      rd_out_valid <= d5_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -765,15 +933,15 @@ module rmm_reader #(
       rd_out_block_last <= 1'b0;
       rd_out_cw_first <= 1'b0;
       rd_out_tb_last <= 1'b0;
-    end else if (d4_valid) begin
-      rd_out_slot <= d4_slot;
-      rd_out_carrier <= d4_carrier;
-      rd_out_bits <= d4_bits;
-      rd_out_count <= d4_count;
-      rd_out_block_first <= d4_flags[3];
-      rd_out_block_last <= d4_flags[2];
-      rd_out_cw_first <= d4_flags[1];
-      rd_out_tb_last <= d4_flags[0];
+    end else if (d5_valid) begin
+      rd_out_slot <= d5_slot;
+      rd_out_carrier <= d5_carrier;
+      rd_out_bits <= d5_bits;
+      rd_out_count <= d5_count;
+      rd_out_block_first <= d5_flags[3];
+      rd_out_block_last <= d5_flags[2];
+      rd_out_cw_first <= d5_flags[1];
+      rd_out_tb_last <= d5_flags[0];
     end
   end
 

@@ -119,7 +119,7 @@ module rmm_scrambler (
   logic [1:0]  next_keep;
   logic [30:0] next_x1 [2];
   logic [30:0] next_x2 [2];
-  logic [30:0] next_c_init [2];
+  logic [30:0] next_x2_start [2];        // x2 at n = 0 for the codeword, from c_init
   logic [1:0]  next_modulation [2];
 
   always_ff @(posedge clk) begin
@@ -128,42 +128,48 @@ module rmm_scrambler (
         next_keep[s] <= offer_keep_state[s];
         next_x1[s] <= offer_x1[31*s +: 31];
         next_x2[s] <= offer_x2[31*s +: 31];
-        next_c_init[s] <= offer_c_init[31*s +: 31];
+        next_x2_start[s] <= x2_start(offer_c_init[31*s +: 31]);
         next_modulation[s] <= offer_mod[2*s +: 2];
       end
     end
   end
 
   // STATE OF THIS TURN
-  logic [30:0] turn_x1;
-  logic [30:0] turn_x2;
+  // Both slots are stepped and the slot only picks the result, which keeps rd_out_slot
+  // and its wide fanout out of the front of the step.
+  logic [30:0] turn_x1 [2];
+  logic [30:0] turn_x2 [2];
+  logic [30:0] after_x1 [2];
+  logic [30:0] after_x2 [2];
   logic [1:0]  turn_modulation;
   logic [7:0]  turn_mask;
-  logic [30:0] after_x1;
-  logic [30:0] after_x2;
 
   always_comb begin
-    if (rd_out_block_first && rd_out_cw_first) begin
-      turn_x1 = X1_START;
-      turn_x2 = x2_start(next_c_init[rd_out_slot]);
-    end else if (rd_out_block_first && !next_keep[rd_out_slot]) begin
-      turn_x1 = next_x1[rd_out_slot];
-      turn_x2 = next_x2[rd_out_slot];
-    end else begin
-      turn_x1 = x1[rd_out_slot];
-      turn_x2 = x2[rd_out_slot];
+    for (int s = 0; s < 2; s++) begin
+      if (rd_out_block_first && rd_out_cw_first) begin
+        turn_x1[s] = X1_START;
+        turn_x2[s] = next_x2_start[s];
+      end else if (rd_out_block_first && !next_keep[s]) begin
+        turn_x1[s] = next_x1[s];
+        turn_x2[s] = next_x2[s];
+      end else begin
+        turn_x1[s] = x1[s];
+        turn_x2[s] = x2[s];
+      end
+      after_x1[s] = x1_step(turn_x1[s], rd_out_count);
+      after_x2[s] = x2_step(turn_x2[s], rd_out_count);
     end
     turn_modulation = rd_out_block_first ? next_modulation[rd_out_slot] : modulation[rd_out_slot];
     turn_mask = 8'((9'd1 << rd_out_count) - 9'd1);
-    after_x1 = x1_step(turn_x1, rd_out_count);
-    after_x2 = x2_step(turn_x2, rd_out_count);
   end
 
   always_ff @(posedge clk) begin
-    if (rd_out_valid) begin
-      x1[rd_out_slot] <= after_x1;
-      x2[rd_out_slot] <= after_x2;
-      modulation[rd_out_slot] <= turn_modulation;
+    for (int s = 0; s < 2; s++) begin
+      if (rd_out_valid && rd_out_slot == 1'(s)) begin
+        x1[s] <= after_x1[s];
+        x2[s] <= after_x2[s];
+        modulation[s] <= turn_modulation;
+      end
     end
   end
 
@@ -191,7 +197,7 @@ module rmm_scrambler (
     end else if (rd_out_valid) begin
       sc_slot <= rd_out_slot;
       sc_carrier <= rd_out_carrier;
-      sc_bits <= (rd_out_bits ^ turn_x1[7:0] ^ turn_x2[7:0]) & turn_mask;
+      sc_bits <= (rd_out_bits ^ turn_x1[rd_out_slot][7:0] ^ turn_x2[rd_out_slot][7:0]) & turn_mask;
       sc_count <= rd_out_count;
       sc_block_first <= rd_out_block_first;
       sc_block_last <= rd_out_block_last;
@@ -210,8 +216,8 @@ module rmm_scrambler (
     end else if (rd_out_valid && rd_out_block_last) begin
       final_slot <= rd_out_slot;
       final_carrier <= rd_out_carrier;
-      final_x1 <= after_x1;
-      final_x2 <= after_x2;
+      final_x1 <= after_x1[rd_out_slot];
+      final_x2 <= after_x2[rd_out_slot];
       final_mod <= turn_modulation;
     end
   end
