@@ -89,10 +89,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/rmm_func.sdc",
-      "constraints/rmm_shift.sdc"
+      "constraints/rmm_func.sdc"
     ]
   },
   "goal": {

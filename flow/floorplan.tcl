@@ -1,0 +1,218 @@
+source flow/common.tcl
+
+read_kit
+read_verilog $out_dir/1_synth.v
+link_design $top
+
+# Synthesis buffers go, so that repair sizes the nets from their placement.
+remove_buffers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# CORE SIZE
+# Area counts every flop as its scan twin, which replaces it before placement.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp $scan_flop_pattern $name -> vt]} {
+    set master [$db findMaster SDFHx1_ASAP7_75t_$vt]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout_size * $keepout_size}]
+
+foreach lib [$db getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# MACRO ROW
+# All nine SRAMs stand along the south edge with their pin edge upright. A pair faces a shared
+# pin channel, so its western macro is mirrored (MY puts the pins on the east side).
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc master_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+set buffer_banks [macros_of fakeram_256x64]
+set grid_banks [macros_of fakeram_256x128]
+set context_ram [macros_of fakeram7_64x256]
+if {[llength $buffer_banks] != 4 || [llength $grid_banks] != 4 || [llength $context_ram] != 1} {
+  error "expected 4 fakeram_256x64, 4 fakeram_256x128 and 1 fakeram7_64x256"
+}
+lassign [master_size fakeram_256x64] buffer_width buffer_height
+lassign [master_size fakeram_256x128] grid_width grid_height
+lassign [master_size fakeram7_64x256] context_width context_height
+
+set keepout_x [expr {$core_x0 + $core_width * $keepout_x_fraction}]
+set keepout_y [expr {$core_y0 + $core_height / 2.0}]
+
+set buffer_west [snap [expr {$core_x0 + $macro_edge_gap}] $site_width]
+set buffer_east [snap [expr {$buffer_west + $buffer_width + $pin_channel}] $site_width]
+set context_x [snap [expr {$keepout_x - $context_width / 2.0}] $site_width]
+set grid1_east [snap [expr {$context_x - $pin_channel - $grid_width}] $site_width]
+set grid1_west [snap [expr {$grid1_east - $pin_channel - $grid_width}] $site_width]
+set grid2_west [snap [expr {$context_x + $context_width + $macro_edge_gap}] $site_width]
+set grid2_east [snap [expr {$grid2_west + $grid_width + $pin_channel}] $site_width]
+
+set reader_room [expr {$grid1_west - $buffer_east - $buffer_width}]
+set east_room [expr {$core_x1 - $grid2_east - $grid_width}]
+puts [format "reader room %.2f um, east room %.2f um" $reader_room $east_room]
+if {$reader_room < $macro_edge_gap || $east_room < $macro_edge_gap} {
+  error "the macro row does not fit a core $core_width um wide"
+}
+
+place_macro -macro_name [lindex $buffer_banks 0] -location [list $buffer_west $core_y0] -orientation MY
+place_macro -macro_name [lindex $buffer_banks 1] -location [list $buffer_west [expr {$core_y0 + $buffer_height}]] -orientation MY
+place_macro -macro_name [lindex $buffer_banks 2] -location [list $buffer_east $core_y0] -orientation R0
+place_macro -macro_name [lindex $buffer_banks 3] -location [list $buffer_east [expr {$core_y0 + $buffer_height}]] -orientation R0
+place_macro -macro_name [lindex $grid_banks 0] -location [list $grid1_west $core_y0] -orientation MY
+place_macro -macro_name [lindex $grid_banks 1] -location [list $grid1_east $core_y0] -orientation R0
+place_macro -macro_name $context_ram -location [list $context_x $core_y0] -orientation R0
+place_macro -macro_name [lindex $grid_banks 2] -location [list $grid2_west $core_y0] -orientation MY
+place_macro -macro_name [lindex $grid_banks 3] -location [list $grid2_east $core_y0] -orientation R0
+foreach name [concat $buffer_banks $grid_banks $context_ram] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# KEEP-OUT
+# The process monitor and thermal sensor go here at the top level. No cells, and no wires on M1 to M4.
+set half [expr {$keepout_size / 2.0}]
+set keepout [list \
+  [expr {round([snap [expr {$keepout_x - $half}] $site_width] * $dbu)}] \
+  [expr {round([snap [expr {$keepout_y - $half}] $row_height] * $dbu)}] \
+  [expr {round([snap [expr {$keepout_x + $half}] $site_width] * $dbu)}] \
+  [expr {round([snap [expr {$keepout_y + $half}] $row_height] * $dbu)}]]
+odb::dbBlockage_create $block {*}$keepout
+# The routing blockage stands one site inside the placement blockage, so that the rails along
+# the keep-out's edges, which the rows outside it share, are not cut.
+set inset [expr {round($site_width * $dbu)}]
+lassign $keepout kx0 ky0 kx1 ky1
+set wire_keepout [list [expr {$kx0 + $inset}] [expr {$ky0 + $inset}] [expr {$kx1 - $inset}] [expr {$ky1 - $inset}]]
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$wire_keepout
+}
+puts "keep-out [lmap value $keepout {expr {$value / double($dbu)}}]"
+
+# ROWS AND TAPS
+# The tap tool cuts rows only at macros, so rows through the keep-out are split here.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $ky0 || [$box yMin] >= $ky1 || [$box xMax] <= $kx0 || [$box xMin] >= $kx1} continue
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  set pitch [$row getSpacing]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($kx0 - $x0) / $pitch}]
+  set east_start [expr {$x0 + (($kx1 - $x0 + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {($x1 - $east_start) / $pitch}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $row_site $x0 $y $orient HORIZONTAL $west_sites $pitch
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $row_site $east_start $y $orient HORIZONTAL $east_sites $pitch
+  }
+}
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# Stream ports enter at the height of the logic band above the macro row. The bus sits in the
+# middle of the north edge, the clocks, resets and test ports beside it. The south edge has none.
+set row_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_top [expr {max($row_top, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+set band_low [expr {$row_top + $macro_halo}]
+set band_high [expr {$core_y1 - $pin_corner_avoidance}]
+set die_width [expr {$core_x1 + $core_margin}]
+set bus_low [expr {$die_width / 3.0}]
+set bus_high [expr {2.0 * $die_width / 3.0}]
+
+set west_ports [get_ports {s_axis_*}]
+set east_ports [get_ports {m_axis_*}]
+set bus_ports [get_ports {ahb_*}]
+set north_ports [get_ports {clk_core clk_mod hclk rst_core_n rst_mod_n hresetn test_mode scan_en scan_in[*] scan_out[*]}]
+set_io_pin_constraint -pin_names $west_ports -region left:$band_low-$band_high
+set_io_pin_constraint -pin_names $east_ports -region right:$band_low-$band_high
+set_io_pin_constraint -pin_names $bus_ports -region top:$bus_low-$bus_high
+set_io_pin_constraint -pin_names $north_ports -region top:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -corner_avoidance $pin_corner_avoidance -min_distance 2 -min_distance_in_tracks
+
+# MACRO CHECK
+# Every macro must lie inside the core, on the placement grid, apart from the others and the keep-out.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set core [$block getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "[$inst getName] is not fixed"
+  }
+  foreach {name other} $macro_boxes {
+    lassign $other ox0 oy0 ox1 oy1
+    if {[$box xMin] < $ox1 && $ox0 < [$box xMax] && [$box yMin] < $oy1 && $oy0 < [$box yMax]} {
+      error "[$inst getName] overlaps $name"
+    }
+  }
+  lassign $keepout kx0 ky0 kx1 ky1
+  if {[$box xMin] < $kx1 && $kx0 < [$box xMax] && [$box yMin] < $ky1 && $ky0 < [$box yMax]} {
+    error "[$inst getName] overlaps the keep-out"
+  }
+  lappend macro_boxes [$inst getName] $bounds
+  puts [format "%-28s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+write_stage 2_floorplan.odb

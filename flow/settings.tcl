@@ -1,0 +1,93 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+set lib_dir [expr {[info exists ::env(LIB_DIR)] ? $::env(LIB_DIR) : "build/rmm/lib"}]
+
+# The first flavor gives the flops, the tie cells and the port buffers.
+set vt_flavors {L R SL}
+
+set cell_lefs {}
+foreach vt $vt_flavors {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs {}
+set macro_libs {}
+foreach name $macro_masters {
+  lappend macro_lefs $platform/lef/$name.lef
+  lappend macro_libs $platform/lib/NLDM/$name.lib
+}
+
+proc corner_libs {corner} {
+  global lib_dir vt_flavors
+  set libs {}
+  foreach vt $vt_flavors {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib]
+    }
+  }
+  return $libs
+}
+
+set primary_vt [lindex $vt_flavors 0]
+set tie_high TIEHIx1_ASAP7_75t_$primary_vt
+set tie_low TIELOx1_ASAP7_75t_$primary_vt
+set port_buffer BUFx2_ASAP7_75t_$primary_vt
+set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+set scan_flop_pattern {^DFFHQNx1_ASAP7_75t_(L|R|SL)$}
+
+# Kept out of mapping and repair. The platform bars the thin and delay cells,
+# and DFFHQx4 has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+
+set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+
+# SYNTHESIS
+set top rmm
+set synth_period_ps 888.889
+
+# FLOORPLAN
+set utilization 0.53
+set aspect_ratio 1.5
+set core_margin 2.16
+set keepout_size 25.0
+set keepout_x_fraction [expr {2.0 / 3.0}]
+set macro_edge_gap 2.0
+set pin_channel 12.0
+set macro_halo 2.0
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_avoidance 2.0
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.0
+set m8_width 1.6
+set m8_pitch 21.6
+set m8_offset 5.0
+set m9_width 1.6
+set m9_pitch 21.6
+set m9_offset 5.0
+
+# PLACEMENT
+set place_density 0.60
+set min_routing_layer M2
+set max_routing_layer M7
+
+# TIMING REPAIR
+set setup_margin_ps 0
+set repair_max_utilization 70
