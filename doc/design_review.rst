@@ -59,13 +59,16 @@ First review
      - One shadow register for two slots loses turns when switches coincide
      - major
      - A prefetch pool that either slot takes from, reads ahead of writes
-     - ``test=switch`` (K = 40, E = 64 and 72), throughput figure
+     - ``test=switch`` (K = 40, E = 64 and 72). It fails and is listed: the run gives about 0.12
+       data RE per cycle, because E = 64 and 72 lie far below the least E for K = 40 (the
+       ingest's load latency, see the specification), and three regions cannot cover two slots
+       whose blocks end together
    * - 8
      - Stale context when one carrier's next block is prefetched before its write-back
      - major
      - A carrier is held by one slot at most, a kept carrier takes only the block fields, a
        carrier is not offered again before its write-back
-     - ``test=unequal`` (consecutive blocks of one carrier beside a second carrier)
+     - ``test=backpressure``, which sends the unequal case (consecutive blocks of one carrier beside a second carrier)
    * - 9
      - Grid smaller than a block deadlocks with a fixed carrier order
      - blocker
@@ -81,7 +84,9 @@ First review
      - Throughput figure counted over busy cycles only
      - major
      - Two free-running counters captured by one snapshot command
-     - ``test=workload`` prints ``FIGURE data_re_per_cycle``
+     - ``test=workload`` prints ``FIGURE data_re_per_cycle``. It reads 0.9963 against the goal
+       of 1.0, listed: a slot idles once for about 22 turns when both slots' blocks end within
+       one load latency of each other
    * - 12
      - Host update and slot write-back overwrite each other in the context SRAM
      - major
@@ -124,7 +129,7 @@ Second reading
      - major
      - The Gold state advances by the bits taken, and restarts from ``c_init`` on a block
        with the first flag, in a kept slot too
-     - ``test=unequal`` (64QAM, E = 4710)
+     - ``test=backpressure``, unequal case (64QAM, E = 4710 over two blocks)
    * - 3
      - No interface supplies each block's E
      - major
@@ -140,4 +145,4 @@ Second reading
      - A prefetched context tied to a busy slot idles the other slot
      - major
      - Either slot takes any prefetched block
-     - ``test=unequal``
+     - ``test=backpressure``, unequal case (a long block beside a short one, a third carrier arriving)

@@ -227,7 +227,7 @@ module rmm_ingest (
   logic [47:0]  joined_systematic;
   logic [47:0]  joined_parity1;
   logic [47:0]  joined_parity2;
-  logic [104:0] row_new;
+  logic [168:0] row_new;
 
   assign beat_first = beat_number == 9'd0;
   assign fill_now   = beat_first ? 6'(block_nd) : window_fill;
@@ -246,10 +246,12 @@ module rmm_ingest (
   assign joined_parity2    = (beat_first ? 48'd0 : window_parity2)    | (48'(beat_tdata[47:32]) << fill_now);
 
   // A row leaves once the parity-2 row is also complete, or on the last beat. The
-  // funnel only looks at the registered row count, which keeps it off the long
-  // ready path of the unit pipeline.
-  logic [104:0] row_entry [0:1];     // {last, index, parity2, parity1, systematic}
+  // funnel only looks at a registered room flag, which keeps it off the long ready
+  // path of the unit pipeline.
+  logic [168:0] row_entry [0:1];     // {complete, last, index, parity2, parity1, systematic}
   logic [1:0]   row_count;
+  logic [1:0]   row_count_next;
+  logic         row_room;          // the row queue has a free entry
   logic         row_push;
   logic         row_valid;
   logic [31:0]  row_systematic;
@@ -257,16 +259,21 @@ module rmm_ingest (
   logic [31:0]  row_parity2;
   logic [7:0]   row_index;
   logic         row_last;
+  logic [63:0]  row_complete;
   logic         row_event;
+  logic [7:0]   row_new_index;
+  logic [63:0]  row_new_complete;
 
-  assign funnel_take = beat_valid && (!beat_row_out || row_count != 2'd2);
+  assign funnel_take = beat_valid && (!beat_row_out || row_room);
   assign row_push    = funnel_take && beat_row_out;
 
   assign row_new[31:0]   = joined_systematic[31:0];
   assign row_new[63:32]  = joined_parity1[31:0];
   assign row_new[95:64]  = beat_last ? {1'b0, joined_parity2[31:1]} : joined_parity2[32:1];
-  assign row_new[103:96] = beat_first ? 8'd0 : rows_sent;
-  assign row_new[104]    = beat_last;
+  assign row_new_index    = beat_first ? 8'd0 : rows_sent;
+  assign row_new[103:96]  = row_new_index;
+  assign row_new[104]     = beat_last;
+  assign row_new[168:105] = row_new_complete;
 
   assign row_valid      = row_count != 2'd0;
   assign row_systematic = row_entry[0][31:0];
@@ -274,12 +281,18 @@ module rmm_ingest (
   assign row_parity2    = row_entry[0][95:64];
   assign row_index      = row_entry[0][103:96];
   assign row_last       = row_entry[0][104];
+  assign row_complete   = row_entry[0][168:105];
+
+  assign row_count_next = row_count + 2'(row_push) - 2'(row_event);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       row_count <= 2'd0;
-    else
-      row_count <= row_count + 2'(row_push) - 2'(row_event);
+      row_room  <= 1'b1;
+    end else begin
+      row_count <= row_count_next;
+      row_room  <= row_count_next != 2'd2;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -328,23 +341,30 @@ module rmm_ingest (
   // WORD COMPLETION
   // Systematic column c completes a word on rows where (c R + row + 1) mod 64 = 0, and
   // parity pair c where (16 R + c R + row + 1) mod 32 = 0. A column shorter than a word
-  // waits for the flush, and so do words completed on the last row.
+  // waits for the flush, and so do words completed on the last row. The mask is found
+  // as the row enters the row queue and travels with it.
   logic [5:0]  phase_systematic [0:31];
   logic [4:0]  phase_parity     [0:31];
-  logic [63:0] complete;
 
+  // The phases load with the block fields, since the first row can enter the queue
+  // in the very next cycle.
   for (genvar column = 0; column < 32; column++) begin : g_phase
     always_ff @(posedge clk) begin
-      phase_systematic[column] <= 6'd63 - 6'(6'(column) * block_r[5:0]);
-      phase_parity[column]     <= 5'd31 - 5'(5'(16 + column) * block_r[4:0]);
+      if (first_beat_take) begin
+        phase_systematic[column] <= 6'd63 - 6'(6'(column) * head_r[5:0]);
+        phase_parity[column]     <= 5'd31 - 5'(5'(16 + column) * head_r[4:0]);
+      end
     end
 
-    assign complete[column]      = systematic_long && !row_last && phase_systematic[column] == row_index[5:0];
-    assign complete[32 + column] = parity_long && !row_last && phase_parity[column] == row_index[4:0];
+    assign row_new_complete[column]      = systematic_long && !beat_last && phase_systematic[column] == row_new_index[5:0];
+    assign row_new_complete[32 + column] = parity_long && !beat_last && phase_parity[column] == row_new_index[4:0];
   end
 
   // UNIT SELECT
   logic [63:0] pending;
+  logic        pending_any;       // pending is not empty
+  logic        pending_more;      // pending holds more than its lowest unit
+  logic        complete_more;     // the head row completes more than one unit
   logic [7:0]  pending_row;
   logic [6:0]  flush_step;
   logic [63:0] first_pending;
@@ -357,39 +377,67 @@ module rmm_ingest (
   logic        s1_can_load;
   logic        all_idle;
 
-  // Lowest set bit from a prefix OR, which keeps the search six levels deep instead of a chain.
-  function automatic logic [63:0] lowest_unit(input logic [63:0] units);
+  // Units above the lowest set one, from a prefix OR six levels deep instead of a chain.
+  function automatic logic [63:0] units_above_lowest(input logic [63:0] units);
     logic [63:0] below;
     below = units << 1;
     for (int span = 1; span < 64; span = span * 2)
       below = below | (below << span);
-    return units & ~below;
+    return units & below;
   endfunction
 
-  function automatic logic [6:0] unit_number(input logic [63:0] first);
-    logic [6:0] number;
-    number = 7'd0;
-    for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      for (int unit = 0; unit < 64; unit++) begin
-        if ((unit >> bit_index) % 2 == 1)
-          number[bit_index] = number[bit_index] | first[unit];
+  // Two or more units set, from a tree of (any, several) pairs.
+  function automatic logic several_units(input logic [63:0] units);
+    logic [63:0] any;
+    logic [63:0] several;
+    any     = units;
+    several = 64'd0;
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int node = 0; node < 64; node = node + 2 * span) begin
+        several[node] = several[node] || several[node + span] || (any[node] && any[node + span]);
+        any[node]     = any[node] || any[node + span];
       end
     end
-    return number;
+    return several[0];
   endfunction
 
-  assign first_pending  = lowest_unit(pending);
-  assign first_complete = lowest_unit(complete);
+  // Number of the lowest set unit, from a tree of (any, number) pairs.
+  function automatic logic [6:0] lowest_number(input logic [63:0] units);
+    logic [63:0] any;
+    logic [5:0]  number [0:63];
+    any = units;
+    for (int node = 0; node < 64; node++)
+      number[node] = 6'd0;
+    for (int level = 0; level < 6; level++) begin
+      for (int node = 0; node < 64; node = node + (2 << level)) begin
+        if (!any[node])
+          number[node] = number[node + (1 << level)] | 6'(1 << level);
+        any[node] = any[node] || any[node + (1 << level)];
+      end
+    end
+    return 7'(number[0]);
+  endfunction
+
+  logic [63:0] rest_pending;
+  logic [63:0] rest_complete;
+
+  assign rest_pending   = units_above_lowest(pending);
+  assign rest_complete  = units_above_lowest(row_complete);
+  assign first_pending  = pending & ~rest_pending;
+  assign first_complete = row_complete & ~rest_complete;
+  assign pending_more   = several_units(pending);
+  assign complete_more  = several_units(row_complete);
 
   assign s1_can_load = !s1_valid || s1_fire;
-  assign row_event   = state == LOAD && row_valid && pending == 64'd0 && s1_can_load;
+  assign row_event   = state == LOAD && row_valid && !pending_any && s1_can_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      pending    <= 64'd0;
-      s1_valid   <= 1'b0;
-      flush_step <= 7'd0;
+      state       <= IDLE;
+      pending     <= 64'd0;
+      pending_any <= 1'b0;
+      s1_valid    <= 1'b0;
+      flush_step  <= 7'd0;
     end else begin
       if (s1_fire)
         s1_valid <= 1'b0;
@@ -401,14 +449,16 @@ module rmm_ingest (
         end
 
         LOAD: begin
-          if (pending != 64'd0) begin
+          if (pending_any) begin
             if (s1_can_load) begin
-              s1_valid <= 1'b1;
-              pending  <= pending & ~first_pending;
+              s1_valid    <= 1'b1;
+              pending     <= rest_pending;
+              pending_any <= pending_more;
             end
           end else if (row_event) begin
-            pending <= complete & ~first_complete;
-            if (complete != 64'd0)
+            pending     <= rest_complete;
+            pending_any <= complete_more;
+            if (row_complete != 64'd0)
               s1_valid <= 1'b1;
             if (row_last) begin
               state      <= FLUSH;
@@ -449,13 +499,13 @@ module rmm_ingest (
         s1_unit   <= flush_step;
         s1_select <= flush_step[6] ? 64'd0 : 64'd1 << flush_step[5:0];
         s1_flush  <= 1'b1;
-      end else if (pending != 64'd0) begin
-        s1_unit   <= unit_number(first_pending);
+      end else if (pending_any) begin
+        s1_unit   <= lowest_number(pending);
         s1_select <= first_pending;
         s1_row    <= pending_row;
         s1_flush  <= 1'b0;
       end else begin
-        s1_unit   <= unit_number(first_complete);
+        s1_unit   <= lowest_number(row_complete);
         s1_select <= first_complete;
         s1_row    <= row_index;
         s1_flush  <= 1'b0;
@@ -591,16 +641,57 @@ module rmm_ingest (
     end
   end
 
-  assign s2_can_load = !s2_valid || s2_fire;
-  assign s2_fire     = s2_valid && s3_count != 2'd2;
+  // ALIGNMENT SHIFT
+  // The step fields are registered before the shift, since the shift amount comes out
+  // of the carry chain of the last-bit sums.
+  logic        shift_valid;
+  logic        shift_fire;
+  logic        shift_can_load;
+  logic [63:0] shift_data;
+  logic [6:0]  shift_amount;
+  logic [6:0]  shift_length;
+  logic        shift_preset;
+  logic [5:0]  shift_fill;
+  logic [8:0]  shift_word;
+  logic        shift_partial;
+  logic        shift_merge;
 
-  assign s3_new[63:0]  = s2_data >> (7'd64 - step_length);
-  assign s3_new[70:64] = step_length;
-  assign s3_new[71]    = step_preset;
-  assign s3_new[77:72] = step_fill;
-  assign s3_new[87:78] = block_base + 10'(step_word);
-  assign s3_new[88]    = step_partial;
-  assign s3_new[89]    = step_merge;
+  assign s2_can_load    = !s2_valid || s2_fire;
+  assign s2_fire        = s2_valid && shift_can_load;
+  assign shift_can_load = !shift_valid || shift_fire;
+  assign shift_fire     = shift_valid && s3_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+    end else begin
+      if (s2_fire)
+        shift_valid <= 1'b1;
+      else if (shift_fire)
+        shift_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_fire) begin
+      shift_data    <= s2_data;
+      shift_amount  <= 7'd64 - step_length;
+      shift_length  <= step_length;
+      shift_preset  <= step_preset;
+      shift_fill    <= step_fill;
+      shift_word    <= step_word;
+      shift_partial <= step_partial;
+      shift_merge   <= step_merge;
+    end
+  end
+
+  assign s3_new[63:0]  = shift_data >> shift_amount;
+  assign s3_new[70:64] = shift_length;
+  assign s3_new[71]    = shift_preset;
+  assign s3_new[77:72] = shift_fill;
+  assign s3_new[87:78] = block_base + 10'(shift_word);
+  assign s3_new[88]    = shift_partial;
+  assign s3_new[89]    = shift_merge;
 
   assign s3_valid   = s3_count != 2'd0;
   assign s3_aligned = s3_entry[0][63:0];
@@ -615,15 +706,15 @@ module rmm_ingest (
     if (!rst_n)
       s3_count <= 2'd0;
     else
-      s3_count <= s3_count + 2'(s2_fire) - 2'(pack_fire);
+      s3_count <= s3_count + 2'(shift_fire) - 2'(pack_fire);
   end
 
   always_ff @(posedge clk) begin
     if (pack_fire && s3_count == 2'd2)
       s3_entry[0] <= s3_entry[1];
-    else if (s2_fire && (s3_count == 2'd0 || pack_fire))
+    else if (shift_fire && (s3_count == 2'd0 || pack_fire))
       s3_entry[0] <= s3_new;
-    if (s2_fire && s3_count == 2'd1 && !pack_fire)
+    if (shift_fire && s3_count == 2'd1 && !pack_fire)
       s3_entry[1] <= s3_new;
   end
 
@@ -651,57 +742,79 @@ module rmm_ingest (
   assign words_out      = 2'(full_words) + 2'(partial_out);
   assign second_address = address_start + 10'd1;
 
-  // A preset step writes at most one word, into the bank of its own address. Any other
-  // step may write two words, which always go to two different banks, so it waits for
-  // a free entry in every queue. Neither check depends on the packer state.
-  assign pack_fire = s3_valid && (s3_preset ? !queue_full[s3_address[1:0]] : queue_full == 4'd0);
-  assign all_idle  = !s1_valid && !s2_valid && !s3_valid && queue_idle == 4'hf;
+  // A packed step goes to the write stage, which pushes its words once their queues
+  // have room, so the packer never waits on the queues in the same cycle.
+  logic         write_valid;
+  logic         write_fire;
+  logic [63:0]  write_data  [0:1];
+  logic [7:0]   write_row   [0:1];
+  logic [3:0]   write_bank  [0:1];      // one-hot, zero when the word is not written
+  logic [1:0]   write_merge;
+  logic         write_wrap;             // the first word of the block, kept for the wrap copy
+  logic [3:0]   write_need;
+
+  assign write_need = write_bank[0] | write_bank[1];
+  assign write_fire = write_valid && (write_need & queue_full) == 4'd0;
+  assign pack_fire  = s3_valid && (!write_valid || write_fire);
+  assign all_idle   = !s1_valid && !s2_valid && !shift_valid && !s3_valid && !write_valid && queue_idle == 4'hf;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pack_bits    <= 128'd0;
       pack_fill    <= 6'd0;
       pack_address <= 10'd0;
-    end else if (pack_fire) begin
-      pack_address <= address_start + 10'(words_out);
-      if (partial_out) begin
-        pack_bits <= 128'd0;
-        pack_fill <= 6'd0;
-      end else begin
-        pack_bits <= full_words ? joined_bits >> 64 : joined_bits;
-        pack_fill <= fill_total[5:0];
+      write_valid  <= 1'b0;
+    end else begin
+      if (pack_fire) begin
+        pack_address <= address_start + 10'(words_out);
+        if (partial_out) begin
+          pack_bits <= 128'd0;
+          pack_fill <= 6'd0;
+        end else begin
+          pack_bits <= full_words ? joined_bits >> 64 : joined_bits;
+          pack_fill <= fill_total[5:0];
+        end
+        write_valid <= 1'b1;
+      end else if (write_fire) begin
+        write_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pack_fire && words_out != 2'd0 && address_start == block_base)
-      wrap_word <= joined_bits[63:0];
+    if (pack_fire) begin
+      write_data[0]  <= joined_bits[63:0];
+      write_data[1]  <= joined_bits[127:64];
+      write_row[0]   <= address_start[9:2];
+      write_row[1]   <= second_address[9:2];
+      write_bank[0]  <= words_out != 2'd0 ? 4'd1 << address_start[1:0] : 4'd0;
+      write_bank[1]  <= words_out == 2'd2 ? 4'd1 << second_address[1:0] : 4'd0;
+      write_merge[0] <= s3_merge && partial_out && !full_words;
+      write_merge[1] <= s3_merge && partial_out && full_words;
+      write_wrap     <= words_out != 2'd0 && address_start == block_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_fire && write_wrap)
+      wrap_word <= write_data[0];
   end
 
   // BANK QUEUES
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic        push_first;
-    logic        push_second;
-    logic        push;
-    logic [7:0]  push_row;
-    logic [63:0] push_data;
-    logic        push_merge;
+    logic push;
+    logic push_first;
 
-    assign push_first   = words_out != 2'd0 && address_start[1:0] == 2'(bank);
-    assign push_second  = words_out == 2'd2 && second_address[1:0] == 2'(bank);
-    assign push         = pack_fire && (push_first || push_second);
-    assign push_row     = push_first ? address_start[9:2] : second_address[9:2];
-    assign push_data    = push_first ? joined_bits[63:0] : joined_bits[127:64];
-    assign push_merge   = s3_merge && partial_out && (push_first ? !full_words : full_words);
+    assign push_first = write_bank[0][bank];
+    assign push       = write_fire && write_need[bank];
 
     rmm_ingest_bank_queue u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
       .push       (push),
-      .push_row   (push_row),
-      .push_data  (push_data),
-      .push_merge (push_merge),
+      .push_row   (push_first ? write_row[0] : write_row[1]),
+      .push_data  (push_first ? write_data[0] : write_data[1]),
+      .push_merge (push_first ? write_merge[0] : write_merge[1]),
       .full       (queue_full[bank]),
       .idle       (queue_idle[bank]),
       .bank_req   (cb_in_req[bank]),

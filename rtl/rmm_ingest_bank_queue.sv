@@ -37,8 +37,9 @@ module rmm_ingest_bank_queue (
   logic [INDEX-1:0] return_entry [0:2];
 
   // REQUEST SELECT
-  // Writes leave in order. Reads for merge entries go ahead of them, oldest first,
-  // except that a read waits while an older entry still has to write the same row.
+  // Writes leave in order and reads for merge entries go ahead of them, oldest first.
+  // A read never passes a write of its own row, because a ready write at the head
+  // always takes the port and a word is merged at most once.
   logic             head_ready;
   logic             read_found;
   logic [INDEX-1:0] read_entry;
@@ -52,14 +53,8 @@ module rmm_ingest_bank_queue (
     read_entry = head;
     for (int age = DEPTH - 1; age >= 0; age--) begin
       logic [INDEX-1:0] candidate;
-      logic             blocked;
       candidate = head + INDEX'(age);
-      blocked   = 1'b0;
-      for (int older = 0; older < DEPTH - 1; older++) begin
-        if (older < age && entry_row[head + INDEX'(older)] == entry_row[candidate])
-          blocked = 1'b1;
-      end
-      if (entry_valid[candidate] && entry_merge[candidate] && !entry_read[candidate] && !blocked) begin
+      if (entry_valid[candidate] && entry_merge[candidate] && !entry_read[candidate]) begin
         read_found = 1'b1;
         read_entry = candidate;
       end
