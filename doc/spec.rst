@@ -350,7 +350,7 @@ One RE per cycle then holds for
 
    E >= E_min = 8 L_load
 
-Two slots whose blocks end close together settle after one idle period into ends spaced
+With equal E in both slots, two slots whose blocks end close together settle after one idle period into ends spaced
 L_load and E / 4 - L_load apart, and neither slot idles again when both spacings are at least
 L_load, which is the same condition. L_load is the sum of three parts:
 
@@ -363,23 +363,69 @@ L_load, which is the same condition. L_load is the sum of three parts:
      - Value
    * - L_release
      - Slot's last turn on a block to the region returned to the ingest
-     - 5 cycles in ``rmm_reader``. The region returns when the last turn's bank data has been
-       captured, together with that turn's output.
+     - 4 cycles in ``rmm_reader``. The region returns once the last turn's bank data has been
+       captured.
    * - L_ingest(K)
      - Region returned to the descriptor posted, with the encoder waiting at full rate
-     - ceil((K + 4) / 16) beats plus the write-out of ceil((N_cb + 64) / 64) words through the
-       per-bank queues. The formula is taken from the ingest's design in ``rmm_ingest``. The
-       ingest's writes have the lower priority at the banks, and a turn reads two of the four
-       banks in every cycle.
+     - ceil((K + 4) / 16) beats plus the flush of the column registers through the per-bank
+       queues (``rmm_ingest``), measured in its unit bench with no reader interference: see
+       the table below
    * - L_offer
      - Descriptor accepted to the block in a slot offer
-     - 2 cycles for a block with first = 1 or a carrier with no saved state, 3 cycles with the
-       write-back bypass, 6 cycles with a context read (``rmm_sequencer``). The context is
-       normally prefetched while the block waits, so the shorter figures apply at E_min.
+     - 2 cycles for a block with first = 1, a continuation or a carrier with no saved state,
+       4 cycles from the write-back register, 7 cycles with a context read
+       (``rmm_sequencer``)
    * - E_min(K)
      - 8 (L_release + L_ingest(K) + L_offer)
-     - Evaluated at K = 40, 1024 and 6144 with the ingest's formula once its design is
-       complete, and checked by ``test=short`` and ``test=workload`` at the stated minimum
+     - see the table below, with L_offer = 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - R
+     - L_ingest (cycles)
+     - E_min (bits)
+   * - 40
+     - 2
+     - 78
+     - 672
+   * - 512
+     - 17
+     - 109
+     - 920
+   * - 1024
+     - 33
+     - 143
+     - 1192
+   * - 2016
+     - 64
+     - 230
+     - 1888
+   * - 2048
+     - 65
+     - 224
+     - 1840
+   * - 4096
+     - 129
+     - 412
+     - 3344
+   * - 6144
+     - 193
+     - 480
+     - 3888
+
+The flush costs 73 to 154 cycles whatever the block size, because the column registers are
+read out one unit at a time. Short blocks therefore need an E far above their N_cb, and
+``test=switch`` (K = 40, E = 64 and 72) runs well below one RE per cycle. Running the
+systematic and parity packers side by side would take about 32 cycles off the flush; it is not
+built.
+
+The condition E >= E_min keeps one block loaded ahead of each slot on average. It does not
+cover two slots whose blocks end within L_load of each other: the second slot then waits for
+the region that the first one freed. With blocks of unequal E the two slots drift through such
+a coincidence from time to time, and ``test=workload`` loses about 22 turns in one of them
+(0.9975 data RE per cycle in its window, against the goal of 1.0).
 
 The short blocks are the hard case, since their beat count is small but the fixed latencies
 are not.
@@ -804,77 +850,99 @@ the analysis sees 3 and 5 mW per macro.
 Clocking and the skew schedule
 ------------------------------
 
-The ``clk_core`` tree is built from a root near the middle of the logic band. Before the tree
-is built, the nine SRAM clock pins are taken off the register tree. After it is built, they are
-fed from planned taps. Insertion delay is at most 350 ps on ``clk_core`` and ``clk_mod``, and
-skew outside the schedule at most 80 ps. Port registers stay within 30 ps of the mean arrival,
+The ``clk_core`` tree is built by the tree builder from a root near the middle of the logic
+band, of SLVT ``BUFx12f`` and ``BUFx16f`` buffers, with its wires estimated on M5. The 136
+clock gates of the carrier table and the ingest are ``ICGx4`` in SLVT, because the gated
+branches are the deepest ones and set the insertion delay. ``clk_mod`` and ``hclk`` get trees
+of their own. Insertion delay is at most 350 ps on ``clk_core`` and ``clk_mod``, and skew
+outside the schedule at most 80 ps. Port registers stay within 30 ps of the mean arrival,
 since the port budgets are set against it.
 
-The schedule moves time toward the SRAM outputs. An SRAM clocked d ps early gives its output
-side d ps more and its input side d ps less. The input side has the slack (659 ps against
-514 ps in the budget above), and an early macro clock also eases the 50 ps hold at its pins. A
-group clocked late would turn into FF hold on the address and write-data pins, so no group is
-planned late. Hold buffers are budgeted at about five per SRAM input, 1,112 inputs and about
-400 um2, or 6% of the cell area, under the 10% limit.
+Before the tree is built, the nine SRAM clock pins are taken off the clock net, so that the
+registers are balanced alone. Afterwards each SRAM gets a tap buffer beside its clock pin. The
+tap's input goes to the tree net that gives the SRAM its planned arrival at SS, and the tap's
+size trims the last few ps. Gated nets are never used for a tap.
+
+Planned offsets
+~~~~~~~~~~~~~~~
+
+We set the schedule from the placed design, with ideal clocks and placement parasitics, before
+the tree was built. The worst slack of each group (all macros of the group together) was:
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 22 11 18 18 18
+   :widths: 25 19 19 19 18
+
+   * - Group
+     - Input setup, SS
+     - Output setup, SS
+     - Input hold, SS
+     - Input hold, FF
+   * - Context
+     - 587 ps
+     - 571 ps
+     - 25 ps
+     - -14 ps
+   * - Grid
+     - 549 ps
+     - 568 ps
+     - 25 ps
+     - -13 ps
+   * - Circular buffer
+     - 624 ps
+     - 566 ps
+     - 24 ps
+     - -14 ps
+
+The SRAM paths need no time from the clock. Every output is captured in a register beside the
+pins and every input is driven from one, so both sides keep more than 540 ps at SS, and
+balancing them would move no group by more than 30 ps. What they lack is hold at FF on the
+address and write-data pins, since the macros need 50 ps of hold (55 ps with the derate of
+their typical-only view). An SRAM clocked early gains exactly that hold and pays for it in
+input setup, which can spare it. We therefore clock every group 50 ps early at SS, which
+leaves at least 490 ps of input setup and takes the FF hold at the pins to about +19 ps, so
+the hold buffers that the plan budgeted there (about five per input) are not needed.
+
+The offset is the delay of the tree stages that a tap skips, less the tap's own delay. Both
+are SLVT buffers on short wires, so the offset scales with cell delay. On a trial tree built
+with these cells, the mean register arrival was 307 ps at SS and 207 ps at FF, a ratio of
+0.67, which gives 33 ps at FF for the 50 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 17 45
 
    * - Group
      - Members
-     - Direction
-     - Planned offset, SS / FF
-     - Built from
-     - Achieved offset, SS / FF
+     - Planned, SS / FF
+     - Reason
    * - Context
-     - ``u_context_ram/u_macro``
-     - Early
-     - Set from the first placed design
-     - Set with the offset
-     - From the routed design
+     - ``u_context_ram.u_macro``
+     - -50 / -33 ps
+     - Input hold at FF; both sides have over 540 ps of setup
    * - Grid
      - ``u_grid_bank0`` to ``3``, ``u_macro``
-     - Early
-     - Set from the first placed design
-     - Set with the offset
-     - From the routed design
+     - -50 / -33 ps
+     - As above
    * - Circular buffer
      - ``u_cbuf_bank0`` to ``3``, ``u_macro``
-     - Mean or early
-     - Set from the first placed design
-     - Set with the offset
-     - From the routed design
+     - -50 / -33 ps
+     - As above
    * - Loop
      - Reader position-loop registers
-     - Mean
      - 0 / 0 ps
-     - The register tree
-     - From the routed design
+     - On the register tree at the mean, since borrowed skew would come back around the loop
    * - Ports
      - West, east and AHB port registers
-     - Mean
      - 0 / 0 ps, within 30 ps
-     - The register tree
-     - From the routed design
+     - On the register tree at the mean, since the port budgets count from it
 
-Each group's offset is set from the first placed design, before the tree is built, in these
-steps:
-
-#. With ideal clocks, report for every macro of the group the worst setup slack on its input
-   side (register to pin) and on its output side (pin to capture register).
-#. Take the offset d that balances the group's worst input and output slack, d = (input slack -
-   output slack) / 2, with d at least 0 so that no group is late, and check the hold at the
-   group's input pins with that offset.
-#. Build the offset from the cells and wire of the tap, and predict it at SS and at FF from
-   those cells and that wire. An offset made of cell delay shrinks to about half at FF
-   (``BUFx12f`` is 44 ps at SS and 21 ps at FF), and ASAP7 has one RC set, so only wire keeps
-   its value. Each corner therefore has its own planned figure.
-#. Write the figures into the table above.
-
-After routing, the project's clock script reports the achieved offset of each group at SS and
-FF against its planned figure. Each must lie within 15 ps of its own corner's plan. The
-hand-off carries the table with planned and achieved offsets.
+An early SRAM also launches its read data early, but the 196 ps of the fastest derated access
+keeps the capture registers' hold far from a miss. The planned figures live in
+``flow/settings.tcl``, which the tree stage and the clock-schedule check both read. After
+routing, ``scripts/clock_schedule.tcl`` reports each SRAM's achieved offset at SS and FF
+against its own corner's plan, with 15 ps allowed, along with insertion delay and skew outside
+the schedule (``make clock_schedule``, part of ``make signoff``).
 
 Scan
 ----

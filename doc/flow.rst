@@ -1,0 +1,125 @@
+Implementation flow
+===================
+
+The block is built by make from the project's own Yosys and OpenROAD Tcl, one script per
+stage. Each stage reads the database of the one before it and writes its own under
+``build/rmm/``, so a changed script or constraint reruns only that stage and those after it.
+Settings are kept by stage in ``flow/settings.tcl``. The kit is read where it is installed
+(``$FLOW_HOME/platforms/asap7``), and the slow-corner Liberty is unpacked into
+``build/rmm/lib`` for Yosys and ABC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - database
+     - what it does
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - ``1_synth.v``
+     - read_slang, flat synthesis at SS with prefix adders, flops mapped to DFFHQNx1, ABC
+       with a delay target of one core period, LVT first
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``
+     - synthesis buffers removed, core sized from the scan netlist, macro row, keep-out,
+       rows, taps and pins
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+     - M1 and M2 rails, M5 to M9 straps (M8 and M9 are the supply pins), SRAM grids on M4
+       to M5, grid and supply checks
+   * - ``scan``
+     - ``flow/scan_replace.tcl``
+     - ``4_scan.odb``
+     - every DFFHQNx1 becomes SDFHx1 of its flavor under the same name, SE on ``scan_en``
+   * - ``global_place``
+     - ``flow/global_place.tcl``
+     - ``5_1_global_place.odb``
+     - timing-driven global placement, then legalized
+   * - ``stitch``
+     - ``flow/scan_stitch.tcl``
+     - ``5_2_stitch.odb``
+     - chains by clock domain and location, constraint check
+   * - ``place``
+     - ``flow/detail_place.tcl``
+     - ``5_3_place.odb``
+     - port buffers, repair_design, legalization, setup repair, reports
+
+The clock tree, routing and final stages follow as ``6_cts``, ``7_route`` and ``8_final``,
+whose database and GDS ``signoff/rmm.toml`` already names. ``make ci`` runs the bench
+checks, the flow to ``5_2_stitch.odb``, ``signoff run --early`` on it and
+``scripts/check_floorplan.tcl``.
+
+The flow stops with an error on any of these:
+
+- an SDC query that matches nothing (``scripts/check_log.py`` reads each stage's log),
+- an endpoint, input or output that ``check_setup`` finds unconstrained,
+- a macro outside the core, unfixed, overlapping another or the keep-out,
+- a supply pin without a net, or a supply net in more than one piece.
+
+Floorplan
+---------
+
+The core area is the synthesized cell area with every flop counted as its scan twin, plus the
+9,983 um2 of SRAMs, divided by the starting utilization of 0.53, plus the 625 um2 keep-out. The
+core is 3:2 with its long side east-west, and the die has a 2.16 um margin for the pins.
+
+- The nine SRAMs stand along the south edge with their pin edges upright. From west to east:
+  the circular-buffer pair as two stacks of two banks, room for the reader, the first grid
+  pair, a 12 um channel, the context SRAM centred under the keep-out, and the second grid pair.
+  In each pair the western macro is mirrored (MY), so both pin edges face the shared 12 um
+  channel. Macros are found by master name and placed in name order.
+- The keep-out is 25 x 25 um, centred on the long axis two thirds of the way from the west
+  edge. It has a placement blockage, and the rows through it are split. Its routing blockages
+  on M1 to M4 stand one site inside the placement blockage, since the rails along its edges are
+  shared with the rows outside.
+- ``s_axis_*`` pins are on the west edge and ``m_axis_*`` on the east edge, both above the
+  macro row. ``ahb_*`` takes the middle third of the north edge, and the clocks, resets and
+  test ports the rest of it. The south edge has no pins.
+
+Scan
+----
+
+Chains 0 to 5 are on clk_core, 6 on clk_mod and 7 on hclk. Flops are taken in bands 20 rows
+high, west to east and back, and each domain's run is cut into its chains. A chain ends only on
+a flop whose data comes from its own domain, so no synchronizer's first stage drives a scan
+output. The four flops of the reset synchronizers have an asynchronous clear and no scan twin.
+The tied-off scan outputs are rewired to the chain ends.
+
+Constraints
+-----------
+
+``constraints/rmm_func.sdc`` and ``constraints/rmm_shift.sdc`` are in ps and fF. Port budgets
+count from the mean clock arrival (``at_mean_arrival``), and the SDC is read again once the
+tree is built with ``::clock_tree_built`` set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - mode
+     - reason
+   * - ``set_max_delay -ignore_clock_latency`` 888 ps between clk_core and clk_mod and between
+       clk_core and hclk, each direction, with ``set_false_path -hold``
+     - both
+     - every crossing is a two-flop synchronizer, a Gray pointer or data held under a
+       synchronized handshake, so one period of the faster clock keeps a pointer or held word
+       within one capture edge
+   * - ``set_max_delay`` 2,888 ps from ``hresetn`` to clk_core
+     - both
+     - hresetn arrives with the 2.0 ns bus budget and enters the core only through its
+       synchronizer
+   * - ``set_max_delay`` 500 ps from ``rst_core_n`` and ``rst_mod_n``, with ``set_false_path
+       -hold``
+     - both
+     - asserted asynchronously into the reset synchronizers (and into the hclk synchronizer of
+       the core reset), so only the wire from the pin is bounded
+   * - case analysis on ``test_mode`` and ``scan_en``
+     - both
+     - 0 in func, 1 in shift
+
+In func the scan ports get a token budget of 100 ps against their chain's clock, which
+``signoff/rmm.toml`` states beside hresetn's 2.0 ns, since the specification gives neither a
+functional budget.

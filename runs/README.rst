@@ -1,0 +1,46 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is setup at the slow
+corner in ps. Placement figures use ideal clocks and placement parasitics. A figure that does not exist at
+that stage reads none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``trial_synthesis``
+     - first unit set
+     - synthesis, widths 16, 32, 48
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 10,116 to 10,981 (macros aside)
+   * - ``trial_w32_place``
+     - first unit set, width 32
+     - detailed placement and repair
+     - -150.4
+     - -146,810
+     - not analysed
+     - none
+     - none
+     - 13,206
+   * - ``place_w16``
+     - ``8a433ae``, width 16
+     - detailed placement and repair
+     - 0 (worst +6.5)
+     - 0
+     - not analysed
+     - none
+     - none
+     - 15,533
