@@ -60,6 +60,9 @@ Two causes stood out in the paths.
 * The reader's window path from the slot's group count to the window register runs through
   36 cells, about 990 ps.
 
-The fix for the first was put into the flow (fanout limit, so that repair builds trees). The
-second went to the reader's RTL, together with the sequencer's lookup through the carrier
-table and the 32-bit performance counter. The width was set to 16 in the same step.
+Global placement was made timing-driven, which on this netlist alone took the worst slack to
+-100 ps and the total to -28 ns. The reset chain was then removed in the RTL: the carrier
+table's configuration went behind clock gates, so the reset reaches only gate enables, and the
+grid writer applies its reset after the fill adder. The logic depth went to the reader's RTL,
+together with the sequencer's lookup through the carrier table and the 32-bit performance
+counter. The width was set to 16 in the same step. The outcome is in ``place_w16``.
