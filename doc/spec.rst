@@ -773,16 +773,18 @@ The outline is a 3:2 rectangle, long side east-west, at 53% starting utilization
    core area = (cell area after scan replacement + 9,983 um2 of macros) / 0.53 + 625 um2
 
 The macro area is the LEF outlines of the nine SRAMs. Cell area counts every flop as its scan
-flop, since that replaces it before placement. The 625 um2 is the keep-out. With an
-estimate of 7,000 um2 of cells this gives 32,670 um2, a core of about 222 x 148 um. The
-floorplan stage recomputes the outline from the first synthesis and prints it.
+flop, since that replaces it before placement. The 625 um2 is the keep-out. The plan's
+estimate of 7,000 um2 of cells gave a core of about 222 x 148 um. The synthesized netlist of
+run ``place_w16`` holds 15,129 um2 of cells counted this way, which gives 48,041 um2, a core of
+268.38 x 179.01 um and a die of 272.70 x 183.33 um with the 2.16 um pin margin. The floorplan
+stage recomputes the outline from each synthesis and prints it.
 
 Macro row
 ~~~~~~~~~
 
 All nine SRAMs stand in one row along the south edge with their long side north-south. A
 pair's two pin edges face a shared 12 um channel, so the western macro of a pair is mirrored.
-At a 222 x 148 um core the row reads, west to east:
+In run ``place_w16`` the row reads, west to east (x of the core, which starts at 2.16 um):
 
 .. list-table::
    :header-rows: 1
@@ -792,31 +794,30 @@ At a 222 x 148 um core the row reads, west to east:
      - x (um)
      - Note
    * - Circular-buffer pair (two stacks of two banks)
-     - 2 to 47
-     - Banks 0 and 1 mirrored to the west, 2 and 3 to the east
+     - 4.2 to 49.6
+     - Banks 0 and 1 mirrored (MY) on the west stack, 2 and 3 on the east stack
    * - Reader room
-     - 47 to 73
+     - 49.6 to 107.0
      - Free room for the reader's capture registers and compactor
    * - First grid pair
-     - 73 to 119
-     - Banks 0 and 1
+     - 107.0 to 152.4
+     - Bank 0 mirrored, bank 1 as drawn
    * - Context pin channel
-     - 119 to 131
+     - 152.4 to 164.4
      - The context SRAM's 521 pins lie on its west edge
    * - Context SRAM
-     - 131 to 164
+     - 164.4 to 197.7
      - Centred under the keep-out, 46.8 um tall
    * - Second grid pair
-     - 166 to 212
-     - Banks 2 and 3
+     - 199.7 to 245.1
+     - Bank 2 mirrored, bank 3 as drawn
 
 The keep-out, 25 x 25 um, holds the slice's process monitor and thermal sensor, which the top
-places there. It is centred on the long axis two thirds of the way from the west edge (x 135 to
-160, y 61 to 86 at this core). It carries a placement blockage and routing blockages on M1 to
-M4, so routing above M4 may cross it. Every 84 um grid bank overlaps its rows, so none can stand
-in its column, but the context SRAM fits beneath it with 14 um to spare. The east end of the
-second grid pair lies at 2W / 3 + 64 um, so the row fits a core width W of about 200 um or
-more. The floorplan stage stops with an error when it does not fit.
+places there. It is centred on the long axis two thirds of the way from the west edge (x 168.6
+to 193.6, y 79.1 to 104.2 in run ``place_w16``). It carries a placement blockage and routing
+blockages on M1 to M4, so routing above M4 may cross it. Every 84 um grid bank overlaps its
+rows, so none can stand in its column, but the context SRAM fits beneath it with 30 um to
+spare. The floorplan stage stops with an error when the row does not fit.
 
 Logic band and pins
 ~~~~~~~~~~~~~~~~~~~
@@ -1023,10 +1024,8 @@ Status of the figures
 * The compactor-width table comes from ``python3 model/derive_width.py`` on the current model.
   ``python3 model/test_model.py`` passes its 21 tests, including the check that
   ``tests/cases`` matches the model.
-* The core size, macro positions and timing budgets are estimates from the assumed 7,000 um2 of
-  cells and the typical-only SRAM views. No synthesis or placement has been run yet. The first
-  synthesis sets the outline, the first placed design sets the skew schedule, and both are
-  recorded in ``runs/``.
-* The ingest's load latency is taken from its RTL when that is complete. Until then E_min is
-  given only by its formula. The reader and sequencer latencies above are read from their RTL
-  as it stands and have not yet been measured in simulation.
+* The core size and macro positions come from run ``place_w16`` (commit ``8a433ae``). The
+  timing budgets rest on the typical-only SRAM views and are estimates.
+* The ingest's load latencies were measured in its unit bench with no reader interference.
+  The reader and sequencer latencies are read from their RTL and checked by their unit
+  benches, not by the top-level bench.
