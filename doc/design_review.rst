@@ -84,7 +84,7 @@ First review
      - Throughput figure counted over busy cycles only
      - major
      - Two free-running counters captured by one snapshot command
-     - ``test=workload`` prints ``FIGURE data_re_per_cycle``. It reads 0.9963 against the goal
+     - ``test=workload`` prints ``FIGURE data_re_per_cycle``. It reads 0.9975 against the goal
        of 1.0, listed: a slot idles once for about 22 turns when both slots' blocks end within
        one load latency of each other
    * - 12
