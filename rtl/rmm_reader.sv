@@ -455,12 +455,17 @@ module rmm_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cb_rd_row <= 32'd0;
-    end else if (s1_turn) begin
-      cb_rd_row[8*s1_word[1:0] +: 8] <= s1_word[9:2];
-      cb_rd_row[8*s1_word_next[1:0] +: 8] <= s1_word_next[9:2];
+  // One register per bank, so that no two writes share a dynamic part-select. Yosys merged two
+  // such writes to one vector into a whole-vector write and lost the first row.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_row
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cb_rd_row[8*bank +: 8] <= 8'd0;
+      end else if (s1_turn && s1_word[1:0] == 2'(bank)) begin
+        cb_rd_row[8*bank +: 8] <= s1_word[9:2];
+      end else if (s1_turn && s1_word_next[1:0] == 2'(bank)) begin
+        cb_rd_row[8*bank +: 8] <= s1_word_next[9:2];
+      end
     end
   end
 
