@@ -59,7 +59,8 @@ First review
      - One shadow register for two slots loses turns when switches coincide
      - major
      - A prefetch pool that either slot takes from, reads ahead of writes
-     - ``test=switch`` (K = 40, E = 64 and 72). It fails and is listed: the run gives about 0.12
+     - ``test=switch`` (K = 40, E = 64 and 72) and the goal on its figure
+       ``switch_data_re_per_cycle``. The goal fails and is listed: the run gives about 0.12
        data RE per cycle, because E = 64 and 72 lie far below the least E for K = 40 (the
        ingest's load latency, see the specification), and three regions cannot cover two slots
        whose blocks end together

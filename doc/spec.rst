@@ -980,7 +980,9 @@ RTL's author.
        activity for power.
    * - ``short``
      - short
-     - K = 40 with F of 1 to 7 at every rv, E of 2 to 600 (N_cb = 192), three modulations
+     - K = 40 with F of 1 to 7 at every rv, E of 2 to 600 (N_cb = 192), three modulations,
+       replayed over all 64 carriers in three rotations with segments of 16 words, carrier
+       STATUS checked while segments fill and drain
    * - ``long``
      - long
      - K = 6144 (R = 193, odd) with F of 5 to 63 at every rv, E of 18,536 to 37,200
@@ -988,10 +990,12 @@ RTL's author.
    * - ``switch``
      - switch
      - Two carriers at K = 40, E = 64 and 72, whose block ends drift through each other.
-       Fails below 1.0 data RE per cycle.
+       Prints ``FIGURE switch_data_re_per_cycle``, which a goal of the sign-off
+       configuration holds at 1.0 or more
    * - ``qpsk_grid``
      - qpsk_grid
-     - Four QPSK carriers whose blocks are larger than their segments, run to completion
+     - Four QPSK carriers whose blocks are larger than their segments, run to completion,
+       with the east port held for about 4,000 ``clk_mod`` cycles until the west port stops
    * - ``host``
      - host
      - An update of a busy carrier (refused, new ``c_init`` from its next first block) and of

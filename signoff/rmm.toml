@@ -118,6 +118,23 @@ scheme = "qualified"
 from = ["u_fifo.entries"]
 reason = "FIFO words are read only behind the synchronized write pointer"
 
+# GOALS
+# The rate with two carriers alternating on short blocks (design review, finding 7).
+[[goal]]
+figure = "bench_switch_data_re_per_cycle"
+min = 1.0
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rmm_ingest"
+text = ["default: state <= IDLE;"]
+reason = "the load state takes only its five coded values, so no input reaches the default item"
+
+[[coverage.exclude]]
+module = "rmm_ingest"
+text = ["if (desc_ready)"]
+reason = "the sequencer frees a region's table entry when a slot takes its block, before the reader can return the region, so the entry is always free when the ingest posts the next block there"
+
 [power]
 mode = "func"
 
