@@ -1,0 +1,43 @@
+Mutant baseline on the RTL as Yosys reads it
+============================================
+
+The first mutant run stopped before drawing any mutant. With no mutant on, every bench run
+failed on the netlist that the check builds from the RTL through Yosys, while the same runs
+passed on the RTL in Verilator::
+
+   ERROR mutants      0 of 1 items passed, 118 s
+           error run: with no mutant on, run test=workload of rmm_tb does not pass on the RTL
+           as Yosys reads it: BENCH FAIL: 21 errors in run workload
+
+Each unit was then replaced, one at a time, by its own Yosys reading inside the otherwise
+unchanged RTL. Only ``rmm_reader`` failed. A trace of its bank requests showed the second
+block of ``test=short`` (region 1, rows from 0x55) read from row 0::
+
+   RTL      RDREQ 771000 0110 00555500
+   Yosys    RDREQ 771000 0110 00000000
+
+The reader wrote ``cb_rd_row`` with two dynamic part-selects in one process, one for each
+bank of the window. In the Yosys reading the second write took the whole vector, so only one
+bank's row survived. Each bank's row now has its own register with a static select
+(commit ``63c37b1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Runs passing on the Yosys reading
+     - 0 of 11
+     - 10 of 11 (switch then failed on its rate; it is now a goal)
+   * - Mutants, all modules
+     - not drawn
+     - past the bar
+   * - Mutants, control logic
+     - not drawn
+     - past the bar
+
+The sign-off run on commit ``ca39dbb`` gave bench 16 of 16, coverage 99.7% of lines and
+99.6% of branches (three points excluded with reasons), and both mutant bars met, with six
+survivors that the bench is being extended to catch. The synthesized netlist comes from the
+same Yosys front end, so every placed database built before ``63c37b1`` carries this fault.
