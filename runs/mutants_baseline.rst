@@ -17,9 +17,10 @@ block of ``test=short`` (region 1, rows from 0x55) read from row 0::
    Yosys    RDREQ 771000 0110 00000000
 
 The reader wrote ``cb_rd_row`` with two dynamic part-selects in one process, one for each
-bank of the window. In the Yosys reading the second write took the whole vector, so only one
-bank's row survived. Each bank's row now has its own register with a static select
-(commit ``63c37b1``).
+bank of the window. Yosys writes such a target as ``x[$signed(b) +: 32]`` with a negative
+base, which Verilator 5.046 evaluates unshifted, while Icarus gives the bits that the language
+requires. Only one bank's row then survived in simulation. Each bank's row now has its own
+register with a static select (commit ``63c37b1``).
 
 .. list-table::
    :header-rows: 1
@@ -39,5 +40,5 @@ bank's row survived. Each bank's row now has its own register with a static sele
 
 The sign-off run on commit ``ca39dbb`` gave bench 16 of 16, coverage 99.7% of lines and
 99.6% of branches (three points excluded with reasons), and both mutant bars met, with six
-survivors that the bench is being extended to catch. The synthesized netlist comes from the
-same Yosys front end, so every placed database built before ``63c37b1`` carries this fault.
+survivors that the bench is being extended to catch. Whether the gate netlists built before
+``63c37b1`` were affected was not checked; the rewrite removes the construct either way.
