@@ -110,9 +110,17 @@ module rmm_async_fifo (
       m_axis_tvalid <= 1'b0;
   end
 
+  // tlast is a control output, so it is cleared by the reset, and the data bits are not
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n)
+      m_axis_tlast <= 1'b0;
+    else if (load)
+      m_axis_tlast <= entries[read_bin[3:0]][48];
+  end
+
   always_ff @(posedge rd_clk) begin
     if (load)
-      {m_axis_tlast, m_axis_tdata} <= entries[read_bin[3:0]];
+      m_axis_tdata <= entries[read_bin[3:0]][47:0];
   end
 
 endmodule
