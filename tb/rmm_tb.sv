@@ -732,6 +732,25 @@ module rmm_tb;
     if (mod_reset_acted && !rst_mod_n && m_axis_tready)
       east_reset_hits++;
 
+  // west port held through the core reset synchronizer
+  // The synchronizer releases on the second clk_core edge after rst_core_n rises, and the tready
+  // flop leaves its synchronous reset one edge later, so the port is low at the first three edges.
+  int core_release_edges = 3;
+  int west_release_hits = 0;
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      core_release_edges <= 0;
+    else if (core_release_edges < 3)
+      core_release_edges <= core_release_edges + 1;
+
+  west_release_check: assert property (@(posedge clk_core) core_reset_acted && rst_core_n && core_release_edges < 3
+      |-> !s_axis_tready)
+    else report_error("s_axis_tready high within the two clk_core cycles of the core reset synchronizer");
+  west_release_cover: cover property (@(posedge clk_core) core_reset_acted && rst_core_n && core_release_edges < 3);
+  always @(posedge clk_core)
+    if (core_reset_acted && rst_core_n && core_release_edges < 3)
+      west_release_hits++;
+
   // filler count
   filler_check: assert property (@(posedge clk_mod) compare_valid && compare_filler |-> compare_match)
     else report_error("RE read across skipped NULL positions differs from the model");
@@ -778,6 +797,7 @@ module rmm_tb;
     count_cover("east_hold", east_hold_hits);
     count_cover("west_reset", west_reset_hits);
     count_cover("east_reset", east_reset_hits);
+    count_cover("west_release", west_release_hits);
     count_cover("filler", filler_hits);
     count_cover("wrap", wrap_hits);
     count_cover("error_start", error_start_hits);
@@ -1049,11 +1069,15 @@ module rmm_tb;
   int step_done = 0;
   bit step_is_reset;
   logic [3:0] step_flags;
+  int step_idle_carrier = -1;            // idle check instead, for carriers 0 to 63
+  bit idle_taken = 1'b0;
 
   initial begin
     forever begin
       wait (step_request != step_done);
-      if (step_is_reset)
+      if (step_idle_carrier >= 0)
+        check_idle(step_idle_carrier);
+      else if (step_is_reset)
         pulse_resets_now(step_flags[0], step_flags[1], step_flags[2], step_flags[3]);
       else
         start_traffic_now(step_flags[0]);
@@ -1062,10 +1086,24 @@ module rmm_tb;
   end
 
   task automatic post_step(input bit is_reset, input logic [3:0] flags);
+    step_idle_carrier = -1;
     step_is_reset = is_reset;
     step_flags = flags;
     step_request++;
     wait (step_done == step_request);
+  endtask
+
+  // Idle checks are posted here too, because several run tasks would otherwise each inline a whole
+  // command. The run process and a forked check can post one at the same time.
+  task automatic expect_idle(input int carrier);
+    while (idle_taken)
+      @(negedge hclk);
+    idle_taken = 1'b1;
+    step_idle_carrier = carrier;
+    step_request++;
+    wait (step_done == step_request);
+    step_idle_carrier = -1;
+    idle_taken = 1'b0;
   endtask
 
   task automatic start_traffic(input bit with_spare);
@@ -1144,6 +1182,14 @@ module rmm_tb;
       stall_when(16);
     join_none
     measure("switch_data_re_per_cycle", 12, 0, expect_data / 3, ratio, cycles, data_res);
+
+    // long east holds against the trickle
+    // Each hold outlasts the time the two carriers need to fill the FIFO, so the readout often
+    // finishes its last word just as it is blocked, and the next word lands in an empty ring.
+    while (beat_index < beat_count || expect_left > 0) begin
+      stall_east(200 + $urandom_range(100));
+      repeat (20 + $urandom_range(40)) @(posedge clk_mod);
+    end
     finish_traffic();
   endtask
 
@@ -1200,7 +1246,45 @@ module rmm_tb;
     repeat (400) @(posedge clk_mod);
     for (int k = 0; k < 3; k++)
       check_state(case_to_port[k], int'(expect_count[k]) - int'(received[k]));
+    check_neighbors();
     ready_low = 1'b0;
+  endtask
+
+  // Idle carriers outside the round that differ from a running one only in bit 0 must read idle
+  // while the slots are stalled on the full segments.
+  task automatic check_neighbors();
+    int neighbor;
+    for (int k = 0; k < 3; k++) begin
+      neighbor = case_to_port[k] ^ 1;
+      if (port_to_case[neighbor] == spare_carrier)
+        expect_idle(neighbor);
+    end
+  endtask
+
+  // A carrier whose REs have all arrived must read idle while the other carriers of the round still
+  // run, although a slot keeps the carrier of its last word after that word is closed.
+  int drain_checks = 0;
+
+  task automatic check_drained();
+    bit checked [3];
+    int ports [3];
+    int left;
+    for (int k = 0; k < 3; k++) begin
+      checked[k] = 1'b0;
+      ports[k] = case_to_port[k];
+    end
+    left = 3;
+    while (left > 0) begin
+      @(posedge clk_mod);
+      for (int k = 0; k < 3; k++)
+        if (!checked[k] && received[k] >= expect_count[k]) begin
+          checked[k] = 1'b1;
+          left--;
+          if (expect_left > 0)
+            expect_idle(ports[k]);
+        end
+    end
+    drain_checks++;
   endtask
 
   // The short case runs on carriers 0 to 2 and is then replayed three carriers at a time until every
@@ -1211,14 +1295,28 @@ module rmm_tb;
   // not run since the core reset has no saved state and starts a new codeword even with first = 0, so
   // in the first pass such carriers get their first block with the flag clear.
   task automatic run_carriers();
+    int previous [3];
     configure_backwards = 1'b1;
     for (int round = 0; round < 3 * ROUNDS; round++) begin
       if (round > 0)
-        for (int k = 0; k < 3; k++)
+        for (int k = 0; k < 3; k++) begin
           configure(case_to_port[k], '0, 1'b0);
+          previous[k] = case_to_port[k];
+        end
       map_carriers(3 * (round % ROUNDS), 3, round / ROUNDS);
       opening_first_clear = round > 0 && round < ROUNDS - 1;
       start_traffic(1'b0);
+
+      // idle checks while blocks run
+      // The previous round's carriers are checked as the first blocks of this round enter the
+      // slots. Rounds 21 and 22 share carriers 0 and 1, which are skipped.
+      if (round > 0)
+        for (int k = 0; k < 3; k++)
+          if (port_to_case[previous[k]] == spare_carrier)
+            expect_idle(previous[k]);
+      fork
+        check_drained();
+      join_none
       for (int part = round < ROUNDS ? 1 : 3; part < 4; part++) begin
         while (outputs_epoch < part * expect_total / 4)
           @(posedge clk_mod);
@@ -1227,6 +1325,8 @@ module rmm_tb;
         hold_and_check();
       end
       finish_traffic();
+      while (drain_checks <= round)
+        @(posedge clk_mod);
       for (int k = 0; k < 3; k++)
         check_idle(case_to_port[k]);
     end
@@ -1361,17 +1461,26 @@ module rmm_tb;
     set_up = 1'b1;
   end
 
+  // Each group of runs has a process of its own, to keep every generated process small enough
+  // for the sign-off command's coverage build.
   initial begin
     wait (set_up);
-    if (test_name inside {"workload", "switch", "backpressure", "short", "long", "host", "qpsk_grid"}) begin
+    if (test_name inside {"workload", "switch", "backpressure", "long", "host", "qpsk_grid"}) begin
       case (test_name)
         "workload": run_workload();
         "switch": run_switch();
         "backpressure": run_backpressure();
         "qpsk_grid": run_grid();
-        "short": run_carriers();
         default: run_plain();
       endcase
+      close_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "short") begin
+      run_carriers();
       close_run();
     end
   end
