@@ -42,3 +42,21 @@ The sign-off run on commit ``ca39dbb`` gave bench 16 of 16, coverage 99.7% of li
 99.6% of branches (three points excluded with reasons), and both mutant bars met, with six
 survivors that the bench is being extended to catch. Whether the gate netlists built before
 ``63c37b1`` were affected was not checked; the rewrite removes the construct either way.
+
+Survivors
+---------
+
+Of the six survivors of that run, the bench now catches three (commit ``47b94b2``): an early
+release of the core reset synchronizer (mutant 17, by the check that ``s_axis_tready`` stays
+low for three ``clk_core`` edges after release), a wrong bit in the grid writer's open-word
+busy flag (22, by STATUS of drained carriers, a catch that rests on this bench's timing), and a
+stale comb phase in the readout (91, by east holds in the switch run). The run on that commit
+gave 29 of 30 mutants over all modules and 18 of 20 in control logic. The three left cannot
+be shown at a port:
+
+* 3: the state register's POST state waits on ``desc_ready``, which is always 1 there, since
+  the sequencer frees a region's table entry before the reader can return the region.
+* 99: bank 2's merge-read search starting at entry 1 only swaps the order of two waiting
+  merge reads, and the word written is the same.
+* 110: the scrambler's held ``sc_block_last`` is read only while ``sc_valid`` is high, and
+  the mutant changes it only while ``sc_valid`` is low.
