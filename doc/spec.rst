@@ -945,6 +945,58 @@ routing, ``scripts/clock_schedule.tcl`` reports each SRAM's achieved offset at S
 against its own corner's plan, with 15 ps allowed, along with insertion delay and skew outside
 the schedule (``make clock_schedule``, part of ``make signoff``).
 
+Achieved offsets
+~~~~~~~~~~~~~~~~
+
+No routed layout exists yet. On the tree stage's database (run ``clock_tree``, placement
+parasitics with clock wires on M5), the check reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - SRAM
+     - Plan SS
+     - Achieved SS
+     - Plan FF
+     - Achieved FF
+     - Within 15 ps
+   * - ``u_cbuf_bank0`` and ``2``
+     - -50
+     - -54
+     - -33
+     - -40
+     - yes
+   * - ``u_cbuf_bank1`` and ``3``
+     - -50
+     - -39
+     - -33
+     - -33
+     - yes
+   * - ``u_context_ram``
+     - -50
+     - -59
+     - -33
+     - -55
+     - no, 22 ps early at FF
+   * - ``u_grid_bank0`` and ``1``
+     - -50
+     - -42
+     - -33
+     - -37
+     - yes
+   * - ``u_grid_bank2`` and ``3``
+     - -50
+     - -46
+     - -33
+     - -42
+     - yes
+
+The context SRAM's tap is the smallest buffer (``BUFx2``) on a long branch, and that
+combination shrinks less at FF than the tree stages it stands in for. At the same stage the
+mean register arrival of ``clk_core`` is 311 ps at SS and 209 ps at FF, the latest 342 ps at
+SS, and the skew outside the schedule 58 ps at SS and 56 ps at FF.
+
 Scan
 ----
 
@@ -956,6 +1008,28 @@ domain, so no lockup latches are needed. No chain ends on a synchronizer's first
 stage drives only its second stage. The flops of the two reset synchronizers keep their
 asynchronous clear and are left out of the chains. The scan ports stand in the RTL with
 ``scan_out`` tied low until stitching.
+
+In run ``place_w16`` the chains hold 22,783 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 5
+     - ``clk_core``
+     - 3,743 (chain 0) and 3,744 (chains 1 to 5)
+   * - 6
+     - ``clk_mod``
+     - 63
+   * - 7
+     - ``hclk``
+     - 257
+
+The longest chain takes 3,744 shift cycles, 37.4 us at the 100 MHz shift clock.
+``scripts/scan_shift.py`` shifts a pattern through every chain of a netlist written from the
+layout and checks each scan output after exactly the chain's length.
 
 Verification
 ------------
