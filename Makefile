@@ -15,7 +15,7 @@ SETTINGS := flow/settings.tcl
 SDC      := constraints/rmm_func.sdc constraints/rmm_shift.sdc
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan pdn scan global_place stitch place ci early check_floorplan bench signoff clean FORCE
+.PHONY: all synth floorplan pdn scan global_place stitch place cts global_route route final gds ci early check_floorplan bench clock_schedule signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -59,6 +59,18 @@ $(eval $(call stage,4_scan.odb,$(BUILD)/3_pdn.odb,scan_replace))
 $(eval $(call stage,5_1_global_place.odb,$(BUILD)/4_scan.odb,global_place,$(SDC)))
 $(eval $(call stage,5_2_stitch.odb,$(BUILD)/5_1_global_place.odb,scan_stitch,$(SDC)))
 $(eval $(call stage,5_3_place.odb,$(BUILD)/5_2_stitch.odb,detail_place,$(SDC)))
+$(eval $(call stage,6_1_tree.odb,$(BUILD)/5_3_place.odb,clock_tree,$(SDC)))
+$(eval $(call stage,6_cts.odb,$(BUILD)/6_1_tree.odb,clock_taps,$(SDC)))
+$(eval $(call stage,7_1_global_route.odb,$(BUILD)/6_cts.odb,global_route,$(SDC)))
+$(eval $(call stage,7_2_detail_route.odb,$(BUILD)/7_1_global_route.odb,detail_route))
+$(eval $(call stage,8_final.odb,$(BUILD)/7_2_detail_route.odb,final,$(SDC)))
+
+# The DEF, netlist, SDC and SPEF come out of the final stage beside its database.
+$(BUILD)/8_final.def $(BUILD)/8_final.v $(BUILD)/8_final.sdc $(BUILD)/8_final.spef: $(BUILD)/8_final.odb
+
+$(BUILD)/8_final.gds: $(BUILD)/8_final.def flow/stream_gds.py
+	$(PYTHON) flow/stream_gds.py $(BUILD)/8_final.def $@ $(DESIGN) > $(BUILD)/logs/8_gds.log 2>&1 || \
+	  { tail -n 20 $(BUILD)/logs/8_gds.log; exit 1; }
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -66,10 +78,15 @@ scan: $(BUILD)/4_scan.odb
 global_place: $(BUILD)/5_1_global_place.odb
 stitch: $(BUILD)/5_2_stitch.odb
 place: $(BUILD)/5_3_place.odb
+cts: $(BUILD)/6_cts.odb
+global_route: $(BUILD)/7_1_global_route.odb
+route: $(BUILD)/7_2_detail_route.odb
+final: $(BUILD)/8_final.odb
+gds: $(BUILD)/8_final.gds
 
 # CHECKS
 bench:
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: $(BUILD)/5_2_stitch.odb
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(BUILD)/5_2_stitch.odb --out build/signoff/early
@@ -79,10 +96,69 @@ check_floorplan: $(BUILD)/5_2_stitch.odb
 
 ci: bench stitch early check_floorplan
 
-signoff:
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
+clock_schedule: $(BUILD)/8_final.odb $(BUILD)/8_final.spef
+	status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB=$(BUILD)/8_final.odb SPEF=$(BUILD)/8_final.spef \
+	    $(OPENROAD) -log $(BUILD)/logs/clock_schedule_$$corner.log scripts/clock_schedule.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Every level from the placed design to GDS, the sign-off command, then the project's own checks.
+signoff: $(BUILD)/8_final.gds views
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS); status=$$?; \
+	  $(MAKE) clock_schedule || status=1; \
+	  $(MAKE) own_checks || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# OWN CHECKS
+# What the sign-off command does not measure. scan_shift and layout_figures take ODB=<database>.
+# own_checks takes the final database, or else the placed one written last.
+PLACED_DBS = $(wildcard $(BUILD)/5_3_place.odb $(BUILD)/6_*.odb $(BUILD)/7_*.odb)
+OWN_ODB = $(or $(wildcard $(BUILD)/8_final.odb),$(if $(PLACED_DBS),$(firstword $(shell ls -t $(PLACED_DBS)))))
+
+.PHONY: xcheck scan_shift layout_figures own_checks
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py
+
+scan_shift:
+	@test -n "$(ODB)" || { echo "scan_shift: give the database as ODB=..."; exit 1; }
+	$(PYTHON) scripts/scan_shift.py $(ODB)
+
+layout_figures:
+	@test -n "$(ODB)" || { echo "layout_figures: give the database as ODB=..."; exit 1; }
+	ODB=$(ODB) openroad -no_init -exit scripts/layout_figures.tcl
+
+own_checks:
+	@test -n "$(OWN_ODB)" || { echo "own checks: no placed database in $(BUILD)"; exit 1; }
+	@echo "own checks on $(OWN_ODB)"
+	@status=0; \
+	  $(MAKE) --no-print-directory xcheck || status=1; \
+	  $(MAKE) --no-print-directory scan_shift ODB=$(OWN_ODB) || status=1; \
+	  $(MAKE) --no-print-directory layout_figures ODB=$(OWN_ODB) || status=1; \
+	  if [ $$status -eq 0 ]; then echo "own checks: pass"; else echo "own checks: FAIL"; fi; \
+	  exit $$status
+
+# HAND-OFF VIEWS
+# Abstract and timing models of the routed block, one corner a session, beside the final GDS,
+# netlist, SPEF and SDC.
+VIEWS := $(BUILD)/views/rmm.lef $(BUILD)/views/rmm_SS.lib $(BUILD)/views/rmm_FF.lib
+
+.PHONY: views handoff
+
+$(VIEWS) &: $(BUILD)/8_final.odb $(BUILD)/8_final.spef flow/views.tcl
+	VIEW_CORNER=FF $(OPENROAD) -log $(BUILD)/logs/views_ff.log flow/views.tcl > $(BUILD)/logs/views_ff.out 2>&1 || \
+	  { tail -n 20 $(BUILD)/logs/views_ff.out; exit 1; }
+	VIEW_CORNER=SS $(OPENROAD) -log $(BUILD)/logs/views_ss.log flow/views.tcl > $(BUILD)/logs/views_ss.out 2>&1 || \
+	  { tail -n 20 $(BUILD)/logs/views_ss.out; exit 1; }
+
+views: $(VIEWS)
+
+handoff: $(BUILD)/8_final.gds $(VIEWS) $(BUILD)/8_final.v $(BUILD)/8_final.spef $(BUILD)/8_final.sdc
+	@echo "hand-off views in $(BUILD): 8_final.gds, views/rmm.lef, views/rmm_SS.lib, views/rmm_FF.lib, 8_final.v, 8_final.spef, 8_final.sdc, constraints/rmm_func.sdc, constraints/rmm_shift.sdc"

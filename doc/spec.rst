@@ -901,8 +901,10 @@ balancing them would move no group by more than 30 ps. What they lack is hold at
 address and write-data pins, since the macros need 50 ps of hold (55 ps with the derate of
 their typical-only view). An SRAM clocked early gains exactly that hold and pays for it in
 input setup, which can spare it. We therefore clock every group 50 ps early at SS, which
-leaves at least 490 ps of input setup and takes the FF hold at the pins to about +19 ps, so
-the hold buffers that the plan budgeted there (about five per input) are not needed.
+leaves at least 490 ps of input setup and takes the FF hold at the pins to about +19 ps. This
+is meant to spare most of the hold buffers that the plan budgeted there (about five per
+input). The hold buffers that the repairs did insert (7,058, 3.0% of cell area after global
+route) went mostly to scan inputs and the west port registers.
 
 The offset is the delay of the tree stages that a tap skips, less the tap's own delay. Both
 are SLVT buffers on short wires, so the offset scales with cell delay. On a trial tree built

@@ -19,11 +19,33 @@ proc read_kit {} {
   read_libs
 }
 
+# From the clock tree on, the slow and fast corners share one session, so that every repair sees
+# setup at SS and hold at both. The SRAMs have only a typical view, which both corners read.
+proc read_corners {} {
+  global macro_libs platform
+  source $platform/liberty_suppressions.tcl
+  # The kit's FF Liberty for RVT SIMPLE cells was regenerated later than the SS one, and a few
+  # XNOR and half-adder arcs differ in type between them. Sign-off times one corner a session,
+  # which does not meet this.
+  suppress_message STA 1111
+  define_corners slow fast
+  foreach lib [concat [corner_libs SS] $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat [corner_libs FF] $macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
 # The database carries the LEF views, so a later stage reads only the Liberty.
-proc read_stage {name} {
+proc read_stage {name {corners slow}} {
   global out_dir
   read_db $out_dir/$name
-  read_libs
+  if {$corners eq "both"} {
+    read_corners
+  } else {
+    read_libs
+  }
 }
 
 proc read_constraints {} {
@@ -65,3 +87,24 @@ proc write_stage {name} {
   global out_dir
   write_db $out_dir/$name
 }
+
+proc report_stage {name} {
+  global out_dir
+  set report $out_dir/reports/${name}_summary.txt
+  tee -file $report {report_tns}
+  tee -append -file $report {report_wns}
+  tee -append -file $report {report_worst_slack -max}
+  tee -append -file $report {report_worst_slack -min}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      tee -append -file $report [list report_checks -path_delay $delay -corner $corner -format end]
+    }
+  }
+  tee -append -file $report {report_design_area}
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+    -digits 1 > $out_dir/reports/${name}_paths.txt
+  report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 \
+    > $out_dir/reports/${name}_hold_paths.txt
+  report_cell_usage -verbose -file $out_dir/reports/${name}_cells.txt
+}
+

@@ -87,12 +87,18 @@ lassign [master_size fakeram7_64x256] context_width context_height
 set keepout_x [expr {$core_x0 + $core_width * $keepout_x_fraction}]
 set keepout_y [expr {$core_y0 + $core_height / 2.0}]
 
+# The keep-out's east edge sets the context SRAM and the second grid pair. The context SRAM ends
+# flush with it and the pair's halo starts there, so no sliver of row is left between keep-out and
+# pair. Such a sliver is narrower than the M5 strap pitch, and for some outlines no strap crosses it,
+# which leaves its rails and endcaps off the grid (PSM-0069).
+set half [expr {$keepout_size / 2.0}]
+set keepout_east [snap [expr {$keepout_x + $half}] $site_width]
 set buffer_west [snap [expr {$core_x0 + $macro_edge_gap}] $site_width]
 set buffer_east [snap [expr {$buffer_west + $buffer_width + $pin_channel}] $site_width]
-set context_x [snap [expr {$keepout_x - $context_width / 2.0}] $site_width]
+set context_x [expr {ceil(($keepout_east - $context_width) / $site_width - 1e-6) * $site_width}]
 set grid1_east [snap [expr {$context_x - $pin_channel - $grid_width}] $site_width]
 set grid1_west [snap [expr {$grid1_east - $pin_channel - $grid_width}] $site_width]
-set grid2_west [snap [expr {$context_x + $context_width + $macro_edge_gap}] $site_width]
+set grid2_west [expr {floor(($keepout_east + $macro_halo) / $site_width + 1e-6) * $site_width}]
 set grid2_east [snap [expr {$grid2_west + $grid_width + $pin_channel}] $site_width]
 
 set reader_room [expr {$grid1_west - $buffer_east - $buffer_width}]
@@ -117,11 +123,10 @@ foreach name [concat $buffer_banks $grid_banks $context_ram] {
 
 # KEEP-OUT
 # The process monitor and thermal sensor go here at the top level. No cells, and no wires on M1 to M4.
-set half [expr {$keepout_size / 2.0}]
 set keepout [list \
   [expr {round([snap [expr {$keepout_x - $half}] $site_width] * $dbu)}] \
   [expr {round([snap [expr {$keepout_y - $half}] $row_height] * $dbu)}] \
-  [expr {round([snap [expr {$keepout_x + $half}] $site_width] * $dbu)}] \
+  [expr {round($keepout_east * $dbu)}] \
   [expr {round([snap [expr {$keepout_y + $half}] $row_height] * $dbu)}]]
 odb::dbBlockage_create $block {*}$keepout
 # The routing blockage stands one site inside the placement blockage, so that the rails along
@@ -159,6 +164,16 @@ foreach row [$block getRows] {
 }
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Every row piece must be wide enough to hold an M5 strap, which ties its rails to the grid.
+set least_row [expr {round(($m5_pitch + $m5_width) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < $least_row} {
+    error [format "row %s is %.3f um wide, too narrow to meet an M5 strap" [$row getName] \
+      [expr {([$box xMax] - [$box xMin]) / double($dbu)}]]
+  }
+}
 
 # PINS
 # Stream ports enter at the height of the logic band above the macro row. The bus sits in the

@@ -91,3 +91,39 @@ set max_routing_layer M7
 # TIMING REPAIR
 set setup_margin_ps 0
 set repair_max_utilization 70
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the trunks run. The tree is built of SLVT buffers, and
+# the clock gates are upsized to SLVT, because an LVT tree of this size missed the 350 ps
+# insertion limit.
+set clock_wire_layer M5
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_cluster_size 30
+set cts_cluster_diameter 60
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set tap_buffer BUFx4_ASAP7_75t_SL
+set tap_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set clock_routing_layers M4-M7
+
+# SKEW SCHEDULE
+# Planned SRAM clock offsets against the mean register arrival, in ps at SS and FF, negative
+# meaning early. The specification derives them from the placed paths.
+set schedule {
+  context {ss -50 ff -33 masters fakeram7_64x256}
+  grid    {ss -50 ff -33 masters fakeram_256x128}
+  buffer  {ss -50 ff -33 masters fakeram_256x64}
+}
+
+# REPAIR AFTER THE TREE
+set hold_margin_ps 5
+set cts_setup_margin_ps 10
+set route_setup_margin_ps 5
+# A cap on the count of buffers that a repair may add, as a share of all instances. The hold
+# buffers' area is held to its own limit on the result.
+set repair_buffer_percent 40
+
+# ROUTING
+set routing_adjustment 0.25
+set fill_cells [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt]
+

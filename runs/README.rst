@@ -44,3 +44,30 @@ that stage reads none.
      - none
      - none
      - 15,533
+   * - ``floorplan_grid``
+     - ``8a433ae``, width 16
+     - detailed placement and repair
+     - 0 (worst +2.7)
+     - 0
+     - not analysed
+     - none
+     - none
+     - 15,725
+   * - ``clock_tree``
+     - ``8a433ae``, width 16
+     - clock trees, SRAM taps, setup and hold repair
+     - 0 (worst +9.8)
+     - 0
+     - +4.9 (worst of SS and FF)
+     - none
+     - none
+     - 16,617
+   * - ``global_route``
+     - ``8a433ae``, width 16
+     - global route and repair (detailed route started, not finished)
+     - 0 (worst +1.7)
+     - 0
+     - +4.2 (worst of SS and FF)
+     - 0
+     - none
+     - 17,235

@@ -145,3 +145,31 @@ build = "openroad -no_init -exit scripts/turn_macro.tcl"
 command = "openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "macro row reads"
 needs = ["build/rmm/5_2_stitch.odb"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "openroad -no_init -exit tests/faults/scan_enable_tied_low.tcl"
+command = "make scan_shift ODB=build/rmm/5_3_place.odb"
+says = "MISS chain 3"
+needs = ["build/rmm/5_3_place.odb"]
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -no_init -exit tests/faults/slvt_swap.tcl"
+command = "make layout_figures ODB=build/rmm/5_3_place.odb"
+says = "MISS SLVT share"
+needs = ["build/rmm/5_3_place.odb"]
+
+[[fault]]
+name = "skid_count_unreset"
+patch = "tests/faults/skid_count_unreset.patch"
+command = "make xcheck"
+says = "MISS s_axis_tready unknown"
+
+# A plan 50 ps later than the context SRAM's tap gives must fail the clock-schedule check.
+[[fault]]
+name = "context_sram_off_plan"
+build = "sed -i 's/context {ss -50 ff -33/context {ss 0 ff 0/' flow/settings.tcl"
+command = "openroad -no_init -exit scripts/clock_schedule.tcl"
+says = "off its planned offset"
+needs = ["build/rmm/8_final.odb", "build/rmm/8_final.spef"]

@@ -1,0 +1,51 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+read_stage 6_cts.odb both
+read_constraints
+
+# SCAN ENABLE
+# scan_en is held constant in both modes, so no repair ever saw its 22,784 loads on one port
+# buffer. Global routing stalls on a net of that degree, and the driver is far over its load
+# limit. The case analysis is lifted while the net is buffered into a tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -max_utilization $repair_max_utilization
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_connect
+check_supplies
+
+# LAYERS
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# ROUTE
+set reports $out_dir/reports
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route_before_repair
+
+# REPAIR
+# Setup and hold are repaired again on the routed wires only where they fail, and the changed
+# nets are routed again.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization
+  }
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_percent \
+    -max_utilization $repair_max_utilization
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt
+  check_placement -verbose
+  global_connect
+  check_supplies
+}
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage global_route
+write_stage 7_1_global_route.odb
