@@ -46,11 +46,32 @@ Settings are kept by stage in ``flow/settings.tcl``. The kit is read where it is
      - ``flow/detail_place.tcl``
      - ``5_3_place.odb``
      - port buffers, repair_design, legalization, setup repair, reports
+   * - ``cts``
+     - ``flow/clock_tree.tcl``, ``flow/clock_taps.tcl``
+     - ``6_1_tree.odb``, ``6_cts.odb``
+     - SRAM clock pins taken off the tree, register trees, SRAM taps at their planned
+       offsets, setup and hold repair at both corners
+   * - ``global_route``
+     - ``flow/global_route.tcl``
+     - ``7_1_global_route.odb``
+     - ``scan_en`` buffered, global route on M1 to M7, repair with the routes' parasitics
+   * - ``route``
+     - ``flow/detail_route.tcl``
+     - ``7_2_detail_route.odb``
+     - detailed route
+   * - ``final``, ``gds``
+     - ``flow/final.tcl``, ``flow/stream_gds.py``
+     - ``8_final.odb``, ``8_final.gds``
+     - fill, DEF, netlist, SDC, extraction to SPEF, GDS with the platform's layer map
+   * - ``views``
+     - ``flow/views.tcl``
+     - ``views/rmm.lef``, ``views/rmm_SS.lib``, ``views/rmm_FF.lib``
+     - abstract and timing models, one corner a session
 
-The clock tree, routing and final stages follow as ``6_cts``, ``7_route`` and ``8_final``,
-whose database and GDS ``signoff/rmm.toml`` already names. ``make ci`` runs the bench
-checks, the flow to ``5_2_stitch.odb``, ``signoff run --early`` on it and
-``scripts/check_floorplan.tcl``.
+``make ci`` runs the sign-off groups lock, design, bench, coverage and mutants, the flow to
+``5_2_stitch.odb``, ``signoff run --early`` on it and ``scripts/check_floorplan.tcl``.
+``make signoff`` builds to GDS and the views, runs the whole sign-off command, the clock
+schedule check and the project's own checks (``make own_checks``).
 
 The flow stops with an error on any of these:
 
@@ -68,7 +89,9 @@ core is 3:2 with its long side east-west, and the die has a 2.16 um margin for t
 
 - The nine SRAMs stand along the south edge with their pin edges upright. From west to east:
   the circular-buffer pair as two stacks of two banks, room for the reader, the first grid
-  pair, a 12 um channel, the context SRAM centred under the keep-out, and the second grid pair.
+  pair, a 12 um channel, the context SRAM under the keep-out with its east edge flush with the
+  keep-out's, and the second grid pair. Ending the SRAM there leaves no narrow row piece
+  between the keep-out and the second pair that the M5 straps could miss.
   In each pair the western macro is mirrored (MY), so both pin edges face the shared 12 um
   channel. Macros are found by master name and placed in name order.
 - The keep-out is 25 x 25 um, centred on the long axis two thirds of the way from the west
