@@ -784,7 +784,8 @@ Macro row
 
 All nine SRAMs stand in one row along the south edge with their long side north-south. A
 pair's two pin edges face a shared 12 um channel, so the western macro of a pair is mirrored.
-In run ``place_w16`` the row reads, west to east (x of the core, which starts at 2.16 um):
+With the floorplan script of commit ``d1c618c`` (RTL of that commit, 15,085 um2 of cells,
+core 268.16 x 179.01 um) the row reads, west to east:
 
 .. list-table::
    :header-rows: 1
@@ -797,27 +798,30 @@ In run ``place_w16`` the row reads, west to east (x of the core, which starts at
      - 4.2 to 49.6
      - Banks 0 and 1 mirrored (MY) on the west stack, 2 and 3 on the east stack
    * - Reader room
-     - 49.6 to 107.0
+     - 49.6 to 102.8
      - Free room for the reader's capture registers and compactor
    * - First grid pair
-     - 107.0 to 152.4
+     - 102.8 to 148.2
      - Bank 0 mirrored, bank 1 as drawn
    * - Context pin channel
-     - 152.4 to 164.4
+     - 148.2 to 160.2
      - The context SRAM's 521 pins lie on its west edge
    * - Context SRAM
-     - 164.4 to 197.7
-     - Centred under the keep-out, 46.8 um tall
+     - 160.2 to 193.5
+     - Under the keep-out, its east edge flush with the keep-out's, 46.8 um tall
    * - Second grid pair
-     - 199.7 to 245.1
+     - 195.4 to 240.9
      - Bank 2 mirrored, bank 3 as drawn
 
 The keep-out, 25 x 25 um, holds the slice's process monitor and thermal sensor, which the top
-places there. It is centred on the long axis two thirds of the way from the west edge (x 168.6
-to 193.6, y 79.1 to 104.2 in run ``place_w16``). It carries a placement blockage and routing
+places there. It is centred on the long axis two thirds of the way from the west edge (x 168.4
+to 193.4, y 79.1 to 104.2 with this core). It carries a placement blockage and routing
 blockages on M1 to M4, so routing above M4 may cross it. Every 84 um grid bank overlaps its
 rows, so none can stand in its column, but the context SRAM fits beneath it with 30 um to
-spare. The floorplan stage stops with an error when the row does not fit.
+spare. Its east edge is flush with the keep-out's so that no narrow row piece is left between
+the keep-out and the second grid pair, which the M5 straps could miss (run record
+``floorplan_grid``). The floorplan stage stops with an error when the row does not fit or a
+row piece is narrower than a strap pitch plus a strap width.
 
 Logic band and pins
 ~~~~~~~~~~~~~~~~~~~
