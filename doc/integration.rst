@@ -136,5 +136,10 @@ The hand-off carries:
 * the SDC for both modes,
 * the skew schedule with each group's planned and achieved offset at SS and FF.
 
-None of these views has been built yet. They come from the first routed and signed-off
-database, and the README records that run.
+``make handoff`` builds them from the final database: ``8_final.gds``, ``views/rmm.lef``,
+``views/rmm_SS.lib`` and ``views/rmm_FF.lib`` (each written in a session with one corner
+loaded, and without the clock ports' driving cell), ``8_final.v``, ``8_final.spef`` and
+``8_final.sdc``, beside ``constraints/rmm_func.sdc`` and ``constraints/rmm_shift.sdc``. The
+schedule's planned offsets stand in the specification, and ``scripts/clock_schedule.tcl``
+reports the achieved ones. No routed database exists yet, so none of these views has been
+built; the view script was tried on the tree stage's database only.
