@@ -114,3 +114,15 @@ No routed database, GDS or extracted timing exists yet.
 
 What was not done: the congestion map was not drawn, since no layer is above 41% and none
 overflows.
+
+A second attempt at detailed routing on the same database ran with 12 threads and was stopped
+by hand when the first pass stood at 80% after 14 minutes, because it could not finish before
+the session's end and its memory had reached 35.6 GB of the machine's 48::
+
+       Completing 70% with 17283 violations.
+       elapsed time = 00:11:42, memory = 31999.80 (MB).
+       Completing 80% with 22224 violations.
+       elapsed time = 00:14:16, memory = 35610.58 (MB).
+
+Twelve threads gained little over eight on the first pass, and the memory grows with the
+thread count, so the next routed run should use eight threads and a full session window.
