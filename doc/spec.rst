@@ -865,8 +865,13 @@ since the port budgets are set against it.
 
 Before the tree is built, the nine SRAM clock pins are taken off the clock net, so that the
 registers are balanced alone. Afterwards each SRAM gets a tap buffer beside its clock pin. The
-tap's input goes to the tree net that gives the SRAM its planned arrival at SS, and the tap's
-size trims the last few ps. Gated nets are never used for a tap.
+tap's input goes to the tree net that gives the SRAM its planned arrival at SS. The tap then
+ends on the size (``BUFx2``, ``BUFx3`` or ``BUFx6f`` in SLVT) and the optional delay buffer
+ahead of the clock pin (none, an SLVT ``BUFx2`` or an RVT ``BUFx2``) whose worse error over SS
+and FF is least, with both corners loaded and each SRAM measured at the midpoint of its early
+and late arrival against that corner's register mean. The choice over both corners was added
+after the first tree, on which the context SRAM's tap, chosen at SS alone, missed its FF plan
+by 22 ps. Gated nets are never used for a tap.
 
 Planned offsets
 ~~~~~~~~~~~~~~~

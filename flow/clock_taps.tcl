@@ -183,27 +183,134 @@ dict for {name entry} $taps {
   lassign [dict get $entry best] error net size
   use_tap [dict get $entry tap] $net $size
 }
+# BOTH CORNERS
+# The schedule holds at SS and at FF, but a tap's own share of the path (one small buffer and
+# its wire) does not scale between the corners as the registers' seven levels do: on the
+# previous tree the context SRAM sat 11 ps early at SS and 22 ps early at FF. Each tap therefore
+# ends on the size, and the optional delay buffer ahead of its pin, whose worse error over the
+# two corners is least. Both are measured at the midpoint of early and late arrival against the
+# register mean of that corner plus the plan, as the clock-schedule check measures them; the mean
+# is taken over every tenth register.
+set tap_options {}
 foreach size $tap_sizes {
-  dict for {name entry} $taps {
-    if {abs([lindex [dict get $entry best] 0]) > 3.0} {
-      [dict get $entry tap] swapMaster [[ord::get_db] findMaster $size]
+  foreach delay_cell {none BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R} {
+    lappend tap_options [list $size $delay_cell]
+  }
+}
+
+proc scene_arrival {pin_name scene} {
+  with_output_to_variable text [list report_arrival -scene $scene $pin_name]
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk_core arrival at $pin_name in scene $scene: $text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc scene_means {} {
+  set sample {}
+  set index 0
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[incr index] % 10 == 0} {
+      lappend sample [get_full_name $pin]
     }
   }
-  measure_taps
-  dict for {name entry} $taps {
-    lassign [dict get $entry best] error net size
-    use_tap [dict get $entry tap] $net $size
+  set means {}
+  foreach scene {slow fast} {
+    set total 0.0
+    foreach pin_name $sample {
+      set total [expr {$total + [scene_arrival $pin_name $scene]}]
+    }
+    dict set means $scene [expr {$total / [llength $sample]}]
   }
+  return $means
+}
+
+# Errors of one tap at SS and FF against its group's plan.
+proc scene_errors {name means} {
+  global schedule taps
+  set group [dict get $taps $name group]
+  set errors {}
+  foreach {scene corner} {slow ss fast ff} {
+    set plan [dict get $schedule $group $corner]
+    lappend errors [expr {[scene_arrival $name/clk $scene] - [dict get $means $scene] - $plan}]
+  }
+  return $errors
+}
+
+# The delay buffer, when there is one, stands between the tap and the SRAM's clock pin.
+proc set_delay_cell {name cell} {
+  global block taps
+  set tap [dict get $taps $name tap]
+  set safe [string map {. _} $name]
+  set delay [$block findInst ${safe}_clock_delay]
+  set pin_net [$block findNet ${safe}_clock]
+  if {$delay ne "NULL"} {
+    set inner [[$delay findITerm A] getNet]
+    odb::dbInst_destroy $delay
+    [$tap findITerm Y] disconnect
+    [$tap findITerm Y] connect $pin_net
+    odb::dbNet_destroy $inner
+  }
+  if {$cell eq "none"} return
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${safe}_clock_delay]
+  lassign [$tap getLocation] x y
+  $delay setLocation [expr {$x + [[$tap getMaster] getWidth]}] $y
+  $delay setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block ${safe}_clock_tap]
+  $inner setSigType CLOCK
+  [$tap findITerm Y] disconnect
+  [$tap findITerm Y] connect $inner
+  [$delay findITerm A] connect $inner
+  [$delay findITerm Y] connect $pin_net
+}
+
+proc set_option {name option} {
+  global taps
+  lassign $option size delay_cell
+  [dict get $taps $name tap] swapMaster [[ord::get_db] findMaster $size]
+  set_delay_cell $name $delay_cell
+}
+
+set finish {}
+foreach option $tap_options {
+  dict for {name entry} $taps {
+    set_option $name $option
+  }
+  estimate_parasitics -placement
+  set means [scene_means]
+  dict for {name entry} $taps {
+    set errors [scene_errors $name $means]
+    set worst [expr {max(abs([lindex $errors 0]), abs([lindex $errors 1]))}]
+    if {![dict exists $finish $name] || $worst < [lindex [dict get $finish $name] 0]} {
+      dict set finish $name [list $worst $option $errors]
+    }
+  }
+}
+dict for {name entry} $taps {
+  set_option $name [lindex [dict get $finish $name] 1]
+}
+estimate_parasitics -placement
+set means [scene_means]
+puts [format "clk_core register mean, midpoint: SS %.1f ps, FF %.1f ps" [dict get $means slow] \
+  [dict get $means fast]]
+dict for {name entry} $taps {
+  lassign [lindex [dict get $finish $name] 1] size delay_cell
+  lassign [scene_errors $name $means] error_ss error_ff
+  puts [format "tap %-24s %-20s delay %-20s off plan SS %6.1f ps, FF %6.1f ps" $name $size \
+    $delay_cell $error_ss $error_ff]
 }
 
 global_connect
 detailed_placement
 estimate_parasitics -placement
+set means [scene_means]
 dict for {name entry} $taps {
-  lassign [dict get $entry best] error net size
-  puts [format "tap %-24s group %-8s %-20s on %-32s target %6.1f ps, off by %5.1f ps" $name \
-    [dict get $entry group] $size [$net getName] [dict get $entry target] \
-    [expr {[clock_arrival $name/clk] - [dict get $entry target]}]]
+  lassign [dict get $entry best] error net
+  lassign [lindex [dict get $finish $name] 1] size delay_cell
+  lassign [scene_errors $name $means] error_ss error_ff
+  puts [format "placed tap %-24s group %-8s on %-32s off plan SS %6.1f ps, FF %6.1f ps" $name \
+    [dict get $entry group] [$net getName] $error_ss $error_ff]
 }
 
 # REPAIR
