@@ -20,14 +20,101 @@ read_slang -D SYNTHESIS --top $top -G COMPACT_WIDTH=$::env(COMPACT_WIDTH) \
   --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# MEMORY REGISTER NAMES
+# Unpacked arrays become memories. Yosys widens a memory's words where every port is wide (the
+# readout's 64 read pointers become two words of 320 bits) and then maps the words to flops,
+# which are named by the wide word and bit. The comparison with the RTL names them by the
+# declared element and bit, so each such flop is renamed to that after mapping. The declared
+# geometry is read after proc, the widened one just before mapping.
+
+# Geometry of each memory, MEMID -> {offset size width}, from a dump of the memories as declared
+# (after proc) or of the $mem_v2 cells that they become.
+proc memory_geometry {file} {
+  set geometry {}
+  set memid ""
+  set params {}
+  set fh [open $file]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^\s*memory width ([0-9]+)(?: offset ([0-9]+))? size ([0-9]+) \\(\S+)} $line -> width offset size name]} {
+      if {$offset eq ""} {
+        set offset 0
+      }
+      dict set geometry $name [list $offset $size $width]
+    } elseif {[regexp {^\s*cell \$mem_v2 } $line]} {
+      set memid ""
+      set params {}
+    } elseif {[regexp {^\s*parameter \\(MEMID|OFFSET|SIZE|WIDTH) (.*)$} $line -> key value]} {
+      if {$key eq "MEMID"} {
+        regexp {^"\\\\(.*)"$} $value -> memid
+      } else {
+        dict set params $key $value
+      }
+      if {$memid ne "" && [dict size $params] == 3} {
+        dict set geometry $memid [list [dict get $params OFFSET] [dict get $params SIZE] [dict get $params WIDTH]]
+      }
+    }
+  }
+  close $fh
+  return $geometry
+}
+
+# Renames every flop of a memory from its mapped word and bit to the declared word and bit.
+proc rename_memory_flops {declared mapped list_file} {
+  set fh [open $list_file]
+  set names [split [string trim [read $fh]] "\n"]
+  close $fh
+  set renames {}
+  foreach line $names {
+    set name [lindex [split $line /] end]
+    if {![regexp {^(.*)\[([0-9]+)\]\[([0-9]+)\](\$_[A-Z0-9_]+_)$} $name -> memid word bit suffix]} continue
+    if {![dict exists $declared $memid] || ![dict exists $mapped $memid]} continue
+    lassign [dict get $declared $memid] offset size width
+    lassign [dict get $mapped $memid] mapped_offset mapped_size mapped_width
+    set flat [expr {($word - $mapped_offset) * $mapped_width + $bit}]
+    set element [expr {$offset + $flat / $width}]
+    set element_bit [expr {$flat % $width}]
+    if {$width == 1} {
+      set new "$memid\[$element\]$suffix"
+    } else {
+      set new "$memid\[$element\]\[$element_bit\]$suffix"
+    }
+    if {$new ne $name} {
+      lappend renames $name $new
+    }
+  }
+  yosys cd $::top
+  set index 0
+  foreach {old new} $renames {
+    yosys rename "\\$old" "\\memory_flop_[incr index]"
+  }
+  set index 0
+  foreach {old new} $renames {
+    yosys rename "\\memory_flop_[incr index]" "\\$new"
+  }
+  yosys cd ..
+  return [expr {[llength $renames] / 2}]
+}
+
+yosys proc
+flatten
+tee -q -o $out_dir/memories_declared.txt dump m:*
+
 # GENERIC SYNTHESIS
 # Prefix adders keep the wide position and pointer sums short at the slow corner.
-synth -flatten -top $top -noabc -extra-map +/choices/kogge-stone.v
+set synth_args [list -flatten -top $top -noabc -extra-map +/choices/kogge-stone.v]
+synth {*}$synth_args -run :fine
+tee -q -o $out_dir/memories_mapped.txt dump {t:$mem_v2}
+synth {*}$synth_args -run fine:
 opt -purge
 
 # Register names follow the RTL so that equivalence matches them.
 splitnets
 yosys rename -wire t:*DFF*
+tee -q -o $out_dir/flops.txt select -list t:*DFF*
+select -clear
+set renamed [rename_memory_flops [memory_geometry $out_dir/memories_declared.txt] \
+  [memory_geometry $out_dir/memories_mapped.txt] $out_dir/flops.txt]
+puts "memory flops renamed to their declared element: $renamed"
 
 # FLOPS
 set seq_lib [lsearch -inline -glob $slow_libs "*SEQ_${primary_vt}VT*"]
