@@ -94,11 +94,14 @@ the comparison then found 1,846 RTL registers without a partner and 262 whose
 next state differed. ``flow/synth.tcl`` now reads each memory's declared geometry after
 ``proc`` and the widened one before mapping, and renames every memory flop to its declared
 element and bit (``read_pointer[32][0]``). On the floorplan database of the renamed netlist
-the comparison leaves 63 RTL registers without a partner and 64 whose next state differs, all
-through two arrays: ``u_ingest.phase_parity``, of which synthesis keeps only the 67 of 160 bits
-that are not constant, and ``u_sequencer.entry_carrier``, declared with three elements and
-mapped with four. Those two are listed under ``[[retimed]]`` in ``signoff/rmm.toml``, so that
-what they feed rests on the comparison's random runs.
+the comparison left 63 RTL registers without a partner and 64 whose next state differed, all
+through three arrays: ``u_ingest.phase_parity`` and ``phase_systematic``, which load together
+from one field so that synthesis drops their constant bits and merges the equal ones (67 of
+the 160 ``phase_parity`` bits remain), and ``u_sequencer.entry_carrier``, declared with three
+elements and mapped as a memory of four words. Those three are listed under ``[[retimed]]`` in
+``signoff/rmm.toml``, so that what they feed rests on the comparison's random runs. With that
+entry the comparison passed on the same database, with 150 of 72,177 compare points resting on
+20,000 random cycles (``signoff run --only rtl``).
 
 Floorplan
 ---------

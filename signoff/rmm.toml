@@ -68,6 +68,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional ones before placement and are stitched into chains after global placement"
 
+# REGISTERS THAT SYNTHESIS RENAMES
+# The word-completion phases are loaded together from one field, so many of their bits are
+# constant or equal, and synthesis drops or merges those flops. entry_carrier is declared with
+# three elements and mapped as a memory of four words. What these feed rests on the random
+# cycles of the comparison with the RTL.
+[[retimed]]
+registers = ["u_ingest.phase_parity*", "u_ingest.phase_systematic*", "u_sequencer.entry_carrier*"]
+reason = "synthesis drops the constant bits of the ingest's word-completion phases and merges the equal ones, and maps the sequencer's three carrier entries as a memory of four words, so these flops cannot all keep the declared element's name"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
