@@ -15,7 +15,7 @@ SETTINGS := flow/settings.tcl
 SDC      := constraints/rmm_func.sdc constraints/rmm_shift.sdc
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth floorplan pdn scan global_place stitch place cts global_route route final gds ci early check_floorplan bench clock_schedule signoff clean FORCE
+.PHONY: all synth floorplan pdn scan global_place stitch place cts global_route route eco final gds ci early check_floorplan bench clock_schedule signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -63,7 +63,8 @@ $(eval $(call stage,6_1_tree.odb,$(BUILD)/5_3_place.odb,clock_tree,$(SDC)))
 $(eval $(call stage,6_cts.odb,$(BUILD)/6_1_tree.odb,clock_taps,$(SDC)))
 $(eval $(call stage,7_1_global_route.odb,$(BUILD)/6_cts.odb,global_route,$(SDC)))
 $(eval $(call stage,7_2_detail_route.odb,$(BUILD)/7_1_global_route.odb,detail_route))
-$(eval $(call stage,8_final.odb,$(BUILD)/7_2_detail_route.odb,final,$(SDC)))
+$(eval $(call stage,7_3_eco.odb,$(BUILD)/7_2_detail_route.odb,eco,$(SDC)))
+$(eval $(call stage,8_final.odb,$(BUILD)/7_3_eco.odb,final,$(SDC)))
 
 # The DEF, netlist, SDC and SPEF come out of the final stage beside its database.
 $(BUILD)/8_final.def $(BUILD)/8_final.v $(BUILD)/8_final.sdc $(BUILD)/8_final.spef: $(BUILD)/8_final.odb
@@ -81,6 +82,7 @@ place: $(BUILD)/5_3_place.odb
 cts: $(BUILD)/6_cts.odb
 global_route: $(BUILD)/7_1_global_route.odb
 route: $(BUILD)/7_2_detail_route.odb
+eco: $(BUILD)/7_3_eco.odb
 final: $(BUILD)/8_final.odb
 gds: $(BUILD)/8_final.gds
 
@@ -105,8 +107,10 @@ clock_schedule: $(BUILD)/8_final.odb $(BUILD)/8_final.spef
 	exit $$status
 
 # Every level from the placed design to GDS, the sign-off command, then the project's own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/8_final.gds views
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS); status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) clock_schedule || status=1; \
 	  $(MAKE) own_checks || status=1; \
 	  exit $$status

@@ -8,8 +8,9 @@ is in the interface specification, and the design and its margins in the specifi
 Outline and pins
 ----------------
 
-The outline is a 3:2 rectangle, long side east-west. Its size is set from the first synthesis
-(about 222 x 148 um for 7,000 um2 of cells) and is given in the LEF.
+The outline is a 3:2 rectangle, long side east-west: a die of 272.376 x 183.060 um
+(49,861 um2) for the frozen RTL at 53% starting utilization, as the floorplan stage of commit
+``643f736`` gives it. The LEF that ``make views`` writes carries it.
 
 .. list-table::
    :header-rows: 1

@@ -1107,6 +1107,17 @@ every chain, a four-state Icarus run in which no control output is unknown after
 insertion delay, skew outside the schedule, achieved against planned offsets at SS and FF,
 hold-buffer area, SLVT share and utilization.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``29367c5``: ``rtl/`` there has the tree hash
+``331bb3f2bcf59555bf13b16059effc7f75761791`` (``git rev-parse 29367c5:rtl``), and
+``design.json`` names the same files. A later RTL change needs a reason from a report, a
+review or a failing test, and is recorded with it.
+
+The outline that the floorplan stage gives the frozen RTL at 53% starting utilization is a die
+of 272.376 x 183.060 um (49,861 um2) around a core of 268.056 x 178.740 um (47,912 um2).
+
 Status of the figures
 ---------------------
 

@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-read_stage 7_2_detail_route.odb both
+read_stage 7_3_eco.odb both
 read_constraints
 
 # FILL
