@@ -257,7 +257,7 @@ proc set_delay_cell {name cell} {
   lassign [$tap getLocation] x y
   $delay setLocation [expr {$x + [[$tap getMaster] getWidth]}] $y
   $delay setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block ${safe}_clock_tap]
+  set inner [odb::dbNet_create $block ${safe}_clock_pre]
   $inner setSigType CLOCK
   [$tap findITerm Y] disconnect
   [$tap findITerm Y] connect $inner

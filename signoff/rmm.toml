@@ -181,4 +181,4 @@ name = "context_sram_off_plan"
 build = "sed -i 's/context {ss -50 ff -33/context {ss 0 ff 0/' flow/settings.tcl"
 command = "openroad -no_init -exit scripts/clock_schedule.tcl"
 says = "off its planned offset"
-needs = ["build/rmm/8_final.odb", "build/rmm/8_final.spef"]
+needs = ["build/rmm/8_final.odb", "build/rmm/8_final.spef", "build/rmm/lib/*"]
