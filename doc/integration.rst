@@ -142,5 +142,6 @@ The hand-off carries:
 loaded, and without the clock ports' driving cell), ``8_final.v``, ``8_final.spef`` and
 ``8_final.sdc``, beside ``constraints/rmm_func.sdc`` and ``constraints/rmm_shift.sdc``. The
 schedule's planned offsets stand in the specification, and ``scripts/clock_schedule.tcl``
-reports the achieved ones. No routed database exists yet, so none of these views has been
-built; the view script was tried on the tree stage's database only.
+reports the achieved ones (section Achieved offsets of the specification, run ``route_w16``).
+Run ``route_w16`` has a routed database, GDS, netlist, SPEF and SDC; its views are not
+committed, since the block is not signed off.

@@ -959,8 +959,7 @@ the schedule (``make clock_schedule``, part of ``make signoff``).
 Achieved offsets
 ~~~~~~~~~~~~~~~~
 
-No routed layout exists yet. On the tree stage's database (run ``clock_tree``, placement
-parasitics with clock wires on M5), the check reads:
+On the final layout of run ``route_w16`` with its SPEF, ``make clock_schedule`` reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -974,39 +973,40 @@ parasitics with clock wires on M5), the check reads:
      - Within 15 ps
    * - ``u_cbuf_bank0`` and ``2``
      - -50
-     - -54
+     - -56.9, -56.8
      - -33
-     - -40
+     - -46.1, -46.1
      - yes
    * - ``u_cbuf_bank1`` and ``3``
      - -50
-     - -39
+     - -59.1, -59.2
      - -33
-     - -33
-     - yes
+     - -48.2, -48.4
+     - no, 15.2 and 15.4 ps early at FF
    * - ``u_context_ram``
      - -50
-     - -59
+     - -33.8
      - -33
-     - -55
-     - no, 22 ps early at FF
+     - -22.7
+     - no, 16.2 ps late at SS
    * - ``u_grid_bank0`` and ``1``
      - -50
-     - -42
+     - -41.9, -41.4
      - -33
-     - -37
+     - -46.2, -45.8
      - yes
    * - ``u_grid_bank2`` and ``3``
      - -50
-     - -46
+     - -57.2, -56.5
      - -33
-     - -42
-     - yes
+     - -50.4, -49.6
+     - no, 17.4 and 16.6 ps early at FF
 
-The context SRAM's tap is the smallest buffer (``BUFx2``) on a long branch, and that
-combination shrinks less at FF than the tree stages it stands in for. At the same stage the
-mean register arrival of ``clk_core`` is 311 ps at SS and 209 ps at FF, the latest 342 ps at
-SS, and the skew outside the schedule 58 ps at SS and 56 ps at FF.
+The same check reads the latest ``clk_core`` register at 306 ps at SS (``clk_mod`` 173 ps), and
+skew outside the schedule at 61 ps at SS and 68 ps at FF, within their limits. The tap stage
+judged the offsets on placement parasitics with the clock wires on M5, and the routed wires
+moved them by up to 5 ps; the context SRAM's tap, under the keep-out, found no tree net near
+enough to reach its plan (``runs/route_w16.rst``).
 
 Scan
 ----
@@ -1020,7 +1020,7 @@ stage drives only its second stage. The flops of the two reset synchronizers kee
 asynchronous clear and are left out of the chains. The scan ports stand in the RTL with
 ``scan_out`` tied low until stitching.
 
-In run ``place_w16`` the chains hold 22,783 flops:
+In run ``place_w16`` the chains hold 22,783 flops (the scan shift check counts the same total on the final layout of run ``route_w16``):
 
 .. list-table::
    :header-rows: 1

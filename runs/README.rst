@@ -1,7 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is setup at the slow
+Each run that decided something has a record beside this table. ``signoff.csv`` is generated:
+the sign-off command writes it with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
+the one here comes from the sign-off run of ``route_w16``; later sign-off runs compare their
+main figures with it. Slack is setup at the slow
 corner in ps. Placement figures use ideal clocks and placement parasitics. A figure that does not exist at
 that stage reads none.
 
@@ -71,3 +74,12 @@ that stage reads none.
      - 0
      - none
      - 17,235
+   * - ``route_w16``
+     - ``29367c5`` (frozen), flow ``42b4e3d``, width 16
+     - global and detailed route, fill, GDS, sign-off run
+     - -14.6 (1 endpoint, sign-off)
+     - -14.6 ps
+     - -7.1 at FF (44 endpoints)
+     - 0
+     - 2 router markers; DRC check passes
+     - 16,962 (taps and fill aside)
