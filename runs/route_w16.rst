@@ -291,8 +291,20 @@ The last line::
    not applicable: frozen, rebuilt, levels, record
 
 The eight checks under "failed" failed only on their stale pending rows. ``signoff/pending``
-now drops those rows and gives each open check this run's figures; no run has been made with
-the updated list.
+now drops those rows and gives each open check this run's figures. With that list,
+``signoff run signoff/rmm.toml -j 6 --only placement,macros,grid,antenna,drc,lvs,corners,parasitics``
+on the same layout printed::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 51 s
+   PASS  lvs          7 of 7 items passed, 287 s
+   PASS  grid         7 of 7 items passed, 337 s
+   PASS  parasitics   3 of 3 items passed, 538 s
+   PASS  corners      11 of 11 items passed, 538 s
+   PASS  macros       15 of 15 items passed, 555 s
+   PASS  drc          3 of 3 items passed, 812 s
+
+A whole run with the updated list has not been made.
 
 Own checks on the final layout (``make clock_schedule`` and ``make own_checks``)::
 

@@ -14,8 +14,10 @@ AHB-Lite. The block is implemented flat on ASAP7 at 1.125 GHz.
 The design is not signed off. It is routed, filled and streamed to GDS at full size (run
 `route_w16`), and the sign-off command has run on that layout: it printed SIGNOFF FAIL, and every
 check that failed outright failed only on a pending row left from before routing, under a check
-that otherwise passed. With `signoff/pending` brought up to date after the run, each remaining
-failure is listed, so those results would read SIGNOFF OPEN; no run since has shown that. The misses are
+that otherwise passed. With `signoff/pending` brought up to date after the run, a second run of
+just those eight checks (`--only`, so its verdict is SIGNOFF PARTIAL) passed all of them, antenna
+being not applicable; every check that remains open stands in the pending list. SIGNOFF OPEN
+from one whole run has not been shown. The misses are
 setup on one endpoint (-14.6 ps), hold on 44 scan inputs at FF (-7.1 ps), slew on two constant
 nets that no repair buffered, the reset synchronizers' clock-pin slew, and five of eighteen SRAM
 clock offsets; the power and IR checks stop on the locked `[power]` table. DRC, LVS, routing
