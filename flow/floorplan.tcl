@@ -109,9 +109,11 @@ if {$reader_room < $macro_edge_gap || $east_room < $macro_edge_gap} {
 }
 
 place_macro -macro_name [lindex $buffer_banks 0] -location [list $buffer_west $core_y0] -orientation MY
-place_macro -macro_name [lindex $buffer_banks 1] -location [list $buffer_west [expr {$core_y0 + $buffer_height}]] -orientation MY
+# The upper bank of each stack stands a gap above the lower one, on the row grid.
+set upper_y [expr {ceil(($core_y0 + $buffer_height + $stack_gap - $core_y0) / $row_height - 1e-6) * $row_height + $core_y0}]
+place_macro -macro_name [lindex $buffer_banks 1] -location [list $buffer_west $upper_y] -orientation MY
 place_macro -macro_name [lindex $buffer_banks 2] -location [list $buffer_east $core_y0] -orientation R0
-place_macro -macro_name [lindex $buffer_banks 3] -location [list $buffer_east [expr {$core_y0 + $buffer_height}]] -orientation R0
+place_macro -macro_name [lindex $buffer_banks 3] -location [list $buffer_east $upper_y] -orientation R0
 place_macro -macro_name [lindex $grid_banks 0] -location [list $grid1_west $core_y0] -orientation MY
 place_macro -macro_name [lindex $grid_banks 1] -location [list $grid1_east $core_y0] -orientation R0
 place_macro -macro_name $context_ram -location [list $context_x $core_y0] -orientation R0

@@ -3,14 +3,23 @@ set ::clock_tree_built 1
 read_stage 6_cts.odb both
 read_constraints
 
-# SCAN ENABLE
+# CONSTANT NETS
 # scan_en is held constant in both modes, so no repair ever saw its 22,784 loads on one port
 # buffer. Global routing stalls on a net of that degree, and the driver is far over its load
-# limit. The case analysis is lifted while the net is buffered into a tree.
+# limit. The case analysis is lifted while the net is buffered into a tree. test_mode, held
+# constant the same way, fed its 136 clock-gate test enables from one port buffer at 2.2 ns of
+# slew (run route_w16), so it is buffered in the same repair.
+# The tie cells come one to a net from synthesis; the tie-low net reached 266 pins across the die
+# at up to 14 ns of slew. Each load gets a tie cell of its own beside it.
+foreach {cell port} [list $tie_low L $tie_high H] {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  repair_tie_fanout -separation $tie_separation \
+    [get_name [get_property $lib_cell library]]/$cell/$port
+}
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_utilization $repair_max_utilization
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_connect
 check_supplies

@@ -32,6 +32,7 @@ proc corner_libs {corner} {
 set primary_vt [lindex $vt_flavors 0]
 set tie_high TIEHIx1_ASAP7_75t_$primary_vt
 set tie_low TIELOx1_ASAP7_75t_$primary_vt
+set tie_separation 0.5
 set port_buffer BUFx2_ASAP7_75t_$primary_vt
 set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 set scan_flop_pattern {^DFFHQNx1_ASAP7_75t_(L|R|SL)$}
@@ -55,6 +56,9 @@ set keepout_x_fraction [expr {2.0 / 3.0}]
 set macro_edge_gap 2.0
 set pin_channel 12.0
 set macro_halo 2.0
+# Gap between the two banks of a circular-buffer stack: with the banks abutting, the router left
+# M4 spacing markers at the upper bank's lowest pin (run route_w16).
+set stack_gap 1.08
 set tap_distance 25
 
 # PINS
@@ -102,6 +106,8 @@ set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_cluster_size 30
 set cts_cluster_diameter 60
 set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_far_sink_um 60.0
+set clock_far_sink_buffer BUFx12f_ASAP7_75t_SL
 set tap_buffer BUFx4_ASAP7_75t_SL
 set tap_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set clock_routing_layers M4-M7
