@@ -117,9 +117,12 @@ foreach entry $macros {
   set inst [lindex $entry 0]
   set box [$inst getBBox]
   set height [[$inst getMaster] getHeight]
-  set tier [expr {([$box yMin] - $core_y0) / $height}]
-  if {([$box yMin] - $core_y0) % $height != 0 || $tier > 1} {
-    fail "[$inst getName] does not stand on the south edge"
+  # A macro stands on the south edge, or on the lower bank of its stack, at most the stack gap
+  # (rounded up to a row) above it.
+  set offset [expr {[$box yMin] - $core_y0}]
+  set most_gap [expr {round(($stack_gap + 0.27) * $dbu)}]
+  if {$offset != 0 && ($offset < $height || $offset - $height > $most_gap)} {
+    fail "[$inst getName] does not stand on the south edge or on its stack's lower bank"
   }
   if {[$box xMax] > $core_x1 || [$box yMax] > $core_y1 || [$box xMin] < $core_x0} {
     fail "[$inst getName] lies outside the core"
