@@ -15,14 +15,40 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
 
-# HOLD ECO
-# Each endpoint within 2 ps of a hold miss at either corner on the extracted wires gets a delay
-# buffer in front of it, placed beside it, in one round. Only the new buffers move, the changed
-# nets lose their wires, and the incremental global and detailed routes route just those; the
-# rest of the routing stays as it is. The final stage extracts and times the result again.
+# ECO
+# One round on the extracted wires. Setup misses are repaired first (repair_timing sizes and
+# buffers); then each endpoint within 2 ps of a hold miss at either corner gets a delay buffer in
+# front of it, placed beside it. Every cell that was there before is locked while the new and
+# resized cells are legalized, every net with a new, resized or moved cell on it loses its wires,
+# and the incremental global and detailed routes route just those; the rest of the routing stays
+# as it is. The final stage extracts and times the result again.
 set block [ord::get_db_block]
 set eco_cell BUFx2_ASAP7_75t_R
 set eco_hold_margin_ps 2.0
+
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getPlacementStatus]]
+  }
+  return $states
+}
+
+set before [cell_states]
+if {$setup_slack < 0 || $hold_slack < $eco_hold_margin_ps} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  global_route -start_incremental
+}
+
+if {$setup_slack < 0} {
+  # Only sizing and new buffers: swapped pins, clones and removed buffers change nets that the
+  # wire bookkeeping below would not see.
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -max_utilization $repair_max_utilization
+}
+
 set endpoints {}
 if {$hold_slack < $eco_hold_margin_ps} {
   foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps \
@@ -33,35 +59,34 @@ if {$hold_slack < $eco_hold_margin_ps} {
   }
 }
 puts "hold ECO: [dict size $endpoints] endpoints within $eco_hold_margin_ps ps of a miss"
+set index 0
+dict for {name pin} $endpoints {
+  incr index
+  insert_buffer -load_pins $pin -buffer_cell $eco_cell \
+    -buffer_name eco_hold_1_$index -net_name eco_hold_net_1_$index
+}
 
-if {[dict size $endpoints]} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-  global_route -start_incremental
-
-  set status {}
-  foreach inst [$block getInsts] {
-    dict set status [$inst getName] [$inst getPlacementStatus]
+# Cells whose master changed or that are new.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
   }
-  set changed_nets {}
-  set index 0
-  dict for {name pin} $endpoints {
-    lappend changed_nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    incr index
-    insert_buffer -load_pins $pin -buffer_cell $eco_cell \
-      -buffer_name eco_hold_1_$index -net_name eco_hold_net_1_$index
-    lappend changed_nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  }
+}
+puts "ECO: [llength $changed] new or resized cells"
 
-  # Every other cell is locked while the new buffers are legalized.
+if {[llength $changed]} {
   foreach inst [$block getInsts] {
-    if {[dict exists $status [$inst getName]] && [dict get $status [$inst getName]] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq "PLACED" && $inst ni $changed} {
       $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
   foreach inst [$block getInsts] {
-    if {[dict exists $status [$inst getName]] && [dict get $status [$inst getName]] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq "PLACED"} {
       $inst setPlacementStatus PLACED
     }
   }
@@ -69,7 +94,27 @@ if {[dict size $endpoints]} {
   global_connect
   check_supplies
 
-  foreach net [lsort -unique $changed_nets] {
+  # Every signal net of a new, resized or moved cell, and every net that a removed cell left.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getPlacementStatus]]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      if {$pins < 2} { dict set touched [$net getName] $net }
+    }
+  }
+  puts "ECO: [dict size $touched] nets lose their wires"
+  dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
