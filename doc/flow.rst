@@ -50,16 +50,23 @@ Settings are kept by stage in ``flow/settings.tcl``. The kit is read where it is
    * - ``cts``
      - ``flow/clock_tree.tcl``, ``flow/clock_taps.tcl``
      - ``6_1_tree.odb``, ``6_cts.odb``
-     - SRAM clock pins taken off the tree, register trees, SRAM taps at their planned
-       offsets, setup and hold repair at both corners
+     - SRAM clock pins taken off the tree, register trees, a buffer halfway to any register
+       more than 60 um from its leaf driver, SRAM taps at their planned offsets, setup and hold
+       repair at both corners
    * - ``global_route``
      - ``flow/global_route.tcl``
      - ``7_1_global_route.odb``
-     - ``scan_en`` buffered, global route on M1 to M7, repair with the routes' parasitics
+     - a tie cell for each constant pin, ``scan_en`` and ``test_mode`` buffered, global route
+       on M1 to M7, repair with the routes' parasitics
    * - ``route``
      - ``flow/detail_route.tcl``
      - ``7_2_detail_route.odb``
      - detailed route
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``7_3_eco.odb``
+     - extraction, setup repair by sizing and buffering, a delay buffer before each endpoint
+       within 2 ps of a hold miss, the touched nets routed again
    * - ``final``, ``gds``
      - ``flow/final.tcl``, ``flow/stream_gds.py``
      - ``8_final.odb``, ``8_final.gds``
@@ -111,7 +118,9 @@ The core area is the synthesized cell area with every flop counted as its scan t
 core is 3:2 with its long side east-west, and the die has a 2.16 um margin for the pins.
 
 - The nine SRAMs stand along the south edge with their pin edges upright. From west to east:
-  the circular-buffer pair as two stacks of two banks, room for the reader, the first grid
+  the circular-buffer pair as two stacks of two banks (the upper bank 1.08 um above the lower,
+  rounded up to a row, since abutting banks left M4 spacing markers at the upper bank's lowest
+  pin in run ``route_w16``), room for the reader, the first grid
   pair, a 12 um channel, the context SRAM under the keep-out with its east edge flush with the
   keep-out's, and the second grid pair. Ending the SRAM there leaves no narrow row piece
   between the keep-out and the second pair that the M5 straps could miss.

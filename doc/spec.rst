@@ -796,7 +796,9 @@ core 268.16 x 179.01 um) the row reads, west to east:
      - Note
    * - Circular-buffer pair (two stacks of two banks)
      - 4.2 to 49.6
-     - Banks 0 and 1 mirrored (MY) on the west stack, 2 and 3 on the east stack
+     - Banks 0 and 1 mirrored (MY) on the west stack, 2 and 3 on the east stack; from the
+       flow of commit ``33b28b3`` the upper bank stands 1.2 um above the lower one (a stack gap
+       of 1.08 um rounded up to a row), where abutting banks left two M4 spacing markers
    * - Reader room
      - 49.6 to 102.8
      - Free room for the reader's capture registers and compactor
