@@ -126,7 +126,7 @@ FORCE:
 PLACED_DBS = $(wildcard $(BUILD)/5_3_place.odb $(BUILD)/6_*.odb $(BUILD)/7_*.odb)
 OWN_ODB = $(or $(wildcard $(BUILD)/8_final.odb),$(if $(PLACED_DBS),$(firstword $(shell ls -t $(PLACED_DBS)))))
 
-.PHONY: xcheck scan_shift layout_figures own_checks
+.PHONY: xcheck scan_shift layout_figures own_checks picture
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py
@@ -134,6 +134,11 @@ xcheck:
 scan_shift:
 	@test -n "$(ODB)" || { echo "scan_shift: give the database as ODB=..."; exit 1; }
 	$(PYTHON) scripts/scan_shift.py $(ODB)
+
+# A layout picture for a run record: ODB=<database> PNG=<file> [VIEW=cells|routes|clock|congestion] [RES=um/pixel]
+picture:
+	@test -n "$(ODB)" -a -n "$(PNG)" || { echo "picture: give ODB=... and PNG=..."; exit 1; }
+	QT_QPA_PLATFORM=offscreen ODB=$(ODB) PNG=$(PNG) openroad -no_init -exit scripts/layout_picture.tcl
 
 layout_figures:
 	@test -n "$(ODB)" || { echo "layout_figures: give the database as ODB=..."; exit 1; }

@@ -1,0 +1,43 @@
+# Draws a layout picture of a database for a run record.
+#   ODB=<database> PNG=<picture> [RES=um per pixel] [VIEW=cells|routes|clock|congestion]
+# cells: macros and cells, no wires; routes: every routed wire; clock: the clock nets' wires
+# alone; congestion: the estimated routing congestion (RUDY) over the cells. The database is
+# read without the GUI, which then opens only to draw and close: make picture.
+set odb $::env(ODB)
+set png $::env(PNG)
+set res [expr {[info exists ::env(RES)] ? $::env(RES) : 0.3}]
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "routes"}]
+if {$view ni {cells routes clock congestion}} {
+  error "VIEW must be cells, routes, clock or congestion, not $view"
+}
+
+proc draw_picture {} {
+  global png res view
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  switch $view {
+    routes {
+      gui::set_display_controls "Nets/*" visible true
+      gui::set_display_controls "Shape Types/Routing/*" visible true
+    }
+    clock {
+      gui::set_display_controls "Nets/Clock" visible true
+      gui::set_display_controls "Shape Types/Routing/*" visible true
+    }
+    congestion {
+      gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+    }
+  }
+  save_image -resolution $res $png
+}
+
+read_db $odb
+gui::show draw_picture false
+if {![file exists $png] || [file size $png] == 0} {
+  error "no picture written to $png"
+}
+puts "picture $png ($view, $res um per pixel) from $odb"
