@@ -44,6 +44,14 @@ $(BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl $(SETTINGS) $(LIB_DIR)/.unpacked
 	mkdir -p $(BUILD)/logs
 	yosys -c flow/synth.tcl -l $(BUILD)/logs/1_synth.log > /dev/null
 
+# ECO=off passes the routed database to the final stage unchanged; the parameter file changes
+# only with the setting, so switching it reruns the ECO stage.
+ECO ?= on
+export ECO
+$(BUILD)/eco.params: FORCE
+	@mkdir -p $(BUILD)
+	@echo "ECO=$(ECO)" | cmp -s - $@ || echo "ECO=$(ECO)" > $@
+
 # PLACE AND ROUTE STAGES
 define stage
 $(BUILD)/$(1): $(2) flow/$(3).tcl flow/common.tcl $(SETTINGS) $(4)
@@ -63,7 +71,7 @@ $(eval $(call stage,6_1_tree.odb,$(BUILD)/5_3_place.odb,clock_tree,$(SDC)))
 $(eval $(call stage,6_cts.odb,$(BUILD)/6_1_tree.odb,clock_taps,$(SDC)))
 $(eval $(call stage,7_1_global_route.odb,$(BUILD)/6_cts.odb,global_route,$(SDC)))
 $(eval $(call stage,7_2_detail_route.odb,$(BUILD)/7_1_global_route.odb,detail_route))
-$(eval $(call stage,7_3_eco.odb,$(BUILD)/7_2_detail_route.odb,eco,$(SDC)))
+$(eval $(call stage,7_3_eco.odb,$(BUILD)/7_2_detail_route.odb,eco,$(SDC) $(BUILD)/eco.params))
 $(eval $(call stage,8_final.odb,$(BUILD)/7_3_eco.odb,final,$(SDC)))
 
 # The DEF, netlist, SDC and SPEF come out of the final stage beside its database.

@@ -3,6 +3,15 @@ set ::clock_tree_built 1
 read_stage 7_2_detail_route.odb both
 read_constraints
 
+# ECO=off (make signoff ECO=off) passes the routed database on unchanged. In run full_w16 the
+# ECO's incremental detailed route grew to 1.49 million markers and 46 GB a third of the way
+# through its first pass, and was stopped; the stage is off until that is understood.
+if {[info exists ::env(ECO)] && $::env(ECO) eq "off"} {
+  puts "ECO off: the routed database passes on unchanged"
+  write_stage 7_3_eco.odb
+  return
+}
+
 # TIMING ON THE ROUTED WIRES
 # The routed wires are extracted as in the final stage, and each corner reads the result.
 set spef $out_dir/7_2_detail_route.spef
