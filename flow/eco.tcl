@@ -9,7 +9,7 @@ read_constraints
 if {[info exists ::env(ECO)] && $::env(ECO) eq "off"} {
   puts "ECO off: the routed database passes on unchanged"
   write_stage 7_3_eco.odb
-  return
+  exit
 }
 
 # TIMING ON THE ROUTED WIRES
