@@ -44,9 +44,10 @@ $(BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl $(SETTINGS) $(LIB_DIR)/.unpacked
 	mkdir -p $(BUILD)/logs
 	yosys -c flow/synth.tcl -l $(BUILD)/logs/1_synth.log > /dev/null
 
-# ECO=off passes the routed database to the final stage unchanged; the parameter file changes
-# only with the setting, so switching it reruns the ECO stage.
-ECO ?= on
+# ECO=off, the default, passes the routed database to the final stage unchanged: the ECO's
+# incremental detailed route ran out of memory in run full_w16 (runs/full_w16.rst). ECO=on runs
+# it. The parameter file changes only with the setting, so switching it reruns the ECO stage.
+ECO ?= off
 export ECO
 $(BUILD)/eco.params: FORCE
 	@mkdir -p $(BUILD)

@@ -142,6 +142,6 @@ The hand-off carries:
 loaded, and without the clock ports' driving cell), ``8_final.v``, ``8_final.spef`` and
 ``8_final.sdc``, beside ``constraints/rmm_func.sdc`` and ``constraints/rmm_shift.sdc``. The
 schedule's planned offsets stand in the specification, and ``scripts/clock_schedule.tcl``
-reports the achieved ones (section Achieved offsets of the specification, run ``route_w16``).
-Run ``route_w16`` has a routed database, GDS, netlist, SPEF and SDC; its views are not
-committed, since the block is not signed off.
+reports the achieved ones (section Achieved offsets of the specification, run ``full_w16``).
+Run ``full_w16`` built the routed database, GDS, netlist, SPEF, SDC and views from a clean
+checkout; they are not committed, since the block is not signed off.

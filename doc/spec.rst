@@ -961,7 +961,7 @@ the schedule (``make clock_schedule``, part of ``make signoff``).
 Achieved offsets
 ~~~~~~~~~~~~~~~~
 
-On the final layout of run ``route_w16`` with its SPEF, ``make clock_schedule`` reads, in ps:
+On the final layout of run ``full_w16`` with its SPEF, ``make clock_schedule`` reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -975,40 +975,41 @@ On the final layout of run ``route_w16`` with its SPEF, ``make clock_schedule`` 
      - Within 15 ps
    * - ``u_cbuf_bank0`` and ``2``
      - -50
-     - -56.9, -56.8
+     - -59.0, -58.9
      - -33
-     - -46.1, -46.1
+     - -47.4, -47.3
      - yes
    * - ``u_cbuf_bank1`` and ``3``
      - -50
-     - -59.1, -59.2
+     - -54.1, -54.3
      - -33
-     - -48.2, -48.4
-     - no, 15.2 and 15.4 ps early at FF
+     - -42.2, -42.4
+     - yes
    * - ``u_context_ram``
      - -50
-     - -33.8
+     - -45.2
      - -33
-     - -22.7
-     - no, 16.2 ps late at SS
+     - -32.2
+     - yes
    * - ``u_grid_bank0`` and ``1``
      - -50
-     - -41.9, -41.4
+     - -51.4, -51.0
      - -33
-     - -46.2, -45.8
+     - -39.7, -39.4
      - yes
    * - ``u_grid_bank2`` and ``3``
      - -50
-     - -57.2, -56.5
+     - -55.9, -56.1
      - -33
-     - -50.4, -49.6
-     - no, 17.4 and 16.6 ps early at FF
+     - -50.1, -50.3
+     - no, 17.1 and 17.3 ps early at FF
 
-The same check reads the latest ``clk_core`` register at 306 ps at SS (``clk_mod`` 173 ps), and
-skew outside the schedule at 61 ps at SS and 68 ps at FF, within their limits. The tap stage
-judged the offsets on placement parasitics with the clock wires on M5, and the routed wires
-moved them by up to 5 ps; the context SRAM's tap, under the keep-out, found no tree net near
-enough to reach its plan (``runs/route_w16.rst``).
+The same check reads the latest ``clk_core`` register at 335 ps at SS (``clk_mod`` 179 ps), and
+skew outside the schedule at 79.8 ps at SS, within the limit of 80, and 80.5 ps at FF, over it.
+The tap stage judged the offsets on placement parasitics with the clock wires on M5, and the
+routed wires moved the second grid pair by about 4 ps at FF past its limit
+(``runs/full_w16.rst``). In run ``route_w16`` five offsets missed, the context SRAM by 16.2 ps
+at SS.
 
 Scan
 ----
@@ -1022,7 +1023,7 @@ stage drives only its second stage. The flops of the two reset synchronizers kee
 asynchronous clear and are left out of the chains. The scan ports stand in the RTL with
 ``scan_out`` tied low until stitching.
 
-In run ``place_w16`` the chains hold 22,783 flops (the scan shift check counts the same total on the final layout of run ``route_w16``):
+In run ``place_w16`` the chains hold 22,783 flops (the scan shift check counts the same total on the final layouts of runs ``route_w16`` and ``full_w16``):
 
 .. list-table::
    :header-rows: 1

@@ -3,9 +3,9 @@ set ::clock_tree_built 1
 read_stage 7_2_detail_route.odb both
 read_constraints
 
-# ECO=off (make signoff ECO=off) passes the routed database on unchanged. In run full_w16 the
-# ECO's incremental detailed route grew to 1.49 million markers and 46 GB a third of the way
-# through its first pass, and was stopped; the stage is off until that is understood.
+# ECO=off, make's default, passes the routed database on unchanged. In run full_w16 the ECO's
+# incremental detailed route grew to 1.49 million markers and 46 GB a third of the way through
+# its first pass, and was stopped; the stage is off until that is understood (make ECO=on).
 if {[info exists ::env(ECO)] && $::env(ECO) eq "off"} {
   puts "ECO off: the routed database passes on unchanged"
   write_stage 7_3_eco.odb

@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is generated:
 the sign-off command writes it with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
-the one here comes from the sign-off run of ``route_w16``; later sign-off runs compare their
+the one here comes from the sign-off run of ``full_w16``; later sign-off runs compare their
 main figures with it. Slack is setup at the slow
 corner in ps. Placement figures use ideal clocks and placement parasitics. A figure that does not exist at
 that stage reads none.
@@ -83,3 +83,12 @@ that stage reads none.
      - 0
      - 2 router markers; DRC check passes
      - 16,962 (taps and fill aside)
+   * - ``full_w16``
+     - ``29367c5`` (frozen), flow ``33b28b3`` (ECO stage off), width 16
+     - clean checkout to GDS, sign-off run (SIGNOFF OPEN)
+     - -10.9 (3 endpoints, sign-off)
+     - -19.0 ps
+     - -13.2 at FF (183 endpoints)
+     - 0
+     - 0 router markers; DRC check passes
+     - 17,009 (taps and fill aside)
