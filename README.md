@@ -16,7 +16,7 @@ and the sign-off command run on that layout (run `full_w16`, record `runs/full_w
 printed SIGNOFF OPEN, with every failing check on the pending list. 23 checks pass, among them
 DRC, LVS, routing with no marker, clocks, equivalence, the comparison with the RTL, gate-level
 simulation and the five planted faults. Open are setup (-10.9 ps on 3 endpoints), hold at FF and
-TT on scan inputs (-13.2 ps), slew on 61 to 83 pins behind a few heavily loaded buffers, the
+TT on scan inputs (-13.2 ps), slew on 61 to 83 pins behind two heavily loaded buffers, the
 power and IR checks (which stop on the locked `[power]` table), and the two throughput goals.
 The project's clock check fails at FF (skew outside the schedule 80.5 ps against 80, two SRAM
 offsets 17 ps early). The build was not one uninterrupted `make signoff`: the ECO stage ran the
