@@ -768,16 +768,45 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The outline is a 3:2 rectangle, long side east-west, at 53% starting utilization:
+The outline is a 3:2 rectangle, long side east-west, at 53% starting utilization. The die is
+the 3:2 rectangle, and the core stands inside it with a 2.16 um pin margin on every side:
 
    core area = (cell area after scan replacement + 9,983 um2 of macros) / 0.53 + 625 um2
 
 The macro area is the LEF outlines of the nine SRAMs. Cell area counts every flop as its scan
 flop, since that replaces it before placement. The 625 um2 is the keep-out. The plan's
-estimate of 7,000 um2 of cells gave a core of about 222 x 148 um. The synthesized netlist of
-run ``place_w16`` holds 15,129 um2 of cells counted this way, which gives 48,041 um2, a core of
-268.38 x 179.01 um and a die of 272.70 x 183.33 um with the 2.16 um pin margin. The floorplan
-stage recomputes the outline from each synthesis and prints it.
+estimate of 7,000 um2 of cells gave a core of about 222 x 148 um.
+
+The frozen netlist (RTL of commit ``29367c5``) holds 15,065.5 um2 of cells counted this way, so
+the core must hold 47,886 um2. With the margin, a 3:2 die of height h has a core of
+(1.5 h - 4.32) x (h - 4.32) um, which reaches 47,886 um2 at h = 182.27 um. The die must also
+lie on the grid, with its height a whole number of 0.27 um rows and its width a whole number
+of 0.054 um sites. Both hold at 3:2 only for an even number of rows, so the candidates are 674
+and 676 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Starting utilization
+   * - 674
+     - 272.970 x 181.980
+     - 49,675
+     - 268.650 x 177.660
+     - 53.2%
+   * - 676
+     - 273.780 x 182.520
+     - 49,970
+     - 269.460 x 178.200
+     - 52.8%
+
+The specification's outline goal allows at most 49,862 um2, so the die is the 674-row outline,
+272.970 x 181.980 um, at 53.2% starting utilization of the frozen netlist. From RTL freeze on
+the die is fixed: ``flow/settings.tcl`` gives its width and height as constants, and the
+floorplan stage prints the starting utilization of each netlist against it.
 
 Macro row
 ~~~~~~~~~
@@ -1077,9 +1106,15 @@ RTL's author.
        (N_cb = 18,528), the wrap copy
    * - ``switch``
      - switch
-     - Two carriers at K = 40, E = 64 and 72, whose block ends drift through each other.
-       Prints ``FIGURE switch_data_re_per_cycle``, which a goal of the sign-off
-       configuration holds at 1.0 or more
+     - Two carriers at K = 40, E = 64 and 72, far below the least E. Prints
+       ``FIGURE switch_data_re_per_cycle``, the rate that the ingest's load latency leaves
+       such blocks (0.1235), with no goal
+   * - ``drift``
+     - drift
+     - Four carriers at 256QAM. First 200 blocks at K = 40 with E of 240 to 360, which load
+       about as fast as they are read, so a slot often picks a block just as the other slot
+       ends its own. Then 24 blocks of two carriers at K = 40, 512 and 1024 with E above the
+       least E, so each slot keeps its carrier. Switch check below
    * - ``qpsk_grid``
      - qpsk_grid
      - Four QPSK carriers whose blocks are larger than their segments, run to completion,
@@ -1103,11 +1138,37 @@ RTL's author.
 Every assertion is paired with a cover of its antecedent, and a run in which an antecedent
 never fires fails. The assertions cover both stream handshakes (data held while valid and not
 ready), no handshake while a reset is asserted, every RE carrying the filler flag and every RE
-carrying the wrap flag against the model, and the two cycles of an AHB ERROR response.
+carrying the wrap flag against the model, every RE of a partly filled last grid word and of
+the next block's first word against the model, and the two cycles of an AHB ERROR response.
+The partly filled word is the cover ``partial``. It fires in every run, since most blocks end
+with a label count that is not a multiple of 8.
+
+The switch latency and a lost turn at a switch are seen only on the reader's ports, and the
+bench reaches no signal inside the design, because the sign-off command also runs it on
+netlists. ``tb/switch_check.py`` therefore builds the bench with ``tb/rmm_switch_monitor.sv``
+bound into ``rmm_reader`` and runs ``test=drift``, ``test=workload`` and
+``test=backpressure``. The monitor holds these rules:
+
+* ``switch_turn_check``: a slot whose offer is valid at its last turn on a block (once that
+  block's first bits are out) has the new block's first bits at the reader output 8 cycles
+  later, unless its next turn stalls on a full segment. Its cover ``switch_turn_cover`` must
+  fire in every run of the check.
+* A switch starts at the slot's last turn on its old block, or for an idle slot in the first
+  cycle in which the offer register shows the block. The figure
+  ``switch_latency_cycles`` is the longest interval from that start to the first
+  ``rd_out_valid`` with ``rd_out_block_first`` of the slot, over switches with no stall, and
+  must be at most 10.
+* In ``test=drift`` the other slot's last turn must fall at every offset from 1 to 10 cycles
+  after a switch start and at every odd offset from 1 to 9 cycles before it. A block offered
+  while both slots are idle goes to the slot whose turn comes first, so the other slot cannot
+  have ended an even number of cycles before.
+
+``test=switch`` is not part of the check, because its slots never have a ready offer at a
+last turn.
 
 Beyond the sign-off command, the project's own scripts cover a scan shift simulation through
 every chain, a four-state Icarus run in which no control output is unknown after reset,
-insertion delay, skew outside the schedule, achieved against planned offsets at SS and FF,
+the switch check above, insertion delay, skew outside the schedule, achieved against planned offsets at SS and FF,
 hold-buffer area, SLVT share and utilization.
 
 RTL freeze
@@ -1118,8 +1179,8 @@ The RTL is frozen at commit ``29367c5``: ``rtl/`` there has the tree hash
 ``design.json`` names the same files. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded with it.
 
-The outline that the floorplan stage gives the frozen RTL at 53% starting utilization is a die
-of 272.376 x 183.060 um (49,861 um2) around a core of 268.056 x 178.740 um (47,912 um2).
+The outline fixed at RTL freeze is a 3:2 die of 272.970 x 181.980 um (49,675 um2) around a core
+of 268.650 x 177.660 um (47,729 um2), derived under Core size.
 
 Status of the figures
 ---------------------

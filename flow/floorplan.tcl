@@ -28,26 +28,32 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout_size * $keepout_size}]
-
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} break
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+
+# The outline is fixed in the settings. Starting utilization is printed against the 53% that
+# sized it, since a later netlist no longer moves it.
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "core size $size um is off the $step um grid"
+  }
+}
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_size * $keepout_size)}]
+puts [format "cells %.1f um2, macros %.1f um2, die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height [expr {100 * $start_utilization}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 
@@ -188,7 +194,6 @@ foreach inst [$block getInsts] {
 }
 set band_low [expr {$row_top + $macro_halo}]
 set band_high [expr {$core_y1 - $pin_corner_avoidance}]
-set die_width [expr {$core_x1 + $core_margin}]
 set bus_low [expr {$die_width / 3.0}]
 set bus_high [expr {2.0 * $die_width / 3.0}]
 

@@ -48,8 +48,10 @@ set top rmm
 set synth_period_ps 888.889
 
 # FLOORPLAN
-set utilization 0.53
-set aspect_ratio 1.5
+# The die is fixed from RTL freeze on. The specification derives it from the frozen netlist at
+# 53% starting utilization, as the largest 3:2 outline on the site and row grid within its area.
+set die_width 272.97
+set die_height 181.98
 set core_margin 2.16
 set keepout_size 25.0
 set keepout_x_fraction [expr {2.0 / 3.0}]
@@ -95,6 +97,12 @@ set max_routing_layer M7
 # TIMING REPAIR
 set setup_margin_ps 0
 set repair_max_utilization 70
+# Placement's repair built BUFx10 nets of 66 and 75 loads, whose routed slew reached 373 ps
+# against the Liberty's 320 (run full_w16). Fanout is bounded, and slew and capacitance are
+# repaired with a margin for the routed wires, at placement and again on the global routes.
+set max_fanout 32
+set slew_margin_percent 20
+set cap_margin_percent 10
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where the trunks run. The tree is built of SLVT buffers, and
@@ -103,8 +111,10 @@ set repair_max_utilization 70
 set clock_wire_layer M5
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set cts_cluster_size 30
-set cts_cluster_diameter 60
+# Clusters of 20 sinks within 40 um: on run full_w16's placement the register arrivals then
+# spread 52 ps at SS, against 67 ps with 30 within 60 um (runs/tree_clusters.rst).
+set cts_cluster_size 20
+set cts_cluster_diameter 40
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_far_sink_um 60.0
 set clock_far_sink_buffer BUFx12f_ASAP7_75t_SL
@@ -120,9 +130,14 @@ set schedule {
   grid    {ss -50 ff -33 masters fakeram_256x128}
   buffer  {ss -50 ff -33 masters fakeram_256x64}
 }
+# The routed SRAM offsets came out earlier than the placement estimate that chose the taps, by
+# 2.7 to 10.1 ps and 6.6 ps on average at SS, 3.6 to 10.0 and 6.7 ps at FF (run full_w16), since
+# the register tree's routed wires are slower than estimated. Taps aim that much later.
+set tap_routed_shift {ss -6.6 ff -6.7}
 
 # REPAIR AFTER THE TREE
 set hold_margin_ps 5
+set route_hold_margin_ps 5
 set cts_setup_margin_ps 10
 set route_setup_margin_ps 5
 # A cap on the count of buffers that a repair may add, as a share of all instances. The hold

@@ -21,8 +21,6 @@ proc overlaps {box x0 y0 x1 y1} {
 }
 
 # SETTINGS
-if {$utilization != 0.53} { fail "starting utilization is set to $utilization, not 0.53" }
-if {$aspect_ratio != 1.5} { fail "aspect ratio is set to $aspect_ratio, not 1.5" }
 if {$keepout_size != 25.0} { fail "keep-out is set to $keepout_size um, not 25" }
 if {$min_routing_layer ne "M2" || $max_routing_layer ne "M7"} {
   fail "signal layers are $min_routing_layer to $max_routing_layer, not M2 to M7"
@@ -36,8 +34,10 @@ set core_x1 [$core xMax]
 set core_y1 [$core yMax]
 set core_width [um [expr {$core_x1 - $core_x0}]]
 set core_height [um [expr {$core_y1 - $core_y0}]]
-if {abs($core_width / $core_height - 1.5) > 0.01} {
-  fail [format "core is %.2f x %.2f um, not 3:2" $core_width $core_height]
+set die [$block getDieArea]
+if {2 * [$die dx] != 3 * [$die dy] || [$die dx] != round($die_width * $dbu) || [$die dy] != round($die_height * $dbu)} {
+  fail [format "die is %.3f x %.3f um, not the 3:2 outline of %.3f x %.3f um" \
+    [um [$die dx]] [um [$die dy]] $die_width $die_height]
 }
 set used 0.0
 foreach inst [$block getInsts] {
@@ -139,7 +139,6 @@ set row_top 0
 foreach entry $macros {
   set row_top [expr {max($row_top, [[[lindex $entry 0] getBBox] yMax])}]
 }
-set die [$block getDieArea]
 foreach port [$block getBTerms] {
   set name [$port getName]
   set pins [$port getBPins]
