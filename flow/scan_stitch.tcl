@@ -66,9 +66,41 @@ foreach inst [$block getInsts] {
   dict lappend flops $domain [list $inst $x $y]
 }
 
-# ORDER BY LOCATION
-# Flops are taken in bands 20 rows high, west to east and back, and each domain's run is cut into
-# its chains, so a chain covers one stretch of the band order.
+# The clock gate that feeds an instance pin, or "" for a free-running register.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+proc band_key {x y} {
+  global band
+  set row [expr {$y / $band}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+# ORDER BY CLOCK BRANCH AND LOCATION
+# A gated branch's registers are clocked later than the free-running ones, so a scan link from a
+# free register into a gated one is a hold risk in shift. Each domain's run therefore takes the
+# gated branches first, one after another in band order of their centres, and the free-running
+# registers last. Within a branch, flops are taken in bands 20 rows high, west to east and back,
+# and the run is cut into the domain's chains.
 set band [expr {20 * 270}]
 set chain 0
 dict for {domain count} $chains_per_domain {
@@ -76,14 +108,38 @@ dict for {domain count} $chains_per_domain {
   if {[llength $entries] < $count} {
     error "$domain has [llength $entries] scan flops for $count chains"
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 2 $entries] {
+  set branches {}
+  foreach entry $entries {
     lassign $entry inst x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend ordered [list $inst $row $key]
+    dict lappend branches [clock_branch [$inst findITerm CLK]] $entry
   }
-  set ordered [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
+  set gated {}
+  dict for {branch members} $branches {
+    if {$branch eq ""} continue
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set size [llength $members]
+    lappend gated [list $branch {*}[band_key [expr {$sum_x / $size}] [expr {$sum_y / $size}]]]
+  }
+  set branch_order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $gated]] {lindex $entry 0}]
+  if {[dict exists $branches ""]} {
+    lappend branch_order ""
+  }
+  set ordered {}
+  foreach branch $branch_order {
+    set keyed {}
+    foreach entry [dict get $branches $branch] {
+      lassign $entry inst x y
+      lappend keyed [list $inst {*}[band_key $x $y]]
+    }
+    lappend ordered {*}[lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  }
+  puts [format "%s: %d gated branches and %d free-running flops" $domain \
+    [llength $gated] [expr {[dict exists $branches ""] ? [llength [dict get $branches ""]] : 0}]]
   set total [llength $ordered]
   for {set part 0} {$part < $count} {incr part} {
     set first [expr {$part * $total / $count}]
