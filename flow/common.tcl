@@ -49,10 +49,11 @@ proc read_stage {name {corners slow}} {
 }
 
 proc read_constraints {} {
-  global platform dont_use
+  global platform dont_use max_fanout
   read_sdc constraints/rmm_func.sdc
   source $platform/setRC.tcl
   set_dont_use $dont_use
+  set_max_fanout $max_fanout [current_design]
 }
 
 # Every instance's supply pins must be on a supply net once global_connect has run.

@@ -5,7 +5,8 @@ estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -buffer_cell $port_buffer
-repair_design -max_utilization $repair_max_utilization
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent \
+  -max_utilization $repair_max_utilization
 detailed_placement
 estimate_parasitics -placement
 

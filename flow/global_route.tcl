@@ -35,24 +35,24 @@ estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
 # REPAIR
-# Setup and hold are repaired again on the routed wires only where they fail, and the changed
-# nets are routed again.
+# Slew and capacitance are repaired again on the global routes, where long nets first show their
+# wire, and setup and hold where they fail. The changed nets are routed again.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack < 0 || $hold_slack < 0} {
-  global_route -start_incremental
-  if {$setup_slack < 0} {
-    repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization
-  }
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $repair_buffer_percent \
-    -max_utilization $repair_max_utilization
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt
-  check_placement -verbose
-  global_connect
-  check_supplies
+global_route -start_incremental
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent \
+  -max_utilization $repair_max_utilization
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization
 }
+repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $repair_buffer_percent \
+  -max_utilization $repair_max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt
+check_placement -verbose
+global_connect
+check_supplies
 
 # REPORTS
 estimate_parasitics -global_routing
