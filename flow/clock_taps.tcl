@@ -109,7 +109,8 @@ foreach inst $macros {
   [$tap findITerm Y] connect $tap_net
   $clock_pin connect $tap_net
   dict set taps [$inst getName] [dict create group $group tap $tap x $tap_x y $pin_y \
-    plan [dict get $plan ss] target [expr {$mean + $late_derate * [dict get $plan ss]}] \
+    plan [expr {[dict get $plan ss] - [dict get $tap_routed_shift ss]}] \
+    target [expr {$mean + $late_derate * ([dict get $plan ss] - [dict get $tap_routed_shift ss])}] \
     delay 20.0 tried {} best {}]
 }
 
@@ -226,13 +227,13 @@ proc scene_means {} {
   return $means
 }
 
-# Errors of one tap at SS and FF against its group's plan.
+# Errors of one tap at SS and FF against its group's plan, less the shift that routing brings.
 proc scene_errors {name means} {
-  global schedule taps
+  global schedule taps tap_routed_shift
   set group [dict get $taps $name group]
   set errors {}
   foreach {scene corner} {slow ss fast ff} {
-    set plan [dict get $schedule $group $corner]
+    set plan [expr {[dict get $schedule $group $corner] - [dict get $tap_routed_shift $corner]}]
     lappend errors [expr {[scene_arrival $name/clk $scene] - [dict get $means $scene] - $plan}]
   }
   return $errors
