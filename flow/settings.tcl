@@ -137,7 +137,10 @@ set tap_routed_shift {ss -6.6 ff -6.7}
 
 # REPAIR AFTER THE TREE
 set hold_margin_ps 5
-set route_hold_margin_ps 5
+# From the global routes to the routed wires, FF hold slack on run full_w16 moved by a median of
+# -0.6 ps, -4.1 ps at the 5th percentile and -10.8 ps at the 1st (28,856 endpoints). The margin
+# at global routing covers all but about 2% of them; the ECO takes the rest.
+set route_hold_margin_ps 8
 set cts_setup_margin_ps 10
 set route_setup_margin_ps 5
 # A cap on the count of buffers that a repair may add, as a share of all instances. The hold
