@@ -26,7 +26,9 @@ check_supplies
 
 # LAYERS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ROUTE
 set reports $out_dir/reports
