@@ -20,7 +20,7 @@ module rmm_carrier_table (
   input  logic [5:0]   cfg_wr_carrier,
   output logic [9:0]   cfg_wr_seg_offset,
   output logic [10:0]  cfg_wr_seg_length,
-  input  logic [5:0]   cfg_ro_carrier,
+  input  logic [5:0]   cfg_ro_carrier,       // looked up in the next cycle
   output logic [11:0]  cfg_ro_scale,
   output logic [11:0]  cfg_ro_symbol_length,
   output logic [3:0]   cfg_ro_rs_spacing,
@@ -163,12 +163,49 @@ module rmm_carrier_table (
   assign cfg_seq_mod          = modulation[cfg_seq_carrier];
   assign cfg_wr_seg_offset    = seg_offset[cfg_wr_carrier];
   assign cfg_wr_seg_length    = seg_length[cfg_wr_carrier];
-  assign cfg_ro_scale         = scale[cfg_ro_carrier];
-  assign cfg_ro_symbol_length = symbol_length[cfg_ro_carrier];
-  assign cfg_ro_rs_spacing    = rs_spacing[cfg_ro_carrier];
-  assign cfg_ro_rs_offset     = rs_offset[cfg_ro_carrier];
-  assign cfg_ro_seg_offset    = seg_offset[cfg_ro_carrier];
-  assign cfg_ro_seg_length    = seg_length[cfg_ro_carrier];
+
+  // READOUT LOOKUP
+  // The readout gives its carrier one cycle ahead of the lookup and the select is registered
+  // one-hot, so each select bit reaches one entry instead of six bits reaching all 64. The word
+  // settings and the segment have equal copies of the select to split each bit's load, and keep
+  // stops synthesis from merging them. The reset value matches the readout's lookup register.
+  logic [63:0] settings_select;
+  logic [63:0] segment_select;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settings_select <= 64'd1;
+    end else begin
+      settings_select <= 64'd1 << cfg_ro_carrier;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_select <= 64'd1;
+    end else begin
+      segment_select <= 64'd1 << cfg_ro_carrier;
+    end
+  end
+
+  always_comb begin
+    cfg_ro_scale         = '0;
+    cfg_ro_symbol_length = '0;
+    cfg_ro_rs_spacing    = '0;
+    cfg_ro_rs_offset     = '0;
+    cfg_ro_seg_offset    = '0;
+    cfg_ro_seg_length    = '0;
+    for (int c = 0; c < 64; c++) begin
+      cfg_ro_scale         = cfg_ro_scale | (settings_select[c] ? scale[c] : 12'd0);
+      cfg_ro_symbol_length = cfg_ro_symbol_length | (settings_select[c] ? symbol_length[c] : 12'd0);
+      cfg_ro_rs_spacing    = cfg_ro_rs_spacing | (settings_select[c] ? rs_spacing[c] : 4'd0);
+      cfg_ro_rs_offset     = cfg_ro_rs_offset | (settings_select[c] ? rs_offset[c] : 4'd0);
+      cfg_ro_seg_offset    = cfg_ro_seg_offset | (segment_select[c] ? seg_offset[c] : 10'd0);
+      cfg_ro_seg_length    = cfg_ro_seg_length | (segment_select[c] ? seg_length[c] : 11'd0);
+    end
+  end
 
   // FRAMING ERROR
   // A new error wins over a CLEAR in the same cycle.

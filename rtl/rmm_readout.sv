@@ -16,7 +16,7 @@ module rmm_readout (
   input  logic [511:0] gr_rdata,
 
   // CARRIER TABLE
-  output logic [5:0]   cfg_ro_carrier,
+  output logic [5:0]   cfg_ro_carrier,       // a cycle ahead of lookup_carrier
   input  logic [11:0]  cfg_ro_scale,
   input  logic [11:0]  cfg_ro_symbol_length,
   input  logic [3:0]   cfg_ro_rs_spacing,
@@ -133,8 +133,11 @@ module rmm_readout (
   logic [9:0]                grid_address;
   logic [9:0]                pointer_next;
 
-  assign fetch_busy     = lookup_valid || address_valid || request_valid;
-  assign cfg_ro_carrier = lookup_carrier;
+  assign fetch_busy = lookup_valid || address_valid || request_valid;
+
+  // The carrier table registers its own select from the pick, so its outputs follow
+  // lookup_carrier in the next cycle as if looked up from it directly.
+  assign cfg_ro_carrier = pick_next;
 
   always_comb begin
     address_pointer = '0;
