@@ -71,6 +71,7 @@
       "+test=short",
       "+test=long",
       "+test=switch",
+      "+test=drift",
       "+test=backpressure",
       "+test=host",
       "+test=qpsk_grid",

@@ -173,6 +173,8 @@ module rmm_tb;
   bit configure_backwards = 1'b0;
   bit opening_first_clear = 1'b0;        // send each carrier's first block with first = 0
   bit opening_block [BEATS_MAX];         // beat belongs to its carrier's first block
+  bit partial_mark [EXPECT_MAX];         // RE of a partly filled last word or of the next block's first word
+  int partial_boundaries = 0;
 
   function automatic void map_identity();
     for (int c = 0; c < CARRIERS; c++) begin
@@ -243,8 +245,58 @@ module rmm_tb;
         start = i + 1;
       end
     end
+    mark_partial_words();
     $display("case %s: %0d beats, %0d commands, %0d REs (%0d data)", name, beat_count, command_count, expect_total, expect_data);
+    $display("case %s: blocks with a partly filled last grid word before another block of their carrier: %0d", name,
+             partial_boundaries);
   endtask
+
+  // A block whose label count is not a multiple of 8 leaves its last grid word partly filled.
+  // Its REs from that word on, and the REs of the next block's first word, are marked.
+  function automatic void mark_partial_words();
+    int first;
+    int labels;
+    int word_start;
+    int open_from;
+    int next_labels;
+    logic [63:0] entry;
+    partial_boundaries = 0;
+    for (int i = 0; i < expect_total; i++)
+      partial_mark[i] = 1'b0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      first = int'(case_sizes[68 + c]);
+      labels = 0;
+      word_start = first;
+      open_from = -1;
+      next_labels = -1;
+      for (int i = first; i < first + int'(case_sizes[4 + c]); i++) begin
+        entry = case_expect[i];
+        if (entry[38])
+          continue;
+        if (entry[40] && open_from >= 0) begin
+          for (int j = open_from; j < i; j++)
+            partial_mark[j] = 1'b1;
+          partial_boundaries++;
+          open_from = -1;
+          next_labels = 0;
+        end
+        if (labels % 8 == 0)
+          word_start = i;
+        labels++;
+        if (next_labels >= 0 && next_labels < 8) begin
+          partial_mark[i] = 1'b1;
+          next_labels++;
+          if (entry[48])
+            next_labels = 8;
+        end
+        if (entry[48]) begin
+          if (labels % 8 != 0)
+            open_from = word_start;
+          labels = 0;
+        end
+      end
+    end
+  endfunction
 
   // AHB MASTER
   // One process moves every transfer and another runs every command, and the tasks below only post
@@ -525,6 +577,7 @@ module rmm_tb;
   logic compare_match = 1'b0;
   logic compare_filler = 1'b0;
   logic compare_wrap = 1'b0;
+  logic compare_partial = 1'b0;
 
   function automatic int lowest(input logic [WINDOW-1:0] bits);
     for (int k = 0; k < WINDOW; k++)
@@ -643,6 +696,7 @@ module rmm_tb;
       compare_match <= matched != '0;
       compare_filler <= entry[49];
       compare_wrap <= entry[50];
+      compare_partial <= next < expect_count[carrier] && partial_mark[expect_offset[carrier] + next];
       if (matched != '0)
         candidates[carrier] = matched;
       if (next < expect_count[carrier])
@@ -695,6 +749,7 @@ module rmm_tb;
   int east_reset_hits = 0;
   int filler_hits = 0;
   int wrap_hits = 0;
+  int partial_hits = 0;
   int error_start_hits = 0;
   int error_end_hits = 0;
 
@@ -767,6 +822,14 @@ module rmm_tb;
     if (compare_valid && compare_wrap)
       wrap_hits++;
 
+  // partly filled last word and the block after it
+  partial_check: assert property (@(posedge clk_mod) compare_valid && compare_partial |-> compare_match)
+    else report_error("RE of a partly filled last grid word, or of the next block's first word, differs from the model");
+  partial_cover: cover property (@(posedge clk_mod) compare_valid && compare_partial);
+  always @(posedge clk_mod)
+    if (compare_valid && compare_partial)
+      partial_hits++;
+
   // AHB ERROR takes two cycles
   error_start_check: assert property (@(posedge hclk) disable iff (!hresetn)
       ahb_resp && !ahb_readyout |=> ahb_resp && ahb_readyout)
@@ -800,6 +863,7 @@ module rmm_tb;
     count_cover("west_release", west_release_hits);
     count_cover("filler", filler_hits);
     count_cover("wrap", wrap_hits);
+    count_cover("partial", partial_hits);
     count_cover("error_start", error_start_hits);
     count_cover("error_end", error_end_hits);
     $display("run %s: %0d beats in, %0d REs out, %0d core cycles, %0.1f ns", test_name, beats_accepted, outputs_total,
@@ -1171,8 +1235,8 @@ module rmm_tb;
     finish_traffic();
   endtask
 
-  // The rate with alternating carriers is printed as a figure and bounded at 1.0 by a goal of the
-  // sign-off configuration, so that this run's data checks still count for coverage and mutants.
+  // The rate with alternating carriers is printed with no bound. Its blocks lie far below the least
+  // E at K = 40, so it shows how far the ingest's load latency holds short blocks back.
   task automatic run_switch();
     real ratio;
     longint cycles;
@@ -1445,7 +1509,7 @@ module rmm_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     case (test_name)
-      "workload", "short", "long", "switch", "host", "qpsk_grid": case_name = test_name;
+      "workload", "short", "long", "switch", "host", "qpsk_grid", "drift": case_name = test_name;
       "backpressure": case_name = "unequal";
       "reset_core", "reset_mod", "reset_ahb", "reset_all": case_name = "traffic";
       default: begin
@@ -1465,7 +1529,7 @@ module rmm_tb;
   // for the sign-off command's coverage build.
   initial begin
     wait (set_up);
-    if (test_name inside {"workload", "switch", "backpressure", "long", "host", "qpsk_grid"}) begin
+    if (test_name inside {"workload", "switch", "backpressure", "long", "host", "qpsk_grid", "drift"}) begin
       case (test_name)
         "workload": run_workload();
         "switch": run_switch();
