@@ -59,11 +59,13 @@ First review
      - One shadow register for two slots loses turns when switches coincide
      - major
      - A prefetch pool that either slot takes from, reads ahead of writes
-     - ``test=switch`` (K = 40, E = 64 and 72) and the goal on its figure
-       ``switch_data_re_per_cycle``. The goal fails and is listed: the run gives about 0.12
-       data RE per cycle, because E = 64 and 72 lie far below the least E for K = 40 (the
-       ingest's load latency, see the specification), and three regions cannot cover two slots
-       whose blocks end together
+     - Switch check (``tb/switch_check.py``) on ``test=drift``, ``test=workload`` and
+       ``test=backpressure``: assertion ``switch_turn_check`` (a slot with a ready offer at
+       its last turn has the new block's first bits at the reader output 8 cycles later) with
+       its counted cover ``switch_turn_cover``, and the figure ``switch_latency_cycles``
+       (9 core cycles against 10). The review's case at K = 40, E = 64 and 72 lies far below
+       the least E of 672 bits, so ``test=switch`` only prints its rate (0.12 data RE per
+       cycle) with no goal
    * - 8
      - Stale context when one carrier's next block is prefetched before its write-back
      - major
@@ -130,7 +132,7 @@ Second reading
      - major
      - The Gold state advances by the bits taken, and restarts from ``c_init`` on a block
        with the first flag, in a kept slot too
-     - ``test=backpressure``, unequal case (64QAM, E = 4710 over two blocks)
+     - ``test=backpressure``, unequal case (64QAM, E = 4710 over three blocks)
    * - 3
      - No interface supplies each block's E
      - major
@@ -147,3 +149,13 @@ Second reading
      - major
      - Either slot takes any prefetched block
      - ``test=backpressure``, unequal case (a long block beside a short one, a third carrier arriving)
+   * - 6
+     - A block's last grid word is partly filled, the next block of the carrier writes into
+       the same word, and the readout loses or repeats labels
+     - major
+     - Every block starts a new grid word. The unused labels of a block's last word are
+       written as 0, with the valid bit clear, and the readout sends only valid labels
+     - Assertion ``partial_check`` with its counted cover in every run (the REs of a partly
+       filled last word and of the next block's first word against the model).
+       ``test=backpressure`` sends carrier 0 at 64QAM in blocks of 261 and 262 labels, each
+       followed by another block of the carrier

@@ -1193,3 +1193,8 @@ Status of the figures
 * The ingest's load latencies were measured in its unit bench with no reader interference.
   The reader and sequencer latencies are read from their RTL and checked by their unit
   benches, not by the top-level bench.
+* The switch latency comes from ``python3 tb/switch_check.py`` on the reader and sequencer of
+  the frozen RTL: at most 9 core cycles over 224 switches of ``test=drift``, 20 of
+  ``test=workload`` and 13 of ``test=backpressure``. A switch at a last turn takes 8 cycles,
+  one from an offer to an idle slot 8 or 9. Counted from the pick itself, one cycle before the
+  offer register loads, the longest is 10. ``switch_turn_check`` checked 39 ready switches.

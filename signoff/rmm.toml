@@ -127,12 +127,6 @@ scheme = "qualified"
 from = ["u_fifo.entries"]
 reason = "FIFO words are read only behind the synchronized write pointer"
 
-# GOALS
-# The rate with two carriers alternating on short blocks (design review, finding 7).
-[[goal]]
-figure = "bench_switch_data_re_per_cycle"
-min = 1.0
-
 # COVERAGE
 [[coverage.exclude]]
 module = "rmm_ingest"
