@@ -434,6 +434,7 @@ module rmm_reader #(
   // Circular-buffer address of the window's two words
   logic [9:0] s1_word;
   logic [9:0] s1_word_next;
+  logic       s1_window_crosses;    // the window reaches into the second word
 
   always_comb begin
     case (region[s1_slot])
@@ -445,11 +446,15 @@ module rmm_reader #(
     s1_word_next = s1_word + 10'd1;
   end
 
+  // The second word is read only when the window reaches into it. The bank is then left
+  // to the ingest's writes in most turns, which shortens its flush while both slots read.
+  assign s1_window_crosses = 7'(position[s1_slot][5:0]) + 7'(WINDOW - 1) >= 7'd64;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cb_rd_req <= 4'b0000;
     end else if (s1_turn) begin
-      cb_rd_req <= (4'b0001 << s1_word[1:0]) | (4'b0001 << s1_word_next[1:0]);
+      cb_rd_req <= (4'b0001 << s1_word[1:0]) | ({3'b000, s1_window_crosses} << s1_word_next[1:0]);
     end else begin
       cb_rd_req <= 4'b0000;
     end

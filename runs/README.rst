@@ -92,3 +92,12 @@ that stage reads none.
      - 0
      - 0 router markers; DRC check passes
      - 17,009 (taps and fill aside)
+   * - ``throughput_attempts``
+     - ``e7e3aa5`` and the reader's gated second-word read, width 16
+     - bench, coverage and mutants on RTL
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none (reader alone +10 generic cells)
