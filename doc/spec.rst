@@ -423,9 +423,14 @@ built.
 
 The condition E >= E_min keeps one block loaded ahead of each slot on average. It does not
 cover two slots whose blocks end within L_load of each other: the second slot then waits for
-the region that the first one freed. With blocks of unequal E the two slots drift through such
-a coincidence from time to time, and ``test=workload`` loses about 22 turns in one of them
-(0.9975 data RE per cycle in its window, against the goal of 1.0).
+the region that the first one freed. The latencies above were measured with the reader idle.
+With both slots reading, the reader's bank requests slow the flush, and in ``test=workload`` a
+region took 151 to 307 cycles from release to its next block, which cost one slot 15 turns
+(0.9975 data RE per cycle). The reader therefore requests the window's second word only in a
+turn whose window reaches it, which leaves the banks free to the ingest more often. The
+turnaround is then 149 to 211 cycles and ``test=workload`` reads 1.0000 (run record
+``throughput_attempts``). The E_min table above rests on the idle-reader latencies, so it is
+optimistic by up to about 60 cycles of turnaround when both slots read.
 
 The short blocks are the hard case, since their beat count is small but the fixed latencies
 are not.
