@@ -87,9 +87,9 @@ First review
      - Throughput figure counted over busy cycles only
      - major
      - Two free-running counters captured by one snapshot command
-     - ``test=workload`` prints ``FIGURE data_re_per_cycle``. It reads 0.9975 against the goal
-       of 1.0, listed: a slot idles once for about 22 turns when both slots' blocks end within
-       one load latency of each other
+     - ``test=workload`` prints ``FIGURE data_re_per_cycle``, 1.0000 against the goal of 1.0
+       since the reader requests the window's second word only when it reaches it (run record
+       ``throughput_attempts``)
    * - 12
      - Host update and slot write-back overwrite each other in the context SRAM
      - major
