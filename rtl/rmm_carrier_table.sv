@@ -165,29 +165,27 @@ module rmm_carrier_table (
   assign cfg_wr_seg_length    = seg_length[cfg_wr_carrier];
 
   // READOUT LOOKUP
-  // The readout gives its carrier one cycle ahead of the lookup and the select is registered
-  // one-hot, so each select bit reaches one entry instead of six bits reaching all 64. The word
-  // settings and the segment have equal copies of the select to split each bit's load, and keep
-  // stops synthesis from merging them. The reset value matches the readout's lookup register.
-  logic [63:0] settings_select;
-  logic [63:0] segment_select;
+  // The readout gives its carrier one cycle ahead of the lookup. Each group of eight entries
+  // registers its own copy and decodes it, so no select net spans the table and the pick path
+  // gains only the copies' load. keep stops synthesis from merging the equal copies. They reset
+  // to carrier 0, as the readout's lookup register does.
+  logic [7:0][5:0] readout_carrier;
+  logic [63:0]     readout_select;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settings_select <= 64'd1;
-    end else begin
-      settings_select <= 64'd1 << cfg_ro_carrier;
+  for (genvar g = 0; g < 8; g++) begin : g_readout_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        readout_carrier[g] <= '0;
+      end else begin
+        readout_carrier[g] <= cfg_ro_carrier;
+      end
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      segment_select <= 64'd1;
-    end else begin
-      segment_select <= 64'd1 << cfg_ro_carrier;
-    end
+  always_comb begin
+    for (int c = 0; c < 64; c++)
+      readout_select[c] = readout_carrier[c / 8] == 6'(c);
   end
 
   always_comb begin
@@ -198,12 +196,12 @@ module rmm_carrier_table (
     cfg_ro_seg_offset    = '0;
     cfg_ro_seg_length    = '0;
     for (int c = 0; c < 64; c++) begin
-      cfg_ro_scale         = cfg_ro_scale | (settings_select[c] ? scale[c] : 12'd0);
-      cfg_ro_symbol_length = cfg_ro_symbol_length | (settings_select[c] ? symbol_length[c] : 12'd0);
-      cfg_ro_rs_spacing    = cfg_ro_rs_spacing | (settings_select[c] ? rs_spacing[c] : 4'd0);
-      cfg_ro_rs_offset     = cfg_ro_rs_offset | (settings_select[c] ? rs_offset[c] : 4'd0);
-      cfg_ro_seg_offset    = cfg_ro_seg_offset | (segment_select[c] ? seg_offset[c] : 10'd0);
-      cfg_ro_seg_length    = cfg_ro_seg_length | (segment_select[c] ? seg_length[c] : 11'd0);
+      cfg_ro_scale         = cfg_ro_scale | (readout_select[c] ? scale[c] : 12'd0);
+      cfg_ro_symbol_length = cfg_ro_symbol_length | (readout_select[c] ? symbol_length[c] : 12'd0);
+      cfg_ro_rs_spacing    = cfg_ro_rs_spacing | (readout_select[c] ? rs_spacing[c] : 4'd0);
+      cfg_ro_rs_offset     = cfg_ro_rs_offset | (readout_select[c] ? rs_offset[c] : 4'd0);
+      cfg_ro_seg_offset    = cfg_ro_seg_offset | (readout_select[c] ? seg_offset[c] : 10'd0);
+      cfg_ro_seg_length    = cfg_ro_seg_length | (readout_select[c] ? seg_length[c] : 11'd0);
     end
   end
 

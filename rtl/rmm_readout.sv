@@ -135,9 +135,19 @@ module rmm_readout (
 
   assign fetch_busy = lookup_valid || address_valid || request_valid;
 
-  // The carrier table registers its own select from the pick, so its outputs follow
-  // lookup_carrier in the next cycle as if looked up from it directly.
+  // The carrier table registers its own copies of the pick, so its outputs follow
+  // lookup_carrier as if looked up from it directly. keep stops synthesis from merging this
+  // register with those copies, which sit at the table.
   assign cfg_ro_carrier = pick_next;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_carrier <= '0;
+    end else begin
+      lookup_carrier <= pick_next;
+    end
+  end
 
   always_comb begin
     address_pointer = '0;
@@ -153,7 +163,6 @@ module rmm_readout (
     if (!rst_n) begin
       after_last     <= '1;
       lookup_valid   <= 1'b0;
-      lookup_carrier <= '0;
       address_valid  <= 1'b0;
       request_valid  <= 1'b0;
       gr_rd_req      <= '0;
@@ -163,7 +172,6 @@ module rmm_readout (
           after_last[c] <= 6'(c) > lookup_carrier;
       end
       lookup_valid   <= pick_allowed && pick_found;
-      lookup_carrier <= pick_next;
       address_valid  <= lookup_valid;
       if (address_valid) begin
         request_valid <= 1'b1;
