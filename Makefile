@@ -163,6 +163,13 @@ own_checks:
 	  if [ $$status -eq 0 ]; then echo "own checks: pass"; else echo "own checks: FAIL"; fi; \
 	  exit $$status
 
+# Cells, flops and area of each unit, from a synthesis that keeps the units apart
+.PHONY: unit_size
+unit_size: $(LIB_DIR)/.unpacked
+	mkdir -p $(BUILD)/logs
+	yosys -c scripts/unit_size.tcl -l $(BUILD)/logs/unit_size.log > /dev/null
+	cat $(BUILD)/unit_size.txt
+
 # HAND-OFF VIEWS
 # Abstract and timing models of the routed block, one corner a session, beside the final GDS,
 # netlist, SPEF and SDC.

@@ -813,6 +813,112 @@ The specification's outline goal allows at most 49,862 um2, so the die is the 67
 the die is fixed: ``flow/settings.tcl`` gives its width and height as constants, and the
 floorplan stage prints the starting utilization of each netlist against it.
 
+Size by unit
+~~~~~~~~~~~~
+
+The block synthesizes to about 87,500 cells against the planned 50,000. To see where they lie,
+``make unit_size`` runs ``scripts/unit_size.tcl``, which synthesizes with the settings of the
+flat synthesis but keeps each instance of the top as a unit of its own, with whatever lies
+below it flattened into it. The table below is that script's output for the RTL of commit
+``221c5a2`` (COMPACT_WIDTH 16), copied in by hand. Cells and area are standard cells at their
+Liberty areas before scan replacement. The SRAM macros are counted apart, and their wrappers
+hold the capture and input registers around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Area (um2)
+   * - ``rmm_ingest``
+     - 1
+     - 24,832
+     - 6,567
+     - 3,582.0
+   * - ``rmm_grid_writer``
+     - 1
+     - 15,156
+     - 2,763
+     - 2,181.7
+   * - ``rmm_carrier_table``
+     - 1
+     - 13,677
+     - 5,629
+     - 2,511.1
+   * - ``rmm_readout``
+     - 1
+     - 11,584
+     - 2,906
+     - 1,828.8
+   * - ``rmm_reader``
+     - 1
+     - 9,684
+     - 1,139
+     - 1,167.6
+   * - ``rmm_sequencer``
+     - 1
+     - 5,914
+     - 1,166
+     - 791.5
+   * - ``rmm_async_fifo``
+     - 1
+     - 3,634
+     - 874
+     - 511.1
+   * - ``rmm_scrambler``
+     - 1
+     - 3,380
+     - 417
+     - 437.1
+   * - ``rmm_ram_256x128`` (grid banks)
+     - 4
+     - 3,164
+     - 1,068
+     - 455.7
+   * - ``rmm_ram_256x64`` (circular-buffer banks)
+     - 4
+     - 1,628
+     - 556
+     - 235.5
+   * - ``rmm_ram_64x256`` (contexts)
+     - 1
+     - 1,555
+     - 521
+     - 223.4
+   * - ``rmm_ahb_regs``
+     - 1
+     - 1,235
+     - 317
+     - 180.2
+   * - ``rmm_reset_sync`` and ``rmm_sync``
+     - 4
+     - 24
+     - 8
+     - 3.7
+   * - Top level
+     - 1
+     - 170
+     - 0
+     - 14.2
+   * - Sum
+     -
+     - 95,637
+     - 23,931
+     - 14,123.5
+
+The flat synthesis of the same commit holds 87,481 standard cells and 22,835 flops, so the
+sum is 8,156 cells (9.3%) and 1,096 flops above it. Synthesis can't propagate constants,
+merge equal flops or share logic across a unit's ports, and we did not break the difference
+down further. The script's check also reports 24 net bits in the reader and the ingest that
+are left undriven when the units are kept apart and that the flat synthesis does not report,
+so those two rows are approximate.
+
+The per-carrier tables in flops account for much of this. The carrier table's 64 entries of
+86 bits are 5,504 of its 5,629 flops, and the readout's read pointers, RE positions and comb
+phases (26 bits a carrier) are 1,664 of its 2,906.
+
 Macro row
 ~~~~~~~~~
 
