@@ -105,7 +105,7 @@ early: $(BUILD)/5_2_stitch.odb
 check_floorplan: $(BUILD)/5_2_stitch.odb
 	ODB=$(BUILD)/5_2_stitch.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-ci: bench stitch early check_floorplan
+ci: bench switch_check stitch early check_floorplan
 
 clock_schedule: $(BUILD)/8_final.odb $(BUILD)/8_final.spef
 	status=0; \
@@ -135,10 +135,14 @@ FORCE:
 PLACED_DBS = $(wildcard $(BUILD)/5_3_place.odb $(BUILD)/6_*.odb $(BUILD)/7_*.odb)
 OWN_ODB = $(or $(wildcard $(BUILD)/8_final.odb),$(if $(PLACED_DBS),$(firstword $(shell ls -t $(PLACED_DBS)))))
 
-.PHONY: xcheck scan_shift layout_figures own_checks picture
+.PHONY: xcheck switch_check scan_shift layout_figures own_checks picture
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py
+
+# Switch latency and lost turns at the reader's ports, on the bench's drifting runs.
+switch_check:
+	$(PYTHON) tb/switch_check.py
 
 scan_shift:
 	@test -n "$(ODB)" || { echo "scan_shift: give the database as ODB=..."; exit 1; }
@@ -158,6 +162,7 @@ own_checks:
 	@echo "own checks on $(OWN_ODB)"
 	@status=0; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
+	  $(MAKE) --no-print-directory switch_check || status=1; \
 	  $(MAKE) --no-print-directory scan_shift ODB=$(OWN_ODB) || status=1; \
 	  $(MAKE) --no-print-directory layout_figures ODB=$(OWN_ODB) || status=1; \
 	  if [ $$status -eq 0 ]; then echo "own checks: pass"; else echo "own checks: FAIL"; fi; \
