@@ -156,7 +156,9 @@ proc use_tap {tap net size} {
   $tap swapMaster [[ord::get_db] findMaster $size]
 }
 
-set tap_wire_cost 1.0
+# With clusters of 20 the grid pair beside the reader found no early net within 1 ps a um and sat
+# 34 ps late on a near one. At 0.3 and 0.5 ps a um every tap lands within 14 ps at both corners.
+set tap_wire_cost 0.5
 for {set round 0} {$round < 4} {incr round} {
   # The taps load the tree a little, so the mean is taken again and the targets follow it.
   if {$round > 0} {
