@@ -24,7 +24,7 @@ Settings are kept by stage in ``flow/settings.tcl``. The kit is read where it is
    * - ``floorplan``
      - ``flow/floorplan.tcl``
      - ``2_floorplan.odb``
-     - synthesis buffers removed, core sized from the scan netlist, macro row, keep-out,
+     - synthesis buffers removed, the fixed 3:2 die, macro row, keep-out,
        rows, taps and pins
    * - ``pdn``
      - ``flow/pdn.tcl``
@@ -42,22 +42,25 @@ Settings are kept by stage in ``flow/settings.tcl``. The kit is read where it is
    * - ``stitch``
      - ``flow/scan_stitch.tcl``
      - ``5_2_stitch.odb``
-     - chains by clock domain and location, constraint check
+     - chains by clock domain, clock branch and location, constraint check
    * - ``place``
      - ``flow/detail_place.tcl``
      - ``5_3_place.odb``
-     - port buffers, repair_design, legalization, setup repair, reports
+     - port buffers, repair_design (fanout 32, slew and capacitance margins), legalization,
+       setup repair, reports
    * - ``cts``
      - ``flow/clock_tree.tcl``, ``flow/clock_taps.tcl``
      - ``6_1_tree.odb``, ``6_cts.odb``
-     - SRAM clock pins taken off the tree, register trees, a buffer halfway to any register
+     - SRAM clock pins taken off the tree, register trees in clusters of 20 sinks within
+       40 um, a buffer halfway to any register
        more than 60 um from its leaf driver, SRAM taps at their planned offsets, setup and hold
        repair at both corners
    * - ``global_route``
      - ``flow/global_route.tcl``
      - ``7_1_global_route.odb``
      - a tie cell for each constant pin, ``scan_en`` and ``test_mode`` buffered, global route
-       on M1 to M7, repair with the routes' parasitics
+       on M2 to M7 with less M2 and M3, repair_design again and setup and hold repair with the
+       routes' parasitics
    * - ``route``
      - ``flow/detail_route.tcl``
      - ``7_2_detail_route.odb``
@@ -113,9 +116,11 @@ entry the comparison passed on the same database, with 150 of 72,177 compare poi
 Floorplan
 ---------
 
-The core area is the synthesized cell area with every flop counted as its scan twin, plus the
-9,983 um2 of SRAMs, divided by the starting utilization of 0.53, plus the 625 um2 keep-out. The
-core is 3:2 with its long side east-west, and the die has a 2.16 um margin for the pins.
+The die is fixed at RTL freeze: a 3:2 outline of 272.970 x 181.980 um given in
+``flow/settings.tcl``, which the specification derives from the frozen netlist at 53% starting
+utilization. The core stands inside it with a 2.16 um margin for the pins, and the floorplan
+stage prints each netlist's starting utilization against it (53.1% for the RTL of commit
+``c576238``).
 
 - The nine SRAMs stand along the south edge with their pin edges upright. From west to east:
   the circular-buffer pair as two stacks of two banks (the upper bank 1.08 um above the lower,
@@ -137,8 +142,12 @@ core is 3:2 with its long side east-west, and the die has a 2.16 um margin for t
 Scan
 ----
 
-Chains 0 to 5 are on clk_core, 6 on clk_mod and 7 on hclk. Flops are taken in bands 20 rows
-high, west to east and back, and each domain's run is cut into its chains. A chain ends only on
+Chains 0 to 5 are on clk_core, 6 on clk_mod and 7 on hclk. A domain's run takes its gated
+branches first, one clock gate after another in band order of their centres, and the
+free-running flops last, so that a scan link from a free-running flop into a later-clocked
+gated one occurs only at a branch boundary (run ``full_w16`` had 183 such links missing hold
+at FF). Within a branch flops are taken in bands 20 rows high, west to east and back, and each
+domain's run is cut into its chains. A chain ends only on
 a flop whose data comes from its own domain, so no synchronizer's first stage drives a scan
 output. The four flops of the reset synchronizers have an asynchronous clear and no scan twin.
 The tied-off scan outputs are rewired to the chain ends.
