@@ -72,7 +72,7 @@ foreach net [$block getNets] {
     lassign [inst_center [$pin getInst]] x y
     incr sx $x
     incr sy $y
-    lappend loads [get_pins [string map {\[ \\[ \] \\]} [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+    lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
   }
   set sx [expr {$sx / [llength $far]}]
   set sy [expr {$sy / [llength $far]}]
