@@ -108,9 +108,11 @@ check_floorplan: $(BUILD)/5_2_stitch.odb
 ci: bench switch_check stitch early check_floorplan
 
 clock_schedule: $(BUILD)/8_final.odb $(BUILD)/8_final.spef
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	status=0; \
-	for corner in slow fast; do \
-	  CORNER=$$corner ODB=$(BUILD)/8_final.odb SPEF=$(BUILD)/8_final.spef \
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%:*}; \
+	  CORNER=$$corner ODB=$(BUILD)/8_final.odb SPEF=$(BUILD)/8_final.spef REPORT=$(BUILD)/reports/clock_schedule_$${pair#*:}.txt \
 	    $(OPENROAD) -log $(BUILD)/logs/clock_schedule_$$corner.log scripts/clock_schedule.tcl || status=1; \
 	done; \
 	exit $$status

@@ -4,7 +4,10 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/rmm/8_final.odb"}]
 set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/rmm/8_final.spef"}]
 set corner_tag [dict get {slow SS fast FF} $corner]
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
 set failures 0
+set clock_rows {}
+set sram_rows {}
 
 proc fail {message} {
   puts "FAIL $message"
@@ -87,6 +90,7 @@ foreach clock {clk_core clk_mod hclk} {
   }
   set skew [expr {[tcl::mathfunc::max {*}$deviations] - [tcl::mathfunc::min {*}$deviations]}]
   puts [format "%-9s %-6s %9.1f %9.1f %9.1f %9s" $clock $corner_tag $mean $longest $skew "350/80"]
+  lappend clock_rows [list $clock $mean $longest $skew]
   if {$clock in {clk_core clk_mod} && $longest > 350.0} {
     fail [format "%s insertion delay %.1f ps at %s exceeds 350 ps" $clock $longest $corner_tag]
   }
@@ -103,9 +107,50 @@ dict for {name group} $macro_groups {
   set achieved [expr {[latency [get_pins $name/clk]] - $mean}]
   set off [expr {$achieved - $planned}]
   puts [format "%-24s %-8s %6s %11.1f %12.1f %9.1f" $name $group $corner_tag $planned $achieved $off]
+  lappend sram_rows [list $name $group $planned $achieved $off]
   if {abs($off) > 15.0} {
     fail [format "%s is %.1f ps off its planned offset at %s, beyond 15 ps" $name $off $corner_tag]
   }
+}
+
+# REPORT
+# Planned against achieved offsets by SRAM and by group (the mean of its SRAMs), then each
+# clock's insertion delay and skew outside the schedule.
+if {$report_file ne ""} {
+  set channel [open $report_file w]
+  puts $channel "Clock schedule at $corner_tag on $odb_file"
+  puts $channel ""
+  puts $channel [format "%-24s %-8s %11s %12s %9s %9s" sram group planned_ps achieved_ps diff_ps limit_ps]
+  foreach row [lsort -index 0 $sram_rows] {
+    puts $channel [format "%-24s %-8s %11.1f %12.1f %9.1f %9s" {*}$row 15]
+  }
+  puts $channel ""
+  puts $channel [format "%-8s %7s %11s %12s %9s %14s" group srams planned_ps achieved_ps diff_ps worst_diff_ps]
+  foreach {group plan} $schedule {
+    set members [lsearch -all -inline -index 1 $sram_rows $group]
+    if {![llength $members]} continue
+    set achieved 0.0
+    set worst 0.0
+    foreach row $members {
+      set achieved [expr {$achieved + [lindex $row 3] / [llength $members]}]
+      if {abs([lindex $row 4]) > abs($worst)} {
+        set worst [lindex $row 4]
+      }
+    }
+    set planned [dict get $plan [string tolower $corner_tag]]
+    puts $channel [format "%-8s %7d %11.1f %12.1f %9.1f %14.1f" $group [llength $members] $planned $achieved \
+      [expr {$achieved - $planned}] $worst]
+  }
+  puts $channel ""
+  puts $channel [format "%-9s %13s %15s %13s %13s %9s" clock mean_ps insertion_ps insertion_max skew_ps skew_max]
+  foreach row $clock_rows {
+    lassign $row clock mean longest skew
+    puts $channel [format "%-9s %13.1f %15.1f %13s %13.1f %9s" $clock $mean $longest \
+      [expr {$clock in {clk_core clk_mod} ? 350 : "-"}] $skew 80]
+  }
+  puts $channel ""
+  puts $channel [expr {$failures ? "$failures failures" : "passed"}]
+  close $channel
 }
 
 # The functional SDC sets no slew limit on clock paths, so clock-pin slew is left to sign-off.
