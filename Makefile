@@ -178,19 +178,102 @@ unit_size: $(LIB_DIR)/.unpacked
 	cat $(BUILD)/unit_size.txt
 
 # HAND-OFF VIEWS
-# Abstract and timing models of the routed block, one corner a session, beside the final GDS,
-# netlist, SPEF and SDC.
-VIEWS := $(BUILD)/views/rmm.lef $(BUILD)/views/rmm_SS.lib $(BUILD)/views/rmm_FF.lib
+# The abstract, the timing models of both modes, the pin order and the schedule of the routed
+# block, each checked against the final database, are collected in $(BUILD)/handoff with the
+# GDS, netlist, SPEF and constraints. To package a run built elsewhere without remaking its
+# flow, mark its final files old: make handoff BUILD=... -o BUILD/8_final.odb -o BUILD/8_final.gds
+VIEW_DIR := $(BUILD)/views
+HANDOFF := $(BUILD)/handoff
+FUNC_CORNERS := SS TT FF
+SHIFT_CORNERS := SS FF
+FUNC_LIBS := $(FUNC_CORNERS:%=$(VIEW_DIR)/rmm_%.lib)
+SHIFT_LIBS := $(SHIFT_CORNERS:%=$(VIEW_DIR)/rmm_shift_%.lib)
+VIEW_LIBS := $(FUNC_LIBS) $(SHIFT_LIBS)
+VIEW_SDCS := $(VIEW_DIR)/rmm_func.sdc $(VIEW_DIR)/rmm_shift.sdc
+VIEWS := $(VIEW_DIR)/rmm.lef $(VIEW_LIBS)
+PIN_ORDER ?= doc/pin_order.csv
+PIN_TABLES ?= doc/pin_order.inc
 
-.PHONY: views handoff
+.PHONY: views handoff abstract_check pin_order pin_order_check
 
-$(VIEWS) &: $(BUILD)/8_final.odb $(BUILD)/8_final.spef flow/views.tcl
-	VIEW_CORNER=FF $(OPENROAD) -log $(BUILD)/logs/views_ff.log flow/views.tcl > $(BUILD)/logs/views_ff.out 2>&1 || \
-	  { tail -n 20 $(BUILD)/logs/views_ff.out; exit 1; }
-	VIEW_CORNER=SS $(OPENROAD) -log $(BUILD)/logs/views_ss.log flow/views.tcl > $(BUILD)/logs/views_ss.out 2>&1 || \
-	  { tail -n 20 $(BUILD)/logs/views_ss.out; exit 1; }
+# write_timing_model counts a clock port's driving cell into every arc, and it keeps an output's
+# set_load in the base delay of a table that adds the load again. The views' SDC has neither.
+$(VIEW_SDCS): $(VIEW_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell .*\[all_inputs\]$$/s/\[all_inputs\]/[all_inputs -no_clocks]/' -e '/^set_load /d' $< > $@
+	grep -q 'all_inputs -no_clocks' $@ && ! grep -q 'set_load' $@ || \
+	  { echo "$<: expected one set_driving_cell on [all_inputs] and set_load only at line starts"; rm -f $@; exit 1; }
+
+# One corner and one mode a session.
+define view_session
+mkdir -p $(BUILD)/logs
+VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEW_DIR)/rmm_$(2).sdc VIEW_LIB=$@ \
+  $(OPENROAD) -log $(BUILD)/logs/views_$(2)_$(1).log flow/views.tcl > $(BUILD)/logs/views_$(2)_$(1).out 2>&1 || \
+  { tail -n 20 $(BUILD)/logs/views_$(2)_$(1).out; exit 1; }
+endef
+
+$(SHIFT_LIBS): $(VIEW_DIR)/rmm_shift_%.lib: $(BUILD)/8_final.odb $(BUILD)/8_final.spef $(VIEW_DIR)/rmm_shift.sdc flow/views.tcl
+	$(call view_session,$*,shift)
+
+$(FUNC_LIBS): $(VIEW_DIR)/rmm_%.lib: $(BUILD)/8_final.odb $(BUILD)/8_final.spef $(VIEW_DIR)/rmm_func.sdc flow/views.tcl
+	$(call view_session,$*,func)
+
+$(VIEW_DIR)/rmm.lef: $(BUILD)/8_final.odb flow/views.tcl
+	mkdir -p $(@D) $(BUILD)/logs
+	VIEW_LEF=$@ $(OPENROAD) -log $(BUILD)/logs/views_lef.log flow/views.tcl > $(BUILD)/logs/views_lef.out 2>&1 || \
+	  { tail -n 20 $(BUILD)/logs/views_lef.out; exit 1; }
 
 views: $(VIEWS)
 
-handoff: $(BUILD)/8_final.gds $(VIEWS) $(BUILD)/8_final.v $(BUILD)/8_final.spef $(BUILD)/8_final.sdc
-	@echo "hand-off views in $(BUILD): 8_final.gds, views/rmm.lef, views/rmm_SS.lib, views/rmm_FF.lib, 8_final.v, 8_final.spef, 8_final.sdc, constraints/rmm_func.sdc, constraints/rmm_shift.sdc"
+# Each model against the block's own timing at its corner and mode, within 1 ps.
+abstract_check: $(VIEWS)
+	mkdir -p $(BUILD)/reports
+	status=0; \
+	for view in $(FUNC_CORNERS:%=func:%) $(SHIFT_CORNERS:%=shift:%); do \
+	  mode=$${view%:*}; corner=$${view#*:}; \
+	  lib=$(VIEW_DIR)/rmm_$$corner.lib; [ $$mode = func ] || lib=$(VIEW_DIR)/rmm_$${mode}_$$corner.lib; \
+	  CORNER=$$corner MODE=$$mode ODB=$(BUILD)/8_final.odb SPEF=$(BUILD)/8_final.spef SDC=$(VIEW_DIR)/rmm_$$mode.sdc \
+	    LIB=$$lib REPORT=$(BUILD)/reports/abstract_$${mode}_$$corner.txt \
+	    $(OPENROAD) -log $(BUILD)/logs/abstract_$${mode}_$$corner.log scripts/abstract_compare.tcl \
+	    > $(BUILD)/logs/abstract_$${mode}_$$corner.out 2>&1; \
+	  result=$$?; grep -E '^(FAIL|abstract)' $(BUILD)/logs/abstract_$${mode}_$$corner.out | tail -n 12; \
+	  [ $$result -eq 0 ] || { tail -n 3 $(BUILD)/logs/abstract_$${mode}_$$corner.out; status=1; }; \
+	done; \
+	exit $$status
+
+# The pin order file and its tables by interface are written from the final database and
+# committed. The check writes them again and fails where the layout's pins differ.
+pin_order: $(BUILD)/8_final.odb scripts/pin_order.tcl
+	ODB=$< PIN_CSV=$(PIN_ORDER) PIN_RST=$(PIN_TABLES) $(OPENROAD) -log $(BUILD)/logs/pin_order.log scripts/pin_order.tcl
+
+pin_order_check: $(BUILD)/8_final.odb scripts/pin_order.tcl
+	mkdir -p $(BUILD)/reports $(BUILD)/logs
+	ODB=$< PIN_CSV=$(BUILD)/reports/pin_order.csv PIN_RST=$(BUILD)/reports/pin_order.inc \
+	  $(OPENROAD) -log $(BUILD)/logs/pin_order_check.log scripts/pin_order.tcl > /dev/null
+	diff -u $(PIN_ORDER) $(BUILD)/reports/pin_order.csv > $(BUILD)/reports/pin_order.diff && \
+	  diff -u $(PIN_TABLES) $(BUILD)/reports/pin_order.inc >> $(BUILD)/reports/pin_order.diff || \
+	  { head -n 20 $(BUILD)/reports/pin_order.diff; \
+	    echo "pin order: the layout's pins differ from $(PIN_ORDER) or $(PIN_TABLES), see $(BUILD)/reports/pin_order.diff"; exit 1; }
+	@echo "pin order: the layout's pins match $(PIN_ORDER) and $(PIN_TABLES)"
+
+HANDOFF_FILES := $(HANDOFF)/rmm.gds $(HANDOFF)/rmm.lef $(HANDOFF)/rmm.v $(HANDOFF)/rmm.spef \
+  $(HANDOFF)/rmm_func.sdc $(HANDOFF)/rmm_shift.sdc $(VIEW_LIBS:$(VIEW_DIR)/%=$(HANDOFF)/%) $(HANDOFF)/pin_order.csv
+
+$(HANDOFF)/rmm.gds: $(BUILD)/8_final.gds
+$(HANDOFF)/rmm.v: $(BUILD)/8_final.v
+$(HANDOFF)/rmm.spef: $(BUILD)/8_final.spef
+$(HANDOFF)/rmm.lef: $(VIEW_DIR)/rmm.lef
+$(HANDOFF)/rmm_func.sdc: constraints/rmm_func.sdc
+$(HANDOFF)/rmm_shift.sdc: constraints/rmm_shift.sdc
+$(HANDOFF)/pin_order.csv: $(PIN_ORDER)
+$(VIEW_LIBS:$(VIEW_DIR)/%=$(HANDOFF)/%): $(HANDOFF)/%: $(VIEW_DIR)/%
+$(HANDOFF_FILES):
+	mkdir -p $(@D)
+	cp -p $< $@
+
+# The checks run in order and stop the hand-off at the first that fails.
+handoff: $(HANDOFF_FILES) abstract_check pin_order_check clock_schedule
+	mkdir -p $(HANDOFF)/reports
+	cp -p $(BUILD)/reports/abstract_*.txt $(BUILD)/reports/clock_schedule_*.txt $(HANDOFF)/reports/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off in $(HANDOFF):"; cd $(HANDOFF) && ls -l $$(find . -type f | sort)
