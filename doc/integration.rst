@@ -604,14 +604,17 @@ Routing over the block
 ----------------------
 
 The block's signals use M1 to M7 and its supply straps M8 and M9. The abstract LEF is written
-with ``write_abstract_lef -bloat_occupied_layers``, which obstructs M1 to M9 over the whole
-outline. As delivered, the top routes no wire over the block and cannot reach the keep-out.
-The 9.2 um gaps between the M8 and M9 straps are free in the layout, but the LEF does not
-offer them.
+with ``write_abstract_lef -bloat_occupied_layers``, which obstructs every layer over the whole
+outline, and ``flow/views.tcl`` then opens the implant layers and M1 to M4 over the keep-out,
+one site inside its edge, where the layout has no cell and no wire. The top can place the
+process monitor and thermal sensor there and wire them on M1 to M4 inside the keep-out. M5 to
+M9 stay obstructed over the whole outline, the keep-out included, since the block's own
+signals cross the keep-out on M5 to M7 and its straps run on M5 to M9. The 9.2 um gaps
+between the M8 and M9 straps are free in the layout, but the LEF does not offer them.
 
-How the top reaches the sensor site is open. The LEF would need an opening over the keep-out
-on M1 to M4 and a way down through the block's M5 to M9, or the sensor would be instantiated
-inside the block.
+How the sensor's wires leave the keep-out is open. They need a channel through M5 and above
+that the block would reserve over the keep-out, or the sensor would be instantiated inside the
+block.
 
 Hand-off
 --------

@@ -3,8 +3,54 @@ set ::clock_tree_built 1
 read_db $out_dir/8_final.odb
 
 # ABSTRACT
+# The bloated abstract obstructs every layer over the whole outline. The keep-out holds no cell
+# and no wire below M5, so that the top can place the sensor there, and the implant layers and M1
+# to M4 are opened over it, one site inside its edge as the layout's own routing blockage.
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockages [$block getBlockages]
+  if {[llength $blockages] != 1} {
+    error "expected the keep-out as the only placement blockage, found [llength $blockages]"
+  }
+  set keepout [[lindex $blockages 0] getBBox]
+  set inset [[[lindex [$block getRows] 0] getSite] getWidth]
+  set hole_x0 [expr {([$keepout xMin] + $inset) / double($dbu)}]
+  set hole_y0 [expr {([$keepout yMin] + $inset) / double($dbu)}]
+  set hole_x1 [expr {([$keepout xMax] - $inset) / double($dbu)}]
+  set hole_y1 [expr {([$keepout yMax] - $inset) / double($dbu)}]
+
+  set file [open $::env(VIEW_LEF)]
+  set lef [read $file]
+  close $file
+  set obs [string first "\n  OBS\n" $lef]
+  if {$obs < 0 || [string first "\n  OBS\n" $lef [expr {$obs + 1}]] >= 0} {
+    error "the abstract has no single OBS section"
+  }
+  set text [string range $lef $obs end]
+  foreach layer {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4} {
+    set pattern [string map [list LAYER_NAME $layer] {(\n +LAYER LAYER_NAME ;\n)( +)RECT +(\S+) (\S+) (\S+) (\S+) ;\n}]
+    if {[regexp -all $pattern $text] != 1} {
+      error "the abstract has no single outline obstruction on $layer"
+    }
+    regexp $pattern $text -> head indent x0 y0 x1 y1
+    if {$hole_x0 <= $x0 || $hole_x1 >= $x1 || $hole_y0 <= $y0 || $hole_y1 >= $y1} {
+      error "the keep-out does not lie inside the $layer obstruction"
+    }
+    set rects ""
+    foreach {ax0 ay0 ax1 ay1} [list $x0 $y0 $x1 $hole_y0 $x0 $hole_y1 $x1 $y1 \
+        $x0 $hole_y0 $hole_x0 $hole_y1 $hole_x1 $hole_y0 $x1 $hole_y1] {
+      append rects [format "%sRECT  %.3f %.3f %.3f %.3f ;\n" $indent $ax0 $ay0 $ax1 $ay1]
+    }
+    regsub $pattern $text "\\1$rects" text
+  }
+  set file [open $::env(VIEW_LEF) w]
+  puts -nonewline $file [string range $lef 0 [expr {$obs - 1}]]$text
+  close $file
+  puts [format "keep-out opened on the implant layers and M1 to M4: %.3f %.3f %.3f %.3f" \
+    $hole_x0 $hole_y0 $hole_x1 $hole_y1]
   exit
 }
 
