@@ -76,8 +76,9 @@ Settings are kept by stage in ``flow/settings.tcl``. The kit is read where it is
      - fill, DEF, netlist, SDC, extraction to SPEF, GDS with the platform's layer map
    * - ``views``
      - ``flow/views.tcl``
-     - ``views/rmm.lef``, ``views/rmm_SS.lib``, ``views/rmm_FF.lib``
-     - abstract and timing models, one corner a session
+     - ``views/rmm.lef``, ``views/rmm_{SS,TT,FF}.lib``, ``views/rmm_shift_{SS,FF}.lib``
+     - abstract with the keep-out open on M1 to M4, timing models of the func mode at three
+       corners and the shift mode at two, one corner and mode a session
 
 ``make ci`` runs the sign-off groups lock, design, bench, coverage and mutants, the flow to
 ``5_2_stitch.odb``, ``signoff run --early`` on it and ``scripts/check_floorplan.tcl``.
