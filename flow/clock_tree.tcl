@@ -36,7 +36,9 @@ puts "clock gates upsized: $gates"
 # REGISTER TREES
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_gate_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
+  -repair_clock_nets -dont_use_dummy_load
 
 # FAR SINKS
 # The builder hangs a few registers far from the rest of their domain (the reset synchronizers

@@ -115,6 +115,12 @@ set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # spread 52 ps at SS, against 67 ps with 30 within 60 um (runs/tree_clusters.rst).
 set cts_cluster_size 20
 set cts_cluster_diameter 40
+# The clock gates are the top tree's sinks. In groups of four within 50 um, the builder's default,
+# one gate sat 150 um from its leaf driver, and the builder delayed the whole register tree by
+# two buffers (42 ps) to match that branch. In pairs within 30 um no gate is that far (run r2's
+# placement: latest register 332 ps at SS with placement parasitics, against 359 ps).
+set cts_gate_cluster_size 2
+set cts_gate_cluster_diameter 30
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_far_sink_um 60.0
 set clock_far_sink_buffer BUFx12f_ASAP7_75t_SL
