@@ -66,3 +66,45 @@ repeaters and the root take about 110 ps of it, and no trial here changed that.
 
 Not checked here: the SRAM taps and the hold repair of the full tree stage, and any routed
 figure. The next full run measures both.
+
+Clock gates as sinks
+--------------------
+
+Run ``r2`` (commit ``2d59d62``, the new RTL with the settings above) read a latest register of
+359 ps at SS with placement parasitics after its tree stage, and a mean of 335 ps against
+309 ps in trial B. Its register trunk carried two delay buffers (``delaybuf_24`` and
+``delaybuf_25``, 42 ps) that the builder adds to the register tree to match the gated
+branches, and a clock gate stood 150 um from its leaf driver. The gates are the top tree's
+sinks, clustered four within 50 um by default. We stopped run ``r2`` and rebuilt its tree on
+its placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setting
+     - SS mean / max (ps)
+     - SS spread (ps)
+     - FF mean / max (ps)
+     - FF spread (ps)
+   * - H
+     - as run ``r2``
+     - 335.2 / 359.4
+     - 48.8
+     - 224.7 / 248.2
+     - 42.9
+   * - F
+     - gates clustered in pairs within 30 um
+     - 312.1 / 332.4
+     - 38.2
+     - 209.6 / 230.2
+     - 34.6
+   * - G
+     - as H, with ``-no_insertion_delay``
+     - 334.3 / 418.9
+     - 143.3
+     - 225.1 / 286.2
+     - 104.3
+
+With pairs of gates no gate is left far from its driver, no delay buffer lands on the register
+trunk and no far-sink buffer is needed. The flow uses F from commit ``022fb22`` on.
