@@ -101,3 +101,50 @@ that stage reads none.
      - none
      - none
      - none (reader alone +10 generic cells)
+   * - ``tree_clusters``
+     - ``29367c5`` and ``2d59d62``, placed databases of ``full_w16`` and ``r2``
+     - tree stage only, eight trials
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - ``route_margins``
+     - ``29367c5``, databases of ``full_w16``
+     - global route again and 30% of a detailed route's first pass
+     - none
+     - none
+     - none
+     - 0
+     - 6,491 markers at 30% of the first pass (8,392 before)
+     - none
+   * - ``trial1``
+     - ``29367c5`` RTL, flow ``ede5818``
+     - global route and repair, no record of its own (``route_margins``)
+     - +2.7 (global route)
+     - 0
+     - +7.9 (worst of SS and FF)
+     - 0
+     - none
+     - none
+   * - ``r1``
+     - ``c576238``
+     - stopped at the tree stage: a far clock gate's escaped name was escaped again
+       (STA-0363, fixed in ``2d59d62``)
+     - +6.0 (placement)
+     - 0
+     - none
+     - none
+     - none
+     - none
+   * - ``r2``
+     - ``2d59d62``
+     - stopped at the tap stage: delay buffers on the register trunk (``tree_clusters``,
+       fixed in ``022fb22``)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
