@@ -3,17 +3,38 @@ set ::clock_tree_built 1
 read_stage 7_2_detail_route.odb both
 read_constraints
 
-# ECO=off, make's default, passes the routed database on unchanged. In run full_w16 the ECO's
-# incremental detailed route grew to 1.49 million markers and 46 GB a third of the way through
-# its first pass, and was stopped; the stage is off until that is understood (make ECO=on).
+# ECO=off, make's default, passes the routed database on unchanged.
 if {[info exists ::env(ECO)] && $::env(ECO) eq "off"} {
   puts "ECO off: the routed database passes on unchanged"
   write_stage 7_3_eco.odb
   exit
 }
 
+proc report_corner_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# ROUTED WIRES
+# Extraction rewrites every signal wire in connection order, which drops the router's patches and
+# leaves shorts, min-area and non-rectangular shapes at vias in the router's view. The router keeps
+# the wires of nets it does not have to route through its first three passes and cannot mend
+# them there (1.49 million markers in run full_w16). Each wire is therefore copied here and put
+# back before routing.
+set block [ord::get_db_block]
+set routed_wires {}
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  dict set routed_wires [$net getName] $copy
+}
+
 # TIMING ON THE ROUTED WIRES
-# The routed wires are extracted as in the final stage, and each corner reads the result.
 set spef $out_dir/7_2_detail_route.spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
@@ -22,16 +43,14 @@ foreach corner {slow fast} {
 }
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
+report_corner_slack routed
 
 # ECO
 # One round on the extracted wires. Setup misses are repaired first (repair_timing sizes and
 # buffers); then each endpoint within 2 ps of a hold miss at either corner gets a delay buffer in
 # front of it, placed beside it. Every cell that was there before is locked while the new and
-# resized cells are legalized, every net with a new, resized or moved cell on it loses its wires,
-# and the incremental global and detailed routes route just those; the rest of the routing stays
-# as it is. The final stage extracts and times the result again.
-set block [ord::get_db_block]
+# resized cells are legalized. Only the nets of new, resized or moved cells and the nets whose
+# wires lie against such a cell are routed again.
 set eco_cell BUFx2_ASAP7_75t_R
 set eco_hold_margin_ps 2.0
 
@@ -85,6 +104,8 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $changed] new or resized cells"
 
+set touched {}
+set eco_boxes {}
 if {[llength $changed]} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -104,11 +125,12 @@ if {[llength $changed]} {
   check_supplies
 
   # Every signal net of a new, resized or moved cell, and every net that a removed cell left.
-  set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] \
         [$inst getLocation] [$inst getPlacementStatus]]} continue
+    set box [$inst getBBox]
+    lappend eco_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -122,14 +144,101 @@ if {[llength $changed]} {
       if {$pins < 2} { dict set touched [$net getName] $net }
     }
   }
-  puts "ECO: [dict size $touched] nets lose their wires"
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+}
+set cell_nets [dict size $touched]
+
+# Every net gets its routed wire back, in place of the one that extraction rewrote.
+dict for {name copy} $routed_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    odb::dbWire_destroy $copy
+  } else {
+    $copy attach $net
+    $net setWireOrdered 0
+  }
+}
+
+# Wires of untouched nets on M1 and M2, and vias down to them, that come within two M2 track
+# pitches of a new, resized or moved cell. They would crowd its pins, and the router leaves them
+# in place through its first passes. Such nets are routed again as well.
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(0.072 * $dbu)}]
+set bin_size [expr {5 * $dbu}]
+set bins {}
+foreach box $eco_boxes {
+  lassign $box x1 y1 x2 y2
+  set box [list [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] \
+    [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+  for {set i [expr {[lindex $box 0] / $bin_size}]} {$i <= [lindex $box 2] / $bin_size} {incr i} {
+    for {set j [expr {[lindex $box 1] / $bin_size}]} {$j <= [lindex $box 3] / $bin_size} {incr j} {
+      dict lappend bins $i,$j $box
     }
   }
+}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {![dict size $bins]} break
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+  set hit 0
+  $path_iterator begin $wire
+  while {!$hit && [$path_iterator getNextPath $path]} {
+    while {!$hit && [$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if {$level > 2} continue
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set i [expr {$x1 / $bin_size}]} {!$hit && $i <= $x2 / $bin_size} {incr i} {
+        for {set j [expr {$y1 / $bin_size}]} {!$hit && $j <= $y2 / $bin_size} {incr j} {
+          if {![dict exists $bins $i,$j]} continue
+          foreach box [dict get $bins $i,$j] {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 <= $bx2 && $bx1 <= $x2 && $y1 <= $by2 && $by1 <= $y2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$hit} { dict set touched [$net getName] $net }
+}
+set beside [expr {[dict size $touched] - $cell_nets}]
+puts "ECO: [dict size $touched] nets lose their wires, $beside of them beside a new, resized or moved cell"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# The extracted parasitics refer to the rewritten wires, so none is kept in the database.
+$block destroyParasitics [$block getNets]
+
+if {[llength $changed]} {
   global_route -end_incremental
   detailed_route -output_drc $out_dir/reports/eco_route_drc.rpt -verbose 1
 }
 
+# Written before the extraction below, which would rewrite the wires again.
 write_stage 7_3_eco.odb
+
+# TIMING AFTER THE ECO
+set spef $out_dir/7_3_eco.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_corner_slack eco
