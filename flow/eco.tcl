@@ -66,7 +66,9 @@ proc cell_states {} {
 set before [cell_states]
 if {$setup_slack < 0 || $hold_slack < $eco_hold_margin_ps} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  foreach {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -start_incremental
 }
 

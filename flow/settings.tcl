@@ -154,11 +154,11 @@ set route_setup_margin_ps 5
 set repair_buffer_percent 40
 
 # ROUTING
-set routing_adjustment 0.25
 # Detailed routing of run full_w16 took 2 h 10 min, with 37,736 markers after the first pass, most
 # of them end-of-line and spacing markers on M2, which global routing filled to 41% while M5 to M7
 # stayed under 12%. Less M2 and M3 at global routing moves the demand up: on run full_w16's
-# database M2 demand fell by 38%, with no overflow and the same wire length.
+# database M2 demand fell by 38%, with no overflow and the same wire length. Run r3 then routed in
+# 2 h 46 min with 12% more wire, so the adjustments did not shorten the route (runs/r3.rst).
 set routing_layer_adjustments {M2 0.6 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set fill_cells [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt]
 
