@@ -6,47 +6,95 @@ notes give the chip team what it needs to place, connect and time the block. The
 the ports is in the interface specification, and the design and its margins are in the
 specification.
 
-Every figure here comes from run ``full_w16``, a clean checkout built to GDS whose sign-off
-ended SIGNOFF OPEN. The block is not signed off. Setup misses by 10.9 ps at SS on three
-endpoints, hold by 13.2 ps at FF on scan inputs, 61 to 83 pins are over the slew limit, and the
-clock schedule misses at FF (below). The next run, on the new outline, replaces every figure
-and the pin order.
+Every figure here comes from run ``r3``, a clean checkout of commit ``022fb22`` built to GDS
+by ``make signoff``, and from the hand-off views written from its final database.
+The sign-off of run ``r3`` had not ended when these notes were written, so they carry no
+verdict, IR drop or power for it, and the block is not signed off. The checks that had ended
+passed (size, structure, design, bench, coverage, crossings, placement, equivalence, LVS and
+the power grid).
 
 Outline and keep-out
 --------------------
 
-The outline is a 3:2 rectangle, long side east-west. From the next run on it is an exact 3:2
-die of 272.97 x 181.98 um, set as ``die_width`` and ``die_height`` in ``flow/settings.tcl``.
-Run ``full_w16`` was built on the earlier outline below, and its LEF carries that one.
+The outline is an exact 3:2 rectangle, long side east-west, set as ``die_width`` and
+``die_height`` in ``flow/settings.tcl``. The origin is at the lower-left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 30 40 30
 
    * - Item
-     - Run ``full_w16`` (um)
+     - Position (um)
      - Note
    * - Die
-     - 272.376 x 183.060
-     - Origin at the lower-left corner
+     - 272.970 x 181.980
+     -
    * - Core
-     - 2.16 to 270.216 in x, 2.16 to 180.900 in y
+     - 2.160 to 270.810 in x, 2.160 to 179.820 in y
      - 2.16 um margin for the pins
    * - Keep-out
-     - 168.372 to 193.374 in x, 79.110 to 103.950 in y
-     - Centred on the long axis, a third of the way in from the east edge
+     - 168.750 to 193.752 in x, 78.570 to 103.410 in y
+     - On the long axis, a third of the way in from the east edge
    * - Context SRAM below it
-     - 160.164 to 193.414 in x, 2.16 to 48.96 in y
-     - The nine SRAMs stand in one row along the south edge
+     - 160.542 to 193.792 in x, 2.160 to 48.960 in y
+     - 29.6 um below the keep-out
 
 The keep-out is reserved for the slice's process monitor and thermal sensor, which the top
 places over the expected hot spot. The block puts no cells there and has routing blockages on
 M1 to M4 one site inside it. Its own routing above M4 crosses it.
 
+The nine SRAMs stand in one row along the south edge, long side north-south, each with its
+pins facing a channel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 18 32
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Position (um)
+   * - ``u_cbuf_bank0.u_macro``
+     - ``fakeram_256x64``
+     - MY
+     - 4.158 to 20.878 in x, 2.160 to 44.160 in y
+   * - ``u_cbuf_bank1.u_macro``
+     - ``fakeram_256x64``
+     - MY
+     - 4.158 to 20.878 in x, 45.360 to 87.360 in y
+   * - ``u_cbuf_bank2.u_macro``
+     - ``fakeram_256x64``
+     - R0
+     - 32.886 to 49.606 in x, 2.160 to 44.160 in y
+   * - ``u_cbuf_bank3.u_macro``
+     - ``fakeram_256x64``
+     - R0
+     - 32.886 to 49.606 in x, 45.360 to 87.360 in y
+   * - ``u_grid_bank0.u_macro``
+     - ``fakeram_256x128``
+     - MY
+     - 103.086 to 119.806 in x, 2.160 to 86.160 in y
+   * - ``u_grid_bank1.u_macro``
+     - ``fakeram_256x128``
+     - R0
+     - 131.814 to 148.534 in x, 2.160 to 86.160 in y
+   * - ``u_context_ram.u_macro``
+     - ``fakeram7_64x256``
+     - R0
+     - 160.542 to 193.792 in x, 2.160 to 48.960 in y
+   * - ``u_grid_bank2.u_macro``
+     - ``fakeram_256x128``
+     - MY
+     - 195.750 to 212.470 in x, 2.160 to 86.160 in y
+   * - ``u_grid_bank3.u_macro``
+     - ``fakeram_256x128``
+     - R0
+     - 224.478 to 241.198 in x, 2.160 to 86.160 in y
+
 Pins and their order
 --------------------
 
-Signal pins sit on three edges. The south edge has none.
+Signal pins sit on three edges, 267 in all. The south edge has none.
 
 .. list-table::
    :header-rows: 1
@@ -55,31 +103,34 @@ Signal pins sit on three edges. The south edge has none.
    * - Edge
      - Interface
      - Layer
-     - Span in run ``full_w16``
+     - Span (um)
    * - West
      - ``s_axis_*``, coded input from the encoder, 99 pins
      - M4
-     - y 89.4 to 178.9 um, the logic band above the SRAM row
+     - y 89.388 to 177.804, the logic band above the SRAM row
    * - East
      - ``m_axis_*``, I/Q output to the modulator, 51 pins
      - M4
-     - y 89.4 to 94.2 um
+     - y 89.388 to 94.188
    * - North
-     - ``ahb_*`` in the middle third, clocks, resets and test ports beside it, 117 pins
+     - ``ahb_*``, 93 pins
      - M5
-     - x 132.0 to 270.3 um
+     - x 132.300 to 181.932
+   * - North
+     - Clocks, resets, ``test_mode`` and ``scan_*``, 24 pins
+     - M5
+     - x 136.044 to 136.524 (``clk_mod``, ``hclk``, resets, ``test_mode``), 223.692 to
+       224.460 (``scan_out``, ``clk_core``), 270.156 to 270.924 (``scan_in``, ``scan_en``)
 
 ``doc/pin_order.csv`` lists every signal pin with its edge, layer, position along the edge and
 order from the edge's start. West and east pins are counted from the south end of their edge,
 north and south pins from the west end. ``make pin_order`` writes that file and the tables
 below from the final database (``scripts/pin_order.tcl``). Neither is edited by hand.
 ``make pin_order_check``, part of ``make handoff``, writes both again and fails where the
-layout's pins differ from the committed files. The pins moved by the next outline will fail it
-until both files are written from the new run and committed.
+layout's pins differ from the committed files. Both files now come from run ``r3``.
 
 The pin placer ordered the pins to shorten the wires, so bus bits are interleaved. A bus is shown
-as one line only where its bits stand in a run of consecutive orders. The tables come from run
-``full_w16``.
+as one line only where its bits stand in a run of consecutive orders.
 
 .. include:: pin_order.inc
 
@@ -87,7 +138,8 @@ Supplies and IR drop
 --------------------
 
 The supply pins are the block's M8 and M9 straps, 1.6 um wide at 21.6 um pitch for each net,
-with VDD and VSS 10.8 um apart.
+with VDD and VSS 10.8 um apart. The M8 straps run the width of the core (x 2.16 to 270.81) and
+the M9 straps its height.
 
 .. list-table::
    :header-rows: 1
@@ -95,22 +147,20 @@ with VDD and VSS 10.8 um apart.
    * - Net
      - M8 straps (east-west)
      - M9 straps (north-south)
+     - First strap (um)
    * - VDD
      - 8
      - 12
+     - y 17.16 to 18.76 on M8, x 17.16 to 18.76 on M9
    * - VSS
-     - 9
+     - 8
      - 13
+     - y 6.36 to 7.96 on M8, x 6.36 to 7.96 on M9
 
 The block is analysed for a static IR drop of 3% per rail, measured from its own M8 and M9 pins.
 The drop of the top's grid down to those pins adds to it, so the chip's limit must be shared out
-between the top and the block. The nine SRAMs draw about 38 mW in that analysis.
-
-.. note::
-
-   IR drop and power of the block: to be filled from the next run's sign-off (checks power
-   and ir). Run ``full_w16`` gave neither, because both checks stopped on a macro power of
-   0 mW in the limits, which has since been removed.
+between the top and the block. The IR drop and power of run ``r3`` are not in these notes yet
+(sign-off checks power and ir).
 
 Clocks and resets
 -----------------
@@ -142,8 +192,8 @@ arrival of each clock at the port registers.
 Insertion delay as the timing abstract carries it, from the clock pin with no slew and no
 derate, is below. Tree is the earliest and latest rising arrival at any register or SRAM of the
 clock (the abstract's clock-tree arcs). Port registers is the range at the registers behind the
-``s_axis``, ``m_axis`` and ``ahb`` ports. Both come from ``make abstract_check`` on run
-``full_w16`` (reports ``abstract_func_CORNER.txt``).
+``s_axis``, ``m_axis`` and ``ahb`` ports. Both come from ``make abstract_check`` on run ``r3``
+(reports ``abstract_func_CORNER.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -157,64 +207,63 @@ clock (the abstract's clock-tree arcs). Port registers is the range at the regis
      - Limit (ps)
    * - ``clk_core``
      - SS
-     - 193.9
-     - 315.3
-     - 260.6 to 284.4
+     - 205.9
+     - 354.8
+     - 257.6 to 286.3
      - 350
    * - ``clk_core``
      - TT
-     - 155.3
-     - 268.3
-     - 214.1 to 234.8
+     - 168.0
+     - 296.9
+     - 210.5 to 235.0
      - 350
    * - ``clk_core``
      - FF
-     - 133.4
-     - 246.8
-     - 190.9 to 211.5
+     - 145.1
+     - 269.1
+     - 186.9 to 209.7
      - 350
    * - ``clk_mod``
      - SS
-     - 89.4
-     - 136.0
-     - 89.4 to 136.0
+     - 101.7
+     - 151.5
+     - 101.9 to 151.5
      - 350
    * - ``clk_mod``
      - TT
-     - 76.2
-     - 115.2
-     - 76.2 to 115.2
+     - 87.4
+     - 129.6
+     - 87.6 to 129.6
      - 350
    * - ``clk_mod``
      - FF
-     - 69.8
-     - 105.0
-     - 69.9 to 105.0
+     - 80.6
+     - 118.9
+     - 80.8 to 118.9
      - 350
    * - ``hclk``
      - SS
-     - 57.2
-     - 66.4
-     - 57.2 to 66.4
+     - 58.1
+     - 71.4
+     - 58.2 to 71.4
      - none
    * - ``hclk``
      - TT
-     - 45.4
-     - 53.2
-     - 45.4 to 53.2
+     - 45.9
+     - 57.3
+     - 46.2 to 57.3
      - none
    * - ``hclk``
      - FF
-     - 39.4
-     - 46.6
-     - 39.4 to 46.6
+     - 39.6
+     - 50.3
+     - 40.1 to 50.3
      - none
 
-The earliest ``clk_core`` arrivals are the SRAM clock pins, which the schedule clocks 50 ps
-early. The latest ``clk_mod`` register is the modulator reset synchronizer, whose output gates
-``m_axis_tvalid``. The clock schedule check (below) reads the sign-off SDC, with its 5% derate
+The latest ``clk_core`` arc at SS is 354.8 ps, above the 350 ps limit. The limit itself is
+judged by the clock schedule check (below), which reads the sign-off SDC, with its 5% derate
 and a ``BUFx2`` driving the clock pin, and takes each pin midway between its early and late
-arrival. It puts the latest ``clk_core`` register at 335.1 ps at SS.
+arrival.
 
 Resets:
 
@@ -231,16 +280,17 @@ Resets:
 Skew schedule
 -------------
 
-The SRAM clocks are scheduled early against the mean register arrival. The plan is set in
-``flow/settings.tcl`` and derived in the specification (section Planned offsets).
-``make clock_schedule`` measures the final layout with its SPEF under the sign-off SDC, one
-corner a session, and writes ``reports/clock_schedule_SS.txt`` and
-``reports/clock_schedule_FF.txt``. Each SRAM must be within 15 ps of its corner's plan, and
-skew outside the schedule must stay within 80 ps. A group's achieved offset is the mean of its
-SRAMs.
+The SRAM clocks are scheduled early against the mean register arrival, by 50 ps at SS and 33 ps
+at FF for every group. The plan is set in ``flow/settings.tcl`` and derived in the
+specification (section Planned offsets). ``make clock_schedule`` measures the final layout with
+its SPEF under the sign-off SDC, one corner a session, and writes
+``reports/clock_schedule_SS.txt`` and ``reports/clock_schedule_FF.txt``. Each SRAM must be
+within 15 ps of its corner's plan, and skew outside the schedule must stay within 80 ps. A
+group's achieved offset is the mean of its SRAMs.
 
-The figures below are from run ``full_w16``. The run misses at FF, where the second grid pair
-is 17 ps early and skew outside the schedule is 80.5 ps.
+The figures below are from run ``r3``, measured by the hand-off on its final database. Every
+SRAM is within 15 ps of plan at SS. At FF ``u_grid_bank3`` is 16.2 ps early, and skew outside
+the schedule misses at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -255,88 +305,88 @@ is 17 ps early and skew outside the schedule is 80.5 ps.
      - Difference FF
    * - ``u_cbuf_bank0``
      - -50
-     - -59.0
-     - -9.0
+     - -54.6
+     - -4.6
      - -33
-     - -47.4
-     - -14.4
+     - -44.5
+     - -11.5
    * - ``u_cbuf_bank1``
      - -50
-     - -54.1
-     - -4.1
-     - -33
-     - -42.2
-     - -9.2
-   * - ``u_cbuf_bank2``
-     - -50
-     - -58.9
-     - -8.9
-     - -33
-     - -47.3
-     - -14.3
-   * - ``u_cbuf_bank3``
-     - -50
-     - -54.3
-     - -4.3
-     - -33
-     - -42.4
-     - -9.4
-   * - ``u_context_ram``
-     - -50
-     - -45.2
-     - 4.8
-     - -33
-     - -32.2
-     - 0.8
-   * - ``u_grid_bank0``
-     - -50
-     - -51.4
-     - -1.4
-     - -33
-     - -39.7
-     - -6.7
-   * - ``u_grid_bank1``
-     - -50
-     - -51.0
-     - -1.0
-     - -33
-     - -39.4
-     - -6.4
-   * - ``u_grid_bank2``
-     - -50
-     - -55.9
-     - -5.9
-     - -33
-     - -50.1
-     - -17.1 (miss)
-   * - ``u_grid_bank3``
-     - -50
-     - -56.1
-     - -6.1
-     - -33
-     - -50.3
-     - -17.3 (miss)
-   * - Group context
-     - -50
-     - -45.2
-     - 4.8
-     - -33
-     - -32.2
-     - 0.8
-   * - Group grid
-     - -50
-     - -53.6
-     - -3.6
+     - -43.9
+     - 6.1
      - -33
      - -44.9
      - -11.9
-   * - Group buffer
+   * - ``u_cbuf_bank2``
      - -50
-     - -56.6
-     - -6.6
+     - -54.5
+     - -4.5
+     - -33
+     - -44.4
+     - -11.4
+   * - ``u_cbuf_bank3``
+     - -50
+     - -43.8
+     - 6.2
      - -33
      - -44.8
      - -11.8
+   * - ``u_context_ram``
+     - -50
+     - -62.4
+     - -12.4
+     - -33
+     - -44.8
+     - -11.8
+   * - ``u_grid_bank0``
+     - -50
+     - -41.4
+     - 8.6
+     - -33
+     - -42.7
+     - -9.7
+   * - ``u_grid_bank1``
+     - -50
+     - -55.1
+     - -5.1
+     - -33
+     - -47.2
+     - -14.2
+   * - ``u_grid_bank2``
+     - -50
+     - -41.6
+     - 8.4
+     - -33
+     - -43.1
+     - -10.1
+   * - ``u_grid_bank3``
+     - -50
+     - -57.6
+     - -7.6
+     - -33
+     - -49.2
+     - -16.2 (miss)
+   * - Group context
+     - -50
+     - -62.4
+     - -12.4
+     - -33
+     - -44.8
+     - -11.8
+   * - Group grid
+     - -50
+     - -48.9
+     - 1.1
+     - -33
+     - -45.5
+     - -12.5
+   * - Group buffer
+     - -50
+     - -49.2
+     - 0.8
+     - -33
+     - -44.7
+     - -11.7
 
 All figures are in ps, negative meaning early. Each clock's insertion delay (latest register or
 SRAM) and skew outside the schedule under the same SDC:
@@ -351,23 +401,26 @@ SRAM) and skew outside the schedule under the same SDC:
      - Skew FF
      - Limits
    * - ``clk_core``
-     - 335.1
-     - 79.8
-     - 251.2
-     - 80.5 (miss)
+     - 377.4 (miss)
+     - 97.6 (miss)
+     - 274.6
+     - 86.0 (miss)
      - 350 and 80
    * - ``clk_mod``
-     - 179.0
-     - 41.0
-     - 118.8
-     - 31.1
+     - 209.0
+     - 43.7
+     - 137.3
+     - 33.6
      - 350 and 80
    * - ``hclk``
-     - 85.7
-     - 5.3
-     - 54.8
-     - 4.9
+     - 92.9
+     - 9.2
+     - 59.2
+     - 8.2
      - 80 (skew)
+
+The mean register arrival of ``clk_core`` is 304.1 ps at SS and 209.3 ps at FF, against which
+the offsets are taken.
 
 Scan
 ----
@@ -387,7 +440,7 @@ synchronizers are not on a chain.
      - Flops per chain
    * - 0 to 5
      - ``clk_core``
-     - 3,743 (chain 0) and 3,744 (chains 1 to 5)
+     - 3,751 (chain 0) and 3,752 (chains 1 to 5)
    * - 6
      - ``clk_mod``
      - 63
@@ -395,8 +448,9 @@ synchronizers are not on a chain.
      - ``hclk``
      - 257
 
-The longest chain takes 3,744 shift cycles, 37.4 us. These are the lengths of run
-``full_w16``, where the project's scan shift check passed a pattern through all 22,783 flops.
+The chains hold 22,831 flops, and the longest takes 3,752 shift cycles, 37.5 us. The lengths
+are those that the stitch stage of run ``r3`` reported. The project's scan shift check runs after sign-off and had
+not reported on run ``r3``.
 
 Constraints
 -----------
@@ -510,33 +564,30 @@ loaded, the fast model would take the slow clock-to-output and hide hold misses 
 The models are written from a copy of the mode's SDC (``views/rmm_func.sdc`` and
 ``views/rmm_shift.sdc`` in the build) that differs in two lines:
 
-* The ``BUFx2`` driving cell is set on the data inputs only. On a clock port it is counted into
-  every arc. The views that run ``full_w16`` first wrote had it, and their latest ``clk_core``
-  tree arc read 346.2 ps at SS against 315.3 ps now. ``flow/views.tcl`` stops if any clock
-  port has a slew.
+* The ``BUFx2`` driving cell is set on the data inputs only. On a clock port it would be
+  counted into every arc, so ``flow/views.tcl`` stops if any clock port has a slew.
 * No ``set_load`` is applied. ``write_timing_model`` keeps an output's load inside the base
-  delay of a table that adds the top's load again, which put 11.7 ps too much on
-  ``m_axis_tvalid`` at SS.
+  delay of a table that adds the top's load again, which would count the load twice.
 
 What the models carry, and what the top must add:
 
 * Derates, port delays and port loads are set aside while the model is built. The top applies
   its own derates and budgets to the block's arcs.
 * Setup and hold arcs at each input are the worst over all its registers, from the pin with
-  the ``BUFx2`` driver still in front (7 ps on ``s_axis_tvalid`` at SS). The top's own driver
-  is then counted twice, which makes setup pessimistic and hold optimistic by that delay.
+  the ``BUFx2`` driver still in front. The top's own driver is then counted twice, which makes
+  setup pessimistic and hold optimistic by that delay.
 * A clock-to-output table is indexed by the total load on the port's net, including the
-  block's own wire from its output buffer (0.4 fF on ``m_axis_tvalid``).
+  block's own wire from its output buffer.
 * The clock-to-output is the late one only, and the top also uses it for hold. The early
   clock-to-output is much smaller on ports behind muxes or reset gates (table below), so hold
   on the block's outputs must be checked flat (``rmm.v`` with ``rmm.spef``) or against the early
   figures in ``reports/abstract_func_CORNER.txt``.
 * The clock pins carry the insertion delay above as clock-tree arcs.
-* The ``func`` and ``shift`` models have the same arcs and values. Case analysis on
-  ``test_mode`` and ``scan_en`` removes no arc, and the models hold no clock period.
+* The models hold no clock period. The ``shift`` models lack the registers behind the clock
+  gates (below).
 
 Largest difference between the late and the early clock-to-output on each output interface, run
-``full_w16``:
+``r3``:
 
 .. list-table::
    :header-rows: 1
@@ -547,55 +598,69 @@ Largest difference between the late and the early clock-to-output on each output
      - Late FF (ps)
      - Early FF (ps)
    * - ``ahb_rdata``
-     - 582.7
-     - 209.0
-     - 327.2
-     - 119.6
+     - 632.1
+     - 189.1
+     - 339.0
+     - 110.7
    * - ``ahb_resp``
-     - 432.9
-     - 174.4
-     - 236.1
-     - 101.5
+     - 420.0
+     - 160.5
+     - 232.4
+     - 94.6
    * - ``ahb_readyout``
-     - 411.4
-     - 177.5
-     - 225.4
-     - 103.7
+     - 410.9
+     - 181.9
+     - 227.7
+     - 105.1
    * - ``m_axis_tvalid``
-     - 452.9
-     - 213.8
-     - 286.4
-     - 135.4
+     - 462.5
+     - 224.0
+     - 297.0
+     - 145.6
    * - ``s_axis_tready``
-     - 574.1
-     - 408.6
-     - 389.2
-     - 269.7
+     - 645.8
+     - 398.2
+     - 403.8
+     - 260.2
    * - ``scan_out``
-     - 479.0
-     - 454.0
-     - 356.9
-     - 341.4
+     - 637.8
+     - 614.2
+     - 404.1
+     - 388.7
    * - ``m_axis_tdata``
-     - 211.9
-     - 197.8
-     - 139.4
-     - 130.6
+     - 222.8
+     - 209.5
+     - 146.8
+     - 138.5
    * - ``m_axis_tlast``
-     - 209.9
-     - 199.8
-     - 133.7
-     - 127.2
+     - 228.1
+     - 216.9
+     - 146.0
+     - 139.1
 
 ``make abstract_check`` (``scripts/abstract_compare.tcl``) compares each model with the routed
 block in a session of its own at the model's corner and mode, with the same SDC and the
 derates set aside. It compares every input's setup and hold arcs, every output's
 clock-to-output at the block's own load and the clock-tree arcs, within 1 ps, and fails on a
-port or arc that either side lacks. On run ``full_w16`` all five models passed, with 814 values
-each and a largest difference under 1 fs. Fourteen inputs and six outputs have no timing on
+port or arc that either side lacks. On run ``r3`` all five models passed with a largest
+difference under 1 fs, the ``func`` models with 814 values each and the ``shift`` models
+with 798. Fourteen inputs and six outputs have no timing on
 either side: the unread inputs (``ahb_addr[1:0]``, ``ahb_burst``, ``ahb_prot``,
 ``ahb_trans[0]``, ``s_axis_tuser[47:46]``), ``test_mode`` and ``scan_en``, which case analysis
 holds in both modes, and the constant outputs ``m_axis_tdata[47:42]``.
+
+In ``shift`` mode ``scan_in[2:0]`` and ``scan_out[1:0]`` have no timing either, in the block or
+in its model. ``test_mode`` holds the test enable of every clock gate at 1, and OpenSTA passes
+no clock edge through an ICG held so, which leaves the registers behind the 136 clock gates
+unclocked. Chains 0 to 2 begin and chains 0 and 1 end on such registers, since the chains take
+the gated branches first. For the same reason the latest ``clk_core`` tree arc of the ``shift``
+models is 305.9 ps at SS against 354.8 ps in ``func``. The top must take shift timing of those
+scan ports from the block's sign-off, which times the gated registers, and not from the
+``shift`` models.
+
+The late clock-to-output of ``s_axis_tready`` and ``m_axis_tvalid`` is also smaller in
+``shift`` (420.4 and 240.8 ps at SS, against 645.8 and 462.5 ps in ``func``), because
+``test_mode`` holds inactive the synchronized resets that gate both.
 
 For the chip's own sign-off, the block can also be timed flat: read ``rmm.v``, link the top and
 read ``rmm.spef`` with ``-path`` set to the instance.
@@ -611,6 +676,9 @@ process monitor and thermal sensor there and wire them on M1 to M4 inside the ke
 M9 stay obstructed over the whole outline, the keep-out included, since the block's own
 signals cross the keep-out on M5 to M7 and its straps run on M5 to M9. The 9.2 um gaps
 between the M8 and M9 straps are free in the layout, but the LEF does not offer them.
+
+In the LEF of run ``r3`` the opening spans x 168.804 to 193.698 um and y 78.624 to 103.356 um,
+which matches the layout's own routing blockages on M1 to M4.
 
 How the sensor's wires leave the keep-out is open. They need a channel through M5 and above
 that the block would reserve over the keep-out, or the sensor would be instantiated inside the
@@ -653,21 +721,24 @@ stops at the first that fails. Its reports stay in ``BUILD/reports``. To package
 was built elsewhere without make rebuilding its flow, mark its final files old, for example
 ``make handoff BUILD=... -o BUILD/8_final.odb -o BUILD/8_final.gds``.
 
-On a copy of run ``full_w16``'s final database, ``make handoff NUM_THREADS=3`` took 18 min 19 s.
-The LEF, the five models, the five comparisons and the pin order check passed. The clock
-schedule failed at FF as above, so the hand-off stopped there and wrote no ``SHA256SUMS``.
+On a copy of run ``r3``'s final database, ``make views`` and then ``make handoff``, both with
+``NUM_THREADS=3``, took 6 min 49 s and 13 min 42 s. The LEF, the five models, the five
+comparisons and the pin order check passed, the last after ``make pin_order`` had written both
+pin order files from run ``r3``. The clock schedule failed at both corners as above, so the
+hand-off stopped there and wrote no ``SHA256SUMS`` and no ``reports/`` in ``BUILD/handoff``.
 
 What the hand-off leaves unchecked
 ----------------------------------
 
-* The block is not signed off (setup, hold at FF and TT, slew and the clock schedule at FF
-  miss in run ``full_w16``).
+* The block is not signed off. The clock schedule misses (``clk_core`` insertion delay at SS,
+  skew outside the schedule at SS and FF, ``u_grid_bank3`` at FF), and the sign-off verdict
+  of run ``r3`` is not in these notes.
+* IR drop and power of run ``r3`` are not in these notes.
+* The scan shift check of run ``r3`` is not in these notes.
+* The ``shift`` models leave the registers behind the clock gates untimed (above).
 * The SRAMs have typical views only, read at every corner with a 10% derate in the block's
   SDC. Every SRAM path is an estimate. No SRAM path reaches a port, so the models carry them
   only through the SRAM clock pins' insertion delay.
-* IR drop and power were not computed in run ``full_w16``.
-* DRC ran on 107 of the die's 532 windows, and LVS took the SRAMs as black boxes.
 * The early clock-to-output is not in the models (above).
-* No top-level grid, routing or placement against this LEF was built, and the keep-out
-  opening is open.
-* The pin positions, LEF, models and figures are those of the old outline.
+* No top-level grid, routing or placement against this LEF was built, and how the sensor's
+  wires leave the keep-out is open.
