@@ -9,9 +9,10 @@ specification.
 Every figure here comes from run ``r3``, a clean checkout of commit ``022fb22`` built to GDS
 by ``make signoff``, and from the hand-off views written from its final database.
 The sign-off of run ``r3`` had not ended when these notes were written, so they carry no
-verdict, IR drop or power for it, and the block is not signed off. The checks that had ended
-passed (size, structure, design, bench, coverage, crossings, placement, equivalence, LVS and
-the power grid).
+verdict for it, and the block is not signed off. Of the checks that had ended, slack is open
+(hold at FF misses by 10.6 ps on 57 endpoints in both modes, the worst from ``scan_in[2]``),
+and size, structure, design, bench, coverage, crossings, placement, equivalence, LVS, the power
+grid, parasitics, corners, power and gate-level simulation passed.
 
 Outline and keep-out
 --------------------
@@ -159,8 +160,9 @@ the M9 straps its height.
 
 The block is analysed for a static IR drop of 3% per rail, measured from its own M8 and M9 pins.
 The drop of the top's grid down to those pins adds to it, so the chip's limit must be shared out
-between the top and the block. The IR drop and power of run ``r3`` are not in these notes yet
-(sign-off checks power and ir).
+between the top and the block. In the sign-off of run ``r3`` the VSS analysis took the block's
+power as 82.6 mW and found a worst drop of 8.03 mV, 1.15%. The VDD figure is not in these notes, since its analysis
+had not ended.
 
 Clocks and resets
 -----------------
@@ -731,9 +733,9 @@ What the hand-off leaves unchecked
 ----------------------------------
 
 * The block is not signed off. The clock schedule misses (``clk_core`` insertion delay at SS,
-  skew outside the schedule at SS and FF, ``u_grid_bank3`` at FF), and the sign-off verdict
-  of run ``r3`` is not in these notes.
-* IR drop and power of run ``r3`` are not in these notes.
+  skew outside the schedule at SS and FF, ``u_grid_bank3`` at FF), hold at FF misses, and the
+  sign-off verdict of run ``r3`` is not in these notes.
+* The VDD drop of run ``r3`` is not in these notes.
 * The scan shift check of run ``r3`` is not in these notes.
 * The ``shift`` models leave the registers behind the clock gates untimed (above).
 * The SRAMs have typical views only, read at every corner with a 10% derate in the block's
