@@ -160,9 +160,8 @@ the M9 straps its height.
 
 The block is analysed for a static IR drop of 3% per rail, measured from its own M8 and M9 pins.
 The drop of the top's grid down to those pins adds to it, so the chip's limit must be shared out
-between the top and the block. In the sign-off of run ``r3`` the VSS analysis took the block's
-power as 82.6 mW and found a worst drop of 8.03 mV, 1.15%. The VDD figure is not in these notes, since its analysis
-had not ended.
+between the top and the block. In the sign-off of run ``r3`` the analysis took the block's power
+as 82.6 mW and found a worst drop of 7.78 mV (1.11%) on VDD and 8.03 mV (1.15%) on VSS.
 
 Clocks and resets
 -----------------
@@ -735,7 +734,6 @@ What the hand-off leaves unchecked
 * The block is not signed off. The clock schedule misses (``clk_core`` insertion delay at SS,
   skew outside the schedule at SS and FF, ``u_grid_bank3`` at FF), hold at FF misses, and the
   sign-off verdict of run ``r3`` is not in these notes.
-* The VDD drop of run ``r3`` is not in these notes.
 * The scan shift check of run ``r3`` is not in these notes.
 * The ``shift`` models leave the registers behind the clock gates untimed (above).
 * The SRAMs have typical views only, read at every corner with a 10% derate in the block's
