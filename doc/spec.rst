@@ -1101,7 +1101,7 @@ the schedule (``make clock_schedule``, part of ``make signoff``).
 Achieved offsets
 ~~~~~~~~~~~~~~~~
 
-On the final layout of run ``full_w16`` with its SPEF, ``make clock_schedule`` reads, in ps:
+On the final layout of run ``r3`` with its SPEF, ``make clock_schedule`` reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1115,39 +1115,41 @@ On the final layout of run ``full_w16`` with its SPEF, ``make clock_schedule`` r
      - Within 15 ps
    * - ``u_cbuf_bank0`` and ``2``
      - -50
-     - -59.0, -58.9
+     - -54.6, -54.5
      - -33
-     - -47.4, -47.3
+     - -44.5, -44.4
      - yes
    * - ``u_cbuf_bank1`` and ``3``
      - -50
-     - -54.1, -54.3
+     - -43.9, -43.8
      - -33
-     - -42.2, -42.4
+     - -44.9, -44.8
      - yes
    * - ``u_context_ram``
      - -50
-     - -45.2
+     - -62.4
      - -33
-     - -32.2
+     - -44.8
      - yes
    * - ``u_grid_bank0`` and ``1``
      - -50
-     - -51.4, -51.0
+     - -41.4, -55.1
      - -33
-     - -39.7, -39.4
+     - -42.7, -47.2
      - yes
    * - ``u_grid_bank2`` and ``3``
      - -50
-     - -55.9, -56.1
+     - -41.6, -57.6
      - -33
-     - -50.1, -50.3
-     - no, 17.1 and 17.3 ps early at FF
+     - -43.1, -49.2
+     - no, ``u_grid_bank3`` 16.2 ps early at FF
 
-The same check reads the latest ``clk_core`` register at 335 ps at SS (``clk_mod`` 179 ps), and
-skew outside the schedule at 79.8 ps at SS, within the limit of 80, and 80.5 ps at FF, over it.
-The tap stage judged the offsets on placement parasitics with the clock wires on M5, and the
-routed wires moved the second grid pair by about 4 ps at FF past its limit
+The same check reads the latest ``clk_core`` register at 377.4 ps at SS, over the 350 ps limit
+(``clk_mod`` 209.0 ps), and skew outside the schedule at 97.6 ps at SS and 86.0 ps at FF, both
+over 80. The latest registers are the 398 behind a few clock gates of the carrier table, whose
+leaf buffers read up to 74 ps on the routed wires, where the tree stage's estimate had every
+register within 332 ps. In run ``full_w16`` the same check read 335 ps, 79.8 ps at SS and
+80.5 ps at FF, with the second grid pair 17 ps early at FF
 (``runs/full_w16.rst``). In run ``route_w16`` five offsets missed, the context SRAM by 16.2 ps
 at SS.
 
@@ -1288,7 +1290,26 @@ RTL freeze
 The RTL is frozen at commit ``29367c5``: ``rtl/`` there has the tree hash
 ``331bb3f2bcf59555bf13b16059effc7f75761791`` (``git rev-parse 29367c5:rtl``), and
 ``design.json`` names the same files. A later RTL change needs a reason from a report, a
-review or a failing test, and is recorded with it.
+review or a failing test, and is recorded with it. Two have been made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``221c5a2`` (after ``753102a``)
+     - The carrier-table lookup takes a registered copy of the readout's pick for each group of
+       eight entries and decodes it in the lookup cycle.
+     - Setup missed by 10.9 ps at SS on the lookup select, which reached all 64 entries
+       through four buffers (runs ``route_w16`` and ``full_w16``).
+   * - ``fce0e47``
+     - The reader requests the window's second word only in a turn whose window reaches it.
+     - ``test=workload`` read 0.9975 against the throughput goal of 1.0 (run record
+       ``throughput_attempts``).
+
+The RTL that run ``r3`` built, at commit ``022fb22``, has the tree hash
+``aedb5609c824dbf4ddcfa893cd7b7b63d52f9fc8`` (``git rev-parse 022fb22:rtl``).
 
 The outline fixed at RTL freeze is a 3:2 die of 272.970 x 181.980 um (49,675 um2) around a core
 of 268.650 x 177.660 um (47,729 um2), derived under Core size.
