@@ -100,12 +100,14 @@ First review
      - A scheduled offset made of cell delay halves at FF
      - major
      - The schedule gives each group's offset at SS and at FF
-     - Clock script on the final layout (not yet run)
+     - ``make clock_schedule`` on the final layout, at SS and FF (runs ``full_w16`` and ``r3``;
+       in run ``r3`` one SRAM is 16.2 ps off plan at FF, listed)
    * - 14
      - Macro power counted twice in the IR analysis
      - minor
      - Locked additions of 0 and 1.9 mW on top of the Liberty's own power
-     - Sign-off power check (not yet run)
+     - Sign-off power and IR checks with the locked macro powers (run ``full_w16``: 79.2 mW,
+       drop 1.32% on VDD and 1.18% on VSS)
 
 Second reading
 --------------
