@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is generated:
 the sign-off command writes it with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
-the one here comes from the sign-off run of ``full_w16``; later sign-off runs compare their
+the one here comes from the sign-off run of ``r3``; later sign-off runs compare their
 main figures with it. Slack is setup at the slow
 corner in ps. Placement figures use ideal clocks and placement parasitics. A figure that does not exist at
 that stage reads none.
@@ -147,4 +147,22 @@ that stage reads none.
      - none
      - none
      - none
+     - none
+   * - ``r3``
+     - ``022fb22`` (ECO stage off), width 16
+     - clean checkout to GDS, sign-off run, hand-off views (release 1.0)
+     - +9.4 (sign-off)
+     - 0
+     - -10.6 at FF (57 endpoints, both modes)
+     - 0
+     - 0 router markers
+     - 16,255 (taps and fill aside)
+   * - ``eco_confined``
+     - ``29367c5``, routed database of ``full_w16``, ECO of ``b1f99f4``
+     - ECO stage to 60% of its route's first pass, stopped
+     - -10.9 before the ECO
+     - none
+     - -13.2 before the ECO
+     - none
+     - 4,127 markers at 60% of the first pass (1,486,958 at 30% before the fix)
      - none

@@ -185,6 +185,16 @@ Sign-off
 - Not applicable: lock (a clean clone has no lock to compare), frozen, antenna, rebuilt, levels,
   record.
 
+Own checks
+----------
+
+``make own_checks`` on the final database: the four-state run passes (0 unknown samples), the
+switch check passes (9 core cycles against 10), the scan shift passes through all 8 chains
+(22,831 flops, 3,824 shift cycles), and the layout figures read 97,454 standard cells of
+16,255 um2 (taps and fill aside), 1,210 hold buffers of 88.2 um2 (0.54% against under 10%),
+2.41% SLVT cells (against 28%) and 55.7% utilization. ``make signoff`` exits 2, for the sign-off
+verdict and the clock-schedule check.
+
 Not run or not checked
 ----------------------
 

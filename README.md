@@ -7,115 +7,118 @@ filler positions skipped, the bits are scrambled per carrier and staged as 16-bi
 labels in a resource grid of four SRAM banks, and a readout sends them on a second 48-bit
 AXI4-Stream port as scaled I/Q with the reference-signal comb and a tag. Up to 64 carriers
 share the block, and a 64x256 SRAM holds their running state. The host reaches it over
-AHB-Lite. The block is implemented flat on ASAP7 at 1.125 GHz.
+AHB-Lite. The block is implemented flat on ASAP7 at 1.125 GHz, in a 3:2 die of
+272.970 x 181.980 um.
 
-![Routed block, run full_w16](runs/full_w16.png)
+![Routed block, run r3](runs/r3.png)
 
-The design is not signed off. A clean checkout was built from synthesis to GDS at full size
-and the sign-off command run on that layout (run `full_w16`, record `runs/full_w16.rst`): it
-printed SIGNOFF OPEN, with every failing check on the pending list. 23 checks pass, among them
-DRC, LVS, routing with no marker, clocks, equivalence, the comparison with the RTL, gate-level
-simulation and the five planted faults. Open are setup (-10.9 ps on 3 endpoints), hold at FF and
-TT on scan inputs (-13.2 ps), slew on 61 to 83 pins behind two heavily loaded buffers, the
-power and IR checks (which stop on the locked `[power]` table), and the throughput goal.
-The project's clock check fails at FF (skew outside the schedule 80.5 ps against 80, two SRAM
-offsets 17 ps early). The build was not one uninterrupted `make signoff`: the ECO stage ran the
-machine out of memory in its incremental route and was stopped, and the make was resumed with
-the ECO stage off, which is now the default (`runs/full_w16.rst`, section How it ran).
-RTL freeze is declared at commit `29367c5`.
+**Release 1.0 (not signed off).** Release 1.0 rests on run `r3` (record `runs/r3.rst`): a
+clean clone of commit `022fb22` built from synthesis to GDS at full size by one uninterrupted
+`make signoff`, with `runs/signoff.csv` renewed from it. The block is not signed off: the
+sign-off command printed SIGNOFF FAIL: 25 checks passed, slack and electrical were open on the
+pending list, and the faults check failed because the project's clock-schedule check, on which
+one planted fault rests, already fails on the clean layout. That check's misses (insertion
+delay, skew outside the schedule, one SRAM offset) are now a pending row too. Each open item
+below is listed with its figure and cause. The hand-off views were built from that run's final database by `make
+handoff` of the release commit, which adds to commit `022fb22` only the ECO stage's fix (off by
+default), documents and run records. The RTL froze at commit `29367c5` and has changed twice since, each time for a
+report (`221c5a2` and `fce0e47`, listed in `doc/spec.rst`, section RTL freeze).
 
 ## Targets and results
 
-The figures come from run `full_w16` (record `runs/full_w16.rst`): the RTL frozen at commit
-`29367c5`, built from a clean clone of commit `33b28b3` with the ECO stage off (`ECO=off`,
-commit `f049df7`), signed off with the pending list of commit `a481f64`. The verification
-figures come from the same sign-off run: bench 16 of 16, coverage 99.7% of lines and 99.6% of
-branches, mutants 29 of 30 and 18 of 20. Every timing figure uses the typical-only SRAM views.
+The figures come from run `r3` (commit `022fb22`, ECO stage off) unless a row names another
+run. Timing is read one corner a session on the routed wires, as sign-off reads it, and rests
+on the typical-only SRAM views.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` 888.9 ps | met | -10.9 ps on 3 endpoints (TNS -19.0 ps), sign-off | runs/full_w16.rst |
-| Hold at SS, TT and FF | met | -13.2 ps at FF on 183 endpoints, -5.1 ps at TT on 10, met at SS (+0.7 ps), sign-off | runs/full_w16.rst |
-| Insertion delay, `clk_core` and `clk_mod` | at most 350 ps | 335 ps (`clk_core`), 179 ps (`clk_mod`) at SS, final layout | `make clock_schedule` |
-| Skew outside the schedule | at most 80 ps | 79.8 ps at SS, 80.5 ps at FF, open | `make clock_schedule` |
-| Scheduled SRAM offsets | within 15 ps of plan at SS and FF | 16 of 18 within; `u_grid_bank2` and `3` 17.1 and 17.3 ps early at FF, open | `make clock_schedule` |
-| Clock-pin slew and port skew | sign-off limits | pass in both modes at every corner | sign-off clocks |
-| Hold buffers | under 10% of cell area | 7,062 buffers, 514.8 um2, 3.03% | `make own_checks` (layout figures) |
-| SLVT cells | at most 28% | 2.10% (2,183 of 104,118) | `make own_checks` (layout figures) |
-| Utilization | 53% at the start | 57.1% after routing (cells and SRAMs over the core less the keep-out) | `make own_checks` (layout figures) |
-| Scan shift through every chain | every chain | 8 chains, 22,783 flops, all shift a 64-bit pattern | `make own_checks` (scan shift) |
-| No unknown control output after reset | none | 0 unknown samples, Icarus four-state | `make own_checks` (xcheck) |
-| Throughput | 1.0 data RE per core cycle at 256QAM | 0.9975 (`test=workload`), open | sign-off goals |
-| Carrier switch to first coded bit out of the reader | within 10 core cycles | 9 (`test=drift`, `test=workload`, `test=backpressure`) | `python3 tb/switch_check.py` |
-| Synthesized cells | at most 100,000 (locked); plan about 50,000 | 88,213 at sign-off's count (size check passes); 104,118 placed standard cells after routing | sign-off size |
-| Outline | 3:2, long side east-west | die 272.376 x 183.060 um (49,861 um2) | floorplan stage |
-| DRC, LVS | clean | pass (DRC on 107 of 532 windows; LVS traced to the cells' pins, SRAMs as black boxes) | sign-off |
-| Electrical (slew, capacitance, fanout) | Liberty limits | slew over 320 ps on 61 pins at SS and TT, 83 at FF (worst 372.9 ps), open | sign-off electrical |
-| Static IR drop | 3% per rail | not computed: the check stops on the locked `[power]` table, open | sign-off ir |
-| Sign-off at both corners in both modes | SIGNOFF PASS | SIGNOFF OPEN; open: slack, electrical, power and IR (`tool:`), goals | runs/full_w16.rst |
+| Setup at SS, `clk_core` 888.9 ps | met | +9.4 ps | sign-off slack; `runs/r3.rst` |
+| Hold at SS, TT and FF, both modes | met | met at SS and TT; -10.6 ps at FF on 57 endpoints in func and in shift, all from input ports; open | sign-off slack |
+| Insertion delay, `clk_core` and `clk_mod` | at most 350 ps | 377.4 ps (`clk_core`) and 209.0 ps (`clk_mod`) at SS; open | `make clock_schedule` |
+| Skew outside the schedule | at most 80 ps | 97.6 ps at SS, 86.0 ps at FF; open | `make clock_schedule` |
+| Scheduled SRAM offsets | within 15 ps of plan at SS and FF | 17 of 18 within; `u_grid_bank3` 16.2 ps early at FF; open | `make clock_schedule` |
+| Electrical (slew, capacitance, fanout) | Liberty limits | slew over 320 ps on 14 scan-enable pins at SS (342.1 ps), none at TT or FF; open | sign-off electrical |
+| Static IR drop | 3% per rail | 1.11% on VDD and 1.15% on VSS, static, from the block's own M9 pins | sign-off ir |
+| Power | estimate | 82.6 mW at the sign-off command's power corner, with the locked SRAM powers | sign-off power |
+| Hold buffers | under 10% of cell area | 1,210 buffers, 88.2 um2, 0.54% | `make own_checks` |
+| SLVT cells | at most 28% | 2.41% (2,348 of 97,454) | `make own_checks` |
+| Utilization | 53% at the start | 53.1% at the start on the fixed die; 55.7% after routing | floorplan stage, `make own_checks` |
+| Outline | 3:2, long side east-west; goal at most 49,862 um2 | die 272.970 x 181.980 um, 49,675 um2 | floorplan stage, sign-off goals |
+| Throughput | 1.0 data RE per core cycle at 256QAM | 1.0000 (`test=workload`) | sign-off goals |
+| Carrier switch to first coded bit out of the reader | within 10 core cycles | 9 (`test=drift`, `test=workload`, `test=backpressure`), no lost turn in 43 ready switches | `make switch_check` |
+| Scan shift through every chain | every chain | 8 chains, 22,831 flops, all shift a 64-bit pattern | `make own_checks` |
+| No unknown control output after reset | none | 0 unknown samples, Icarus four-state | `make own_checks` |
+| Synthesized cells | at most 100,000 (locked); plan about 50,000 | 87,490 (size check passes); by unit in `doc/spec.rst` | sign-off size, `make unit_size` |
+| DRC, LVS | clean | pass (DRC on 107 of 532 windows drawn by the command; LVS traced to the cells' pins, SRAMs as black boxes) | sign-off |
+| Sign-off at both corners in both modes | SIGNOFF PASS | SIGNOFF FAIL: failed faults (clock schedule), open slack and electrical | `runs/r3.rst` |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, interface notes and review table (`doc/`), the reference model and its
-  cases.
-- RTL of every unit at full size, with the nine SRAMs behind registered wrappers. RTL freeze is
-  declared at commit `29367c5` (`doc/spec.rst`, section RTL freeze); no run has yet led to an
-  RTL change (the carrier-table lookup's select is the first candidate, see below).
-- The testbench with twelve runs; coverage and mutants run in CI.
-- The switch check, which runs the bench with a monitor bound into the reader: no lost turn at
-  a switch, and at most 9 core cycles from a slot's last turn, or from the offer to an idle
-  slot, to the new block's first coded bit. `test=switch` prints its rate of 0.12 data RE per
-  cycle with no goal, the stated rate for blocks (K = 40, E = 64 and 72) far below the least E
-  of 672 bits that the ingest's load latency allows.
-- Constraints for both modes, scan replacement and stitching into 8 chains, the clock trees
-  with the SRAM tap schedule, and the flow from synthesis to GDS and the hand-off views.
-- The full pass: a clean checkout built to GDS at full size and the sign-off command run on
-  it, SIGNOFF OPEN (run `full_w16`). Passing there: design, bench, coverage, mutants, size,
-  structure, crossings, equivalence, the comparison with the RTL, gate-level simulation,
-  placement, macros, grid, routing, DRC, LVS, corners, parasitics, clocks, SDC, constrained,
-  exceptions and faults; antenna is not applicable (the kit has no antenna rules).
-- The fixes that run `route_w16` pointed to, each seen in run `full_w16`: a gap between the
-  stacked SRAMs (no router marker left), a buffer for clock sinks far from their leaf (the
-  reset synchronizers' clock-pin slew from 114 to 45 ps), a tie cell for each constant pin and
-  `test_mode` buffered (neither net is over its limits now).
-- The project's own checks on the final layout: scan shift through all 8 chains, the
-  four-state run, hold-buffer area, SLVT share and utilization pass; the clock check passes at
-  SS.
+- The specification, interface notes, review table (every finding names its run or test) and
+  the reference model with its cases.
+- RTL at full size with the nine SRAMs. Two changes since run `full_w16`, each with its report:
+  the carrier-table lookup takes a registered copy of the pick for each group of eight entries,
+  so no select net spans the table (setup is met), and the reader reads the window's second word
+  only when the window reaches it, which leaves the banks to the ingest's flush (throughput
+  0.9975 to 1.0000, `runs/throughput_attempts.rst`).
+- The testbench with twelve runs, coverage and mutants in CI; the switch check (`make
+  switch_check`) with its lost-turn assertion and counted cover; review case 6 (a partly filled
+  last grid word) asserted and covered in `test=backpressure`. `test=switch` prints its rate of
+  0.12 data RE per cycle with no goal, the stated rate for blocks (K = 40, E = 64 and 72) below
+  the least E of 672 bits.
+- The fixed 3:2 die, scan chains ordered by clock branch (the 183 scan-link hold misses of run
+  `full_w16` are gone), fanout and slew repair on the global routes (slew misses from 61 to 83
+  pins down to 14), and a tree whose register arrivals spread 38 ps at SS on placement
+  parasitics (`runs/tree_clusters.rst`).
+- Power and IR now run with the renewed macro powers. In run `r3` the block draws 82.6 mW and drops 1.11% on VDD and 1.15% on VSS, against 3%.
+- The hand-off: abstract LEF with the keep-out open on M1 to M4, timing models of the func mode
+  at SS, TT and FF and of the shift mode at SS and FF, each compared with the routed block
+  within 1 ps, the pin order with its check, and the planned and achieved skew schedule
+  (`doc/integration.rst`).
+- The sign-off checks that pass in run `r3`: design, bench 17 of 17, coverage, mutants, size, structure, crossings, equivalence, the comparison with the RTL, gate-level simulation, placement, macros, grid, routing, DRC, LVS, corners, parasitics, power, IR, clocks, SDC, constrained, exceptions and goals (throughput 1.0 and the die area); antenna, levels, frozen and rebuilt are not applicable.
 
-Open, each in `signoff/pending` with its figure:
+Open, each on the pending list or in the own checks with its figure:
 
-- Setup misses by 10.9 ps on 3 endpoints, where the carrier-table lookup's select runs
-  through a chain of four buffers, with four hold buffers on the same path and the launching
-  register clocked 50 ps after the capturing one. Hold misses by up to 13.2 ps at FF on 183
-  scan inputs that link a free-running register to a gated one.
-- The ECO stage, which repairs both on the routed wires, is off: its setup repair took the
-  three endpoints to +6.0 ps, but its incremental detailed route reached 1.49 million markers
-  on one net and 46 GB of memory a third of the way through its first pass (`ECO=on` runs it).
-- Slew over the Liberty's 320 ps on 61 to 83 pins, loads of `BUFx10` buffers with 66 to 75
-  loads that placement's repair built; no repair on routed wires looks at slew.
-- The clock check at FF: skew outside the schedule 80.5 ps against 80, and the second grid
-  pair 17 ps early against its plan.
-- Power and IR: the locked `[power]` table gives `fakeram_256x64` 0.0 mW, and the command
-  stops on it, so no power or drop figure exists (a `tool:` row; tried again with signoff
-  1.6d, same stop).
-- Detailed routing takes about 2 h 10 min with 8 threads and 42 GB, most of it on M2.
-- The throughput figure reads 0.9975 against 1.0: a slot idles when both slots end their blocks
-  within one load latency of each other, and three regions leave no block ready.
-- The block holds about 104,000 placed cells against the planned 50,000. The per-carrier tables
-  in flops and the ingest's column registers account for most of the difference. The locked
-  limit of 100,000 cells applies to the synthesized netlist (88,213 cells), which meets it.
+- Hold at FF, -10.6 ps on 57 endpoints in both modes, on paths from input ports. The flow's repair ran with
+  both corners in one session and read these paths as met (worst -0.9 ps); the input budgets
+  hang on the mean clock arrival, which such a session appears to take from the slow corner.
+  The ECO stage that would buffer them is off.
+- Slew on 14 pins of the scan-enable tree at SS, up to 342.1 ps against 320.
+- The clock schedule: the latest `clk_core` register at 377.4 ps against 350, and skew
+  outside the schedule 97.6 ps at SS and 86.0 ps at FF against 80. The late registers sit
+  behind a few carrier-table clock gates whose leaf buffers read up to 74 ps on the routed
+  wires, where the tree stage's placement estimate put every register within 332 ps.
+  `u_grid_bank3` is 16.2 ps early at FF. Run `full_w16` read 335 ps, 79.8 and 80.5 ps.
+- The ECO stage: the cause of its blow-up in run `full_w16` was found (extraction rewrote the
+  routed wires, so the router met markers it could not mend) and fixed in commit `b1f99f4`, but
+  no ECO has routed to the end since, so it stays off.
+- Detailed routing takes 2 h 46 min and 42 GB with 8 threads; the layer adjustments moved wire
+  off M2 but did not shorten it, and the memory peak's cause is not known
+  (`runs/route_margins.rst`, `runs/r3.rst`).
+- The block holds 97,454 placed standard cells (16,255 um2, taps and fill aside) against the
+  planned 50,000; the size table by unit is in the specification.
+- The faults check: the planted clock-schedule fault cannot be told apart while the clean layout
+  fails that check, so sign-off counted faults as failed in run `r3`; its pending row was added
+  after the run.
 
-Known weaknesses: the bench catches mutant 22 only through its own timing; the west handshake
-assertion checks only the bench's own encoder; the scan shift run adds 10 ps of clock-to-output
-to the kit's cell models, since with zero delay its gated-clock flops race; the SRAM taps and
-the tree are judged on placement parasitics, which read clock-pin slews about 10 ps lower and
-the grid SRAMs' FF offsets about 4 ps later than the routed wires do; the ECO's looping route
-was stopped without its cause found.
+Known weaknesses: the SRAM views are typical-only; the switch check binds to the reader's
+ports and counts offsets with 3 to 12 hits each; the E_min table rests on ingest latencies
+measured with the reader idle and is optimistic by up to about 60 cycles of turnaround; the
+timing models carry only the late clock-to-output, so the top must check hold at the block's
+outputs flat; mutants 99 and 110 survive as before.
 
-The block is flat, so no separate flat-timing script is needed: sign-off times the whole block
-at each corner.
+## Hand-off
+
+`make signoff` followed by `make handoff` builds the release from a clean checkout. The
+hand-off collects in `build/rmm/handoff`: GDS, abstract LEF, gate-level netlist, SPEF (one
+extraction corner, the kit has one RC set), the SDC of both modes, the timing models
+`rmm_{SS,TT,FF}.lib` (func) and `rmm_shift_{SS,FF}.lib`, the pin order (`doc/pin_order.csv`)
+and the clock schedule reports. `make abstract_check` compares each model with the routed block
+and `make pin_order_check` the pins with the committed order. The release's views were built
+from run `r3`'s database; `doc/integration.rst` gives the chip team the outline, pins, supplies,
+clocks, scan, constraints and what the hand-off leaves unchecked.
 
 ## Layout of the repository
 
@@ -127,25 +130,27 @@ at each corner.
 | `tests/cases/` | bench stimulus and expected outputs, generated by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/settings.tcl` |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state run, layout figures, clock schedule) |
+| `scripts/` | the project's own checks and analysis scripts (floorplan and scan targets, scan shift, four-state run, layout figures, clock schedule, abstract comparison, pin order, unit size, clock spread, hold shift) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, flow and integration notes, pin order |
 | `runs/` | run records with report excerpts and layout pictures |
 
 ## Tools and commands
 
-The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, the ASAP7
-platform under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's
-sign-off and is required. Only `SIGNOFF PASS` from it counts as signed off.
+The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 with
+NumPy, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which
+is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as signed off.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the flow through scan stitching; early sign-off on the stitched database; the floorplan and scan target check |
+| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the switch check; the flow through scan stitching; early sign-off on the stitched database; the floorplan and scan target check |
 | `make place` | synthesis to detailed placement and timing repair, `build/rmm/5_3_place.odb` |
-| `make global_route`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the later stages and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC); `eco` passes the routed database on unchanged unless `ECO=on`, which repairs setup and buffers hold misses and routes the changed nets again |
-| `make signoff` | everything to GDS, then the sign-off command, the clock schedule check and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about 3 h 40 min with 8 threads, and up to 42 GB in detailed routing |
+| `make global_route`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the later stages; `eco` passes the routed database on unchanged unless `ECO=on` |
+| `make signoff` | everything to GDS, then the sign-off command, the clock schedule check and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | the hand-off views from the final database, their comparison with the block, the pin order check and the clock schedule, collected in `build/rmm/handoff` |
 | `make picture ODB=... PNG=...` | a layout picture (`VIEW=cells`, `routes`, `clock` or `congestion`) for a run record |
+| `make unit_size` | cells, flops and area by unit from a hierarchical synthesis |
+| `make switch_check` | the switch check: the bench with the reader monitor on three runs, `FIGURE switch_latency_cycles` |
 | `python3 model/test_model.py` | the reference model's own tests |
-| `python3 tb/switch_check.py` | the switch check: the bench with the reader monitor on three runs, `FIGURE switch_latency_cycles` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
