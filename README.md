@@ -13,16 +13,22 @@ AHB-Lite. The block is implemented flat on ASAP7 at 1.125 GHz, in a 3:2 die of
 ![Routed block, run r3](runs/r3.png)
 
 **Release 1.0 (not signed off).** Release 1.0 rests on run `r3` (record `runs/r3.rst`): a
-clean clone of commit `022fb22` built from synthesis to GDS at full size by one uninterrupted
-`make signoff`, with `runs/signoff.csv` renewed from it. The block is not signed off: the
-sign-off command printed SIGNOFF FAIL: 25 checks passed, slack and electrical were open on the
-pending list, and the faults check failed because the project's clock-schedule check, on which
-one planted fault rests, already fails on the clean layout. That check's misses (insertion
-delay, skew outside the schedule, one SRAM offset) are now a pending row too. Each open item
-below is listed with its figure and cause. The hand-off views were built from that run's final database by `make
-handoff` of the release commit, which adds to commit `022fb22` only the ECO stage's fix (off by
-default), documents and run records. The RTL froze at commit `29367c5` and has changed twice since, each time for a
-report (`221c5a2` and `fce0e47`, listed in `doc/spec.rst`, section RTL freeze).
+clean clone of commit `022fb22` built from synthesis to GDS at full size and signed off by one
+`make signoff`, with `runs/signoff.csv` renewed from it. The make was never restarted, but it
+was paused once while the views were written, so that `signoff/pending` could be brought to the
+routed database's figures before the sign-off command read it; no flow stage reads that file.
+
+The block is not signed off. The sign-off command printed SIGNOFF FAIL: 25 checks passed, slack
+and electrical were open on the pending list, and the faults check failed because one planted
+fault rests on the project's clock-schedule check, which already fails on the clean layout
+(insertion delay, skew outside the schedule, one SRAM offset). A pending row for faults was
+added after the run. Each open item below is listed with its figure and cause.
+
+The hand-off views were built from run `r3`'s final database by `make handoff` of the release
+commit, which adds to commit `022fb22` only changes to the ECO stage (off by default), the
+pending list, documents and run records. The RTL froze at commit `29367c5` and has changed twice
+since, each time for a report (`221c5a2` and `fce0e47`, listed in `doc/spec.rst`, section RTL
+freeze).
 
 ## Targets and results
 
