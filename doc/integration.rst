@@ -8,11 +8,12 @@ specification.
 
 Every figure here comes from run ``r3``, a clean checkout of commit ``022fb22`` built to GDS
 by ``make signoff``, and from the hand-off views written from its final database.
-The sign-off of run ``r3`` had not ended when these notes were written, so they carry no
-verdict for it, and the block is not signed off. Of the checks that had ended, slack is open
-(hold at FF misses by 10.6 ps on 57 endpoints in both modes, the worst from ``scan_in[2]``),
-and size, structure, design, bench, coverage, crossings, placement, equivalence, LVS, the power
-grid, parasitics, corners, power and gate-level simulation passed.
+The block is not signed off. The sign-off command ended run ``r3`` with SIGNOFF FAIL: 25 checks
+passed, slack and electrical were open (hold at FF misses by 10.6 ps on 57 endpoints in both
+modes, all from input ports, the worst from ``scan_in[2]``, and 14 scan-enable pins are over the
+slew limit at SS), and the faults check failed because one planted fault rests on the
+project's clock-schedule check, which fails on the clean layout (below). The README lists
+every open item.
 
 Outline and keep-out
 --------------------
@@ -731,10 +732,10 @@ hand-off stopped there and wrote no ``SHA256SUMS`` and no ``reports/`` in ``BUIL
 What the hand-off leaves unchecked
 ----------------------------------
 
-* The block is not signed off. The clock schedule misses (``clk_core`` insertion delay at SS,
-  skew outside the schedule at SS and FF, ``u_grid_bank3`` at FF), hold at FF misses, and the
-  sign-off verdict of run ``r3`` is not in these notes.
-* The scan shift check of run ``r3`` is not in these notes.
+* The block is not signed off (SIGNOFF FAIL in run ``r3``). The clock schedule misses
+  (``clk_core`` insertion delay at SS, skew outside the schedule at SS and FF, ``u_grid_bank3``
+  at FF), hold at FF misses on input ports, and 14 scan-enable pins are over the slew limit.
+* The scan shift check of run ``r3`` passed through all 8 chains (22,831 flops).
 * The ``shift`` models leave the registers behind the clock gates untimed (above).
 * The SRAMs have typical views only, read at every corner with a 10% derate in the block's
   SDC. Every SRAM path is an estimate. No SRAM path reaches a port, so the models carry them
