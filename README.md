@@ -153,7 +153,7 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | `make ci` | sign-off groups lock, design, bench, coverage and mutants; the switch check; the flow through scan stitching; early sign-off on the stitched database; the floorplan and scan target check |
 | `make place` | synthesis to detailed placement and timing repair, `build/rmm/5_3_place.odb` |
 | `make global_route`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the later stages; `eco` passes the routed database on unchanged unless `ECO=on` |
-| `make signoff` | everything to GDS, then the sign-off command, the clock schedule check and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything to GDS, then the sign-off command, the clock schedule check and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about 4 h 30 min with 8 threads in run `r3`, up to 42 GB in detailed routing, so nothing else heavy can run beside it |
 | `make handoff` | the hand-off views from the final database, their comparison with the block, the pin order check and the clock schedule, collected in `build/rmm/handoff` |
 | `make picture ODB=... PNG=...` | a layout picture (`VIEW=cells`, `routes`, `clock` or `congestion`) for a run record |
 | `make unit_size` | cells, flops and area by unit from a hierarchical synthesis |
