@@ -117,6 +117,19 @@ clock_schedule: $(BUILD)/8_final.odb $(BUILD)/8_final.spef
 	done; \
 	exit $$status
 
+# The same check on the global routes, judged with the shift that routing brought in run r3.
+.PHONY: clock_schedule_global_route
+clock_schedule_global_route: $(BUILD)/7_1_global_route.odb
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	status=0; \
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%:*}; \
+	  CORNER=$$corner ODB=$< SPEF= PARASITICS=global_route \
+	    REPORT=$(BUILD)/reports/clock_schedule_global_route_$${pair#*:}.txt \
+	    $(OPENROAD) -log $(BUILD)/logs/clock_schedule_global_route_$$corner.log scripts/clock_schedule.tcl || status=1; \
+	done; \
+	exit $$status
+
 # Every level from the placed design to GDS, the sign-off command, then the project's own checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=

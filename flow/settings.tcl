@@ -140,6 +140,12 @@ set schedule {
 # 2.7 to 10.1 ps and 6.6 ps on average at SS, 3.6 to 10.0 and 6.7 ps at FF (run full_w16), since
 # the register tree's routed wires are slower than estimated. Taps aim that much later.
 set tap_routed_shift {ss -6.6 ff -6.7}
+# Routed clk_core figures less their global-route estimates, in ps (run r3). The clock check on a
+# global-route database adds them before it judges the figures.
+set clock_route_shift {
+  ss {insertion -49.2 skew -14.9 offset -0.5}
+  ff {insertion -38.1 skew -17.0 offset -0.2}
+}
 
 # REPAIR AFTER THE TREE
 set hold_margin_ps 5

@@ -23,12 +23,25 @@ foreach lib [concat [corner_libs $corner_tag] $macro_libs] {
 }
 
 # Without a SPEF, as on the tree stage's database, wires are estimated from the placement.
-if {$spef_file eq ""} {
+# PARASITICS=global_route estimates them from the global routes that the database keeps, and
+# each figure is then judged with the shift that routing brought in run r3 added.
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : ""}]
+if {$parasitics eq "global_route"} {
+  source $platform/setRC.tcl
+  if {![grt::have_routes]} {
+    error "$odb_file holds no global routes"
+  }
+  estimate_parasitics -global_routing
+  set shift [dict get $clock_route_shift [string tolower $corner_tag]]
+} elseif {$spef_file eq ""} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
 } else {
   read_spef $spef_file
+}
+if {$parasitics ne "global_route"} {
+  set shift {insertion 0.0 skew 0.0 offset 0.0}
 }
 set ::clock_tree_built 1
 read_sdc constraints/rmm_func.sdc
@@ -89,8 +102,13 @@ foreach clock {clk_core clk_mod hclk} {
     continue
   }
   set skew [expr {[tcl::mathfunc::max {*}$deviations] - [tcl::mathfunc::min {*}$deviations]}]
+  set estimate [list $longest $skew]
+  if {$clock eq "clk_core"} {
+    set longest [expr {$longest + [dict get $shift insertion]}]
+    set skew [expr {$skew + [dict get $shift skew]}]
+  }
   puts [format "%-9s %-6s %9.1f %9.1f %9.1f %9s" $clock $corner_tag $mean $longest $skew "350/80"]
-  lappend clock_rows [list $clock $mean $longest $skew]
+  lappend clock_rows [list $clock $mean $longest $skew {*}$estimate]
   if {$clock in {clk_core clk_mod} && $longest > 350.0} {
     fail [format "%s insertion delay %.1f ps at %s exceeds 350 ps" $clock $longest $corner_tag]
   }
@@ -104,10 +122,11 @@ set mean [mean_clock_arrival clk_core]
 puts [format "%-24s %-8s %6s %11s %12s %9s" sram group corner planned_ps achieved_ps off_ps]
 dict for {name group} $macro_groups {
   set planned [dict get $schedule $group [string tolower $corner_tag]]
-  set achieved [expr {[latency [get_pins $name/clk]] - $mean}]
+  set estimate [expr {[latency [get_pins $name/clk]] - $mean}]
+  set achieved [expr {$estimate + [dict get $shift offset]}]
   set off [expr {$achieved - $planned}]
   puts [format "%-24s %-8s %6s %11.1f %12.1f %9.1f" $name $group $corner_tag $planned $achieved $off]
-  lappend sram_rows [list $name $group $planned $achieved $off]
+  lappend sram_rows [list $name $group $planned $achieved $off $estimate]
   if {abs($off) > 15.0} {
     fail [format "%s is %.1f ps off its planned offset at %s, beyond 15 ps" $name $off $corner_tag]
   }
@@ -119,10 +138,24 @@ dict for {name group} $macro_groups {
 if {$report_file ne ""} {
   set channel [open $report_file w]
   puts $channel "Clock schedule at $corner_tag on $odb_file"
+  if {$parasitics eq "global_route"} {
+    puts $channel "Global-route parasitics. The achieved offsets and the clk_core figures include the shift"
+    puts $channel [format "that routing brought in run r3: offsets %+.1f ps, insertion %+.1f ps, skew %+.1f ps." \
+      [dict get $shift offset] [dict get $shift insertion] [dict get $shift skew]]
+  }
   puts $channel ""
-  puts $channel [format "%-24s %-8s %11s %12s %9s %9s" sram group planned_ps achieved_ps diff_ps limit_ps]
+  set line [format "%-24s %-8s %11s %12s %9s %9s" sram group planned_ps achieved_ps diff_ps limit_ps]
+  if {$parasitics eq "global_route"} {
+    append line [format " %12s" route_est_ps]
+  }
+  puts $channel $line
   foreach row [lsort -index 0 $sram_rows] {
-    puts $channel [format "%-24s %-8s %11.1f %12.1f %9.1f %9s" {*}$row 15]
+    lassign $row name group planned achieved off estimate
+    set line [format "%-24s %-8s %11.1f %12.1f %9.1f %9s" $name $group $planned $achieved $off 15]
+    if {$parasitics eq "global_route"} {
+      append line [format " %12.1f" $estimate]
+    }
+    puts $channel $line
   }
   puts $channel ""
   puts $channel [format "%-8s %7s %11s %12s %9s %14s" group srams planned_ps achieved_ps diff_ps worst_diff_ps]
@@ -142,11 +175,19 @@ if {$report_file ne ""} {
       [expr {$achieved - $planned}] $worst]
   }
   puts $channel ""
-  puts $channel [format "%-9s %13s %15s %13s %13s %9s" clock mean_ps insertion_ps insertion_max skew_ps skew_max]
+  set line [format "%-9s %13s %15s %13s %13s %9s" clock mean_ps insertion_ps insertion_max skew_ps skew_max]
+  if {$parasitics eq "global_route"} {
+    append line [format " %20s %15s" route_est_insertion route_est_skew]
+  }
+  puts $channel $line
   foreach row $clock_rows {
-    lassign $row clock mean longest skew
-    puts $channel [format "%-9s %13.1f %15.1f %13s %13.1f %9s" $clock $mean $longest \
+    lassign $row clock mean longest skew estimate_longest estimate_skew
+    set line [format "%-9s %13.1f %15.1f %13s %13.1f %9s" $clock $mean $longest \
       [expr {$clock in {clk_core clk_mod} ? 350 : "-"}] $skew 80]
+    if {$parasitics eq "global_route"} {
+      append line [format " %20.1f %15.1f" $estimate_longest $estimate_skew]
+    }
+    puts $channel $line
   }
   puts $channel ""
   puts $channel [expr {$failures ? "$failures failures" : "passed"}]
