@@ -56,6 +56,14 @@ proc read_constraints {} {
   set_max_fanout $max_fanout [current_design]
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read. Read before the parasitics, it picked one whose routed clock came 15 ps late
+# at FF, so the port paths' hold misses of run r3 (-10.6 ps at sign-off) read as -0.9 ps in the
+# flow. Once a stage's parasitics are in, the SDC is read again.
+proc read_port_budgets {} {
+  read_sdc constraints/rmm_func.sdc
+}
+
 # Every instance's supply pins must be on a supply net once global_connect has run.
 proc check_supplies {} {
   set missing 0

@@ -44,4 +44,5 @@ write_spef $out_dir/8_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/8_final.spef
 }
+read_port_budgets
 report_stage final

@@ -34,6 +34,7 @@ foreach {layer adjustment} $routing_layer_adjustments {
 set reports $out_dir/reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage global_route_before_repair
 
 # REPAIR
@@ -45,6 +46,13 @@ puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent \
   -max_utilization $repair_max_utilization
+
+# A repair skips constant nets, so the scan-enable and test-mode trees are repaired once more
+# with their case analysis lifted. Every other net already has the wider margin.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $constant_slew_margin_percent -cap_margin 0 \
+  -max_utilization $repair_max_utilization
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization
 }
@@ -58,5 +66,6 @@ check_supplies
 
 # REPORTS
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage global_route
 write_stage 7_1_global_route.odb

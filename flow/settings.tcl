@@ -103,6 +103,10 @@ set repair_max_utilization 70
 set max_fanout 32
 set slew_margin_percent 20
 set cap_margin_percent 10
+# The scan-enable tree is built to the slew limit on placement parasitics. Its worst net read
+# 326 ps at SS on the global routes of run r3 and 342 ps routed, against 320 ps, so the constant
+# nets are repaired again on the global routes with a margin that covers that 5% rise.
+set constant_slew_margin_percent 8
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where the trunks run. The tree is built of SLVT buffers, and

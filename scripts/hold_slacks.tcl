@@ -9,7 +9,6 @@ source $platform/liberty_suppressions.tcl
 foreach lib [concat [corner_libs FF] $macro_libs] {
   read_liberty $lib
 }
-read_sdc constraints/rmm_func.sdc
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
@@ -19,6 +18,8 @@ if {[info exists ::env(SPEF)]} {
   global_route
   estimate_parasitics -global_routing
 }
+# Read once the parasitics are in, so that the port budgets count from the mean clock arrival on them.
+read_sdc constraints/rmm_func.sdc
 
 set out [open $::env(OUT) w]
 foreach path [find_timing_paths -path_delay min -slack_max 30 -group_path_count 200000 -endpoint_path_count 1] {
