@@ -128,6 +128,15 @@ set cts_gate_cluster_diameter 30
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_far_sink_um 60.0
 set clock_far_sink_buffer BUFx12f_ASAP7_75t_SL
+set channel_leaf_um 15.0
+set channel_leaf_window 10.0
+# What the gated registers gained on the free-running ones from the tree stage's estimate to the
+# routed wires of run r3, in ps at SS (runs/tree_gated.rst).
+set gate_routed_shift {
+  *segment_gate* 39.3
+  *common_gate* 21.0
+  u_ingest.u_columns.* 18.8
+}
 set tap_buffer BUFx4_ASAP7_75t_SL
 set tap_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set clock_routing_layers M4-M7
