@@ -166,3 +166,12 @@ that stage reads none.
      - none
      - 4,127 markers at 60% of the first pass (1,486,958 at 30% before the fix)
      - none
+   * - ``tree_gated``
+     - ``022fb22``, placed database of ``r3``, flow ``bf7a53d`` and one tree change a trial
+     - tree, taps and global route, six trials (two stopped); clock check on the global routes
+     - +3.1 (global route, trial D)
+     - 0
+     - +8.0 (worst of SS and FF, trial D)
+     - 0
+     - none
+     - none
