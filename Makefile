@@ -45,8 +45,8 @@ $(BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl $(SETTINGS) $(LIB_DIR)/.unpacked
 	yosys -c flow/synth.tcl -l $(BUILD)/logs/1_synth.log > /dev/null
 
 # ECO=off, the default, passes the routed database to the final stage unchanged: the ECO's
-# incremental detailed route ran out of memory in run full_w16 (runs/full_w16.rst). ECO=on runs
-# it. The parameter file changes only with the setting, so switching it reruns the ECO stage.
+# incremental detailed route has not yet ended clean (runs/eco_r3.rst). ECO=on runs it. The
+# parameter file changes only with the setting, so switching it reruns the ECO stage.
 ECO ?= off
 export ECO
 $(BUILD)/eco.params: FORCE
@@ -135,6 +135,7 @@ clock_schedule_global_route: $(BUILD)/7_1_global_route.odb
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/8_final.gds views
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) clock_schedule_global_route || status=1; \
 	  $(MAKE) clock_schedule || status=1; \
 	  $(MAKE) own_checks || status=1; \
 	  exit $$status

@@ -53,14 +53,16 @@ Settings are kept by stage in ``flow/settings.tcl``. The kit is read where it is
      - ``6_1_tree.odb``, ``6_cts.odb``
      - SRAM clock pins taken off the tree, register trees in clusters of 20 sinks within
        40 um, a buffer halfway to any register
-       more than 60 um from its leaf driver, SRAM taps at their planned offsets, setup and hold
+       more than 60 um from its leaf driver, a buffer of their own for late leaves strung along
+       an SRAM channel, delay buffers above the clock gates taken out by the gain that their
+       registers make on the routes, SRAM taps at their planned offsets, setup and hold
        repair at both corners
    * - ``global_route``
      - ``flow/global_route.tcl``
      - ``7_1_global_route.odb``
      - a tie cell for each constant pin, ``scan_en`` and ``test_mode`` buffered, global route
        on M2 to M7 with less M2 and M3, repair_design again and setup and hold repair with the
-       routes' parasitics
+       routes' parasitics, the constant nets repaired once more at an 8% slew margin
    * - ``route``
      - ``flow/detail_route.tcl``
      - ``7_2_detail_route.odb``
@@ -68,8 +70,9 @@ Settings are kept by stage in ``flow/settings.tcl``. The kit is read where it is
    * - ``eco``
      - ``flow/eco.tcl``
      - ``7_3_eco.odb``
-     - extraction, setup repair by sizing and buffering, a delay buffer before each endpoint
-       within 2 ps of a hold miss, the touched nets routed again
+     - extraction, setup repair by sizing and buffering, slew repair of the constant nets, a
+       chain of buffers before each endpoint within 2 ps of a hold miss, the touched nets routed
+       again
    * - ``final``, ``gds``
      - ``flow/final.tcl``, ``flow/stream_gds.py``
      - ``8_final.odb``, ``8_final.gds``
@@ -157,8 +160,11 @@ Constraints
 -----------
 
 ``constraints/rmm_func.sdc`` and ``constraints/rmm_shift.sdc`` are in ps and fF. Port budgets
-count from the mean clock arrival (``at_mean_arrival``), and the SDC is read again once the
-tree is built with ``::clock_tree_built`` set.
+count from the mean clock arrival (``at_mean_arrival``), which picks its reference register
+when the SDC is read. The SDC is therefore read again once the tree is built with
+``::clock_tree_built`` set, and again after each stage's parasitics are in, since a pick on
+a tree without wires put run r3's port budgets 15 ps off at FF (run record "Port budgets and
+constant-net slew").
 
 .. list-table::
    :header-rows: 1

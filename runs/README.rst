@@ -175,3 +175,30 @@ that stage reads none.
      - 0
      - none
      - none
+   * - ``port_budgets``
+     - ``022fb22``, tree database of ``r3``, flow ``218c1b2``
+     - global route and repair, three trials for the constant nets
+     - +4.1 (global route)
+     - 0
+     - +6.2 (worst of SS and FF, port budgets on the routes)
+     - 0
+     - none
+     - none
+   * - ``eco_r3``
+     - ``022fb22``, routed database of ``r3``, ECO stage of ``218c1b2`` with the edits of its record
+     - ECO edits, incremental route to pass 3, stopped
+     - +9.4 before the ECO
+     - 0
+     - -11.0 before the ECO (FF)
+     - none
+     - 885 markers after pass 2
+     - none
+   * - ``route_memory``
+     - ``022fb22``, global-route database of ``r3``, V1 cut pitch 0.54 um
+     - detailed route to 40% of its first pass, stopped
+     - none
+     - none
+     - none
+     - none
+     - 8,213 markers at 40% of the first pass, as in r3
+     - none
