@@ -44,10 +44,10 @@ $(BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl $(SETTINGS) $(LIB_DIR)/.unpacked
 	mkdir -p $(BUILD)/logs
 	yosys -c flow/synth.tcl -l $(BUILD)/logs/1_synth.log > /dev/null
 
-# ECO=off, the default, passes the routed database to the final stage unchanged: the ECO's
-# incremental detailed route has not yet ended clean (runs/eco_r3.rst). ECO=on runs it. The
-# parameter file changes only with the setting, so switching it reruns the ECO stage.
-ECO ?= off
+# The ECO stage repairs the last misses on the routed wires (runs/eco_r3.rst). ECO=off passes the
+# routed database to the final stage unchanged. The parameter file changes only with the setting,
+# so switching it reruns the ECO stage.
+ECO ?= on
 export ECO
 $(BUILD)/eco.params: FORCE
 	@mkdir -p $(BUILD)

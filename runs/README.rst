@@ -185,13 +185,13 @@ that stage reads none.
      - none
      - none
    * - ``eco_r3``
-     - ``022fb22``, routed database of ``r3``, ECO stage of ``218c1b2`` with the edits of its record
-     - ECO edits, incremental route to pass 3, stopped
-     - +9.4 before the ECO
+     - ``022fb22``, routed database of ``r3``, ECO stage of ``2b9feff``
+     - ECO edits and incremental route; first attempt stopped at pass 3, second to 0 markers
+     - +9.4 after the ECO (stage's extraction)
      - 0
-     - -11.0 before the ECO (FF)
+     - -11.0 before, +0.5 after the ECO (FF, stage's extraction)
      - none
-     - 885 markers after pass 2
+     - 885 markers after pass 2 (first), 0 (second)
      - none
    * - ``route_memory``
      - ``022fb22``, global-route database of ``r3``, V1 cut pitch 0.54 um
@@ -201,4 +201,13 @@ that stage reads none.
      - none
      - none
      - 8,213 markers at 40% of the first pass, as in r3
+     - none
+   * - ``gr_combined``
+     - ``022fb22``, placed database of ``r3``, flow ``441585a``
+     - tree, taps and global route; clock check on the global routes passes
+     - +3.1 (global route)
+     - 0
+     - +8.0 (worst of SS and FF)
+     - 0
+     - none
      - none

@@ -97,10 +97,30 @@ the router's peak. On its own extraction afterwards, with both corners loaded:
 Hold at FF is met by 0.5 ps. The chains were sized at 8 ps a buffer, which the result shows to be
 optimistic for BUFx2 at FF.
 
+Sign-off on the result
+----------------------
+
+The final stage and the GDS were built from this database in a clean clone of commit
+``218c1b2`` (the final stage is unchanged since), and the sign-off command ran its slack and
+electrical checks alone on them (``--only slack,electrical``), with r3's pending list:
+
+::
+
+   FAIL  electrical   13 of 14 items passed, 552 s
+           fail pending/*: nothing fails under the pending row rmm:electrical: remove the row
+   FAIL  slack        42 of 43 items passed, 553 s
+           fail pending/*: nothing fails under the pending row rmm:slack: remove the row
+   figures: period_ns=0.88889 setup_slack_ns=0.009367 hold_slack_ns=0.000481
+
+Every timing and electrical item passes in both modes at SS, TT and FF; the one failing item of
+each check is the pending row, which no longer covers a miss. Both rows are gone from the
+pending list. The other sign-off checks were not run on this layout.
+
 Open
 ----
 
-- The sign-off command has not yet read the ECO's layout; the figures above are the stage's own.
-- The stage is still off by default: no full run has gone through it, and its hold margin is thin.
+- The stage is make's default now, but no full run has gone through it, and its hold margin is
+  thin (+0.48 ps at FF by sign-off's reading).
+- Not run on this layout: routing, DRC, LVS, clocks and the other sign-off checks.
 - The causes that the ECO mends are now also fixed before routing (run record "Port budgets and
   constant-net slew"), which a full run has not yet confirmed.

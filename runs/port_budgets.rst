@@ -91,4 +91,20 @@ brings the worst constant-net slew on the global routes down to 294.2 ps (0 pins
 against 144 in r3). The margin of 8% covers the 5% that ``net17500`` rose from global route to
 routed wires. The ECO stage repairs these trees once more on the routed wires, at 5%.
 
+With the new tree
+-----------------
+
+Run ``gr_combined`` is a clean clone of commit ``441585a`` (these fixes and the tree stage of run
+record "Clock trees against the routed wires") on r3's placed database, tree to global route
+with 8 threads. Its global-route repair ends at setup +3.1 ps and hold +8.0 ps (worst of SS and
+FF, port budgets on the routes), with 876 hold buffers at the tree stage and 485 at global route.
+The constant nets took 40 buffers in 20 nets. The clock check on the global routes passes at both
+corners with the same figures as that record's trial D:
+
+::
+
+   SS  clk_core  insertion 329.1  skew 60.9  (estimate 378.3 and 75.8 before the shift)
+   FF  clk_core  insertion 236.7  skew 55.3  (estimate 274.8 and 72.3)
+   worst SRAM offset  +13.3 ps at SS (u_cbuf_bank1), -12.7 ps at FF (u_grid_bank0)
+
 Not run: a detailed route with these changes, so the routed slew and hold are not measured.

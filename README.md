@@ -30,6 +30,15 @@ pending list, documents and run records. The RTL froze at commit `29367c5` and h
 since, each time for a report (`221c5a2` and `fce0e47`, listed in `doc/spec.rst`, section RTL
 freeze).
 
+**Since release 1.0.** The flow has changed for each open item, and each change was judged on
+r3's own databases, not yet in a full run. On r3's routed database the ECO stage, now on by
+default, buffered the port paths and the scan-enable net, and the sign-off command, run on the
+result for slack and electrical alone, found no miss in any mode or corner: setup +9.4 ps, hold
++0.5 ps (run `eco_r3`, `runs/eco_r3.rst`). On r3's placed database the new tree stage passes
+the clock check on the global routes at SS and FF (run `gr_combined`). The pending list is
+therefore empty, so that the next full run can show SIGNOFF PASS or name what still fails. Run
+r3's open items are listed in `runs/r3.rst`.
+
 ## Targets and results
 
 The figures come from run `r3` (commit `022fb22`, ECO stage off) unless a row names another
@@ -85,24 +94,35 @@ Closed:
   (`doc/integration.rst`).
 - The sign-off checks that pass in run `r3`: design, bench 17 of 17, coverage, mutants, size, structure, crossings, equivalence, the comparison with the RTL, gate-level simulation, placement, macros, grid, routing, DRC, LVS, corners, parasitics, power, IR, clocks, SDC, constrained, exceptions and goals (throughput 1.0 and the die area); antenna, levels, frozen and rebuilt are not applicable.
 
-Open, each on the pending list or in the own checks with its figure:
+Open, with run `r3`'s figures and what has changed since:
 
-- Hold at FF, -10.6 ps on 57 endpoints in both modes, on paths from input ports. The flow's repair ran with
-  both corners in one session and read these paths as met (worst -0.9 ps); the input budgets
-  hang on the mean clock arrival, which such a session appears to take from the slow corner.
-  The ECO stage that would buffer them is off.
-- Slew on 14 pins of the scan-enable tree at SS, up to 342.1 ps against 320.
+- Hold at FF, -10.6 ps on 57 endpoints in both modes, on paths from input ports. The cause is
+  found: every stage read the SDC before its parasitics, so the port budgets counted from a
+  register whose routed clock came 15 ps late at FF, and the flow read these paths as met (-0.9
+  ps). Commit `218c1b2` reads the SDC again once the parasitics are in; on r3's tree database the
+  global-route repair then ends at +6.2 ps with the right budgets (`runs/port_budgets.rst`). On
+  r3's routed database the ECO stage buffers them, and sign-off's slack check then passes in both
+  modes at every corner (hold +0.5 ps, run `eco_r3`). No full run has these changes yet.
+- Slew on 14 pins of the scan-enable tree at SS, up to 342.1 ps against 320. The constant nets
+  are now repaired again on the global routes at an 8% margin (worst 294 ps there, against 326 ps
+  in r3), and again by the ECO stage on the routed wires, after which sign-off's electrical check
+  passes on r3's layout (run `eco_r3`). No full run has these changes yet.
 - The clock schedule: the latest `clk_core` register at 377.4 ps against 350, and skew
-  outside the schedule 97.6 ps at SS and 86.0 ps at FF against 80. The late registers sit
-  behind a few carrier-table clock gates whose leaf buffers read up to 74 ps on the routed
-  wires, where the tree stage's placement estimate put every register within 332 ps.
-  `u_grid_bank3` is 16.2 ps early at FF. Run `full_w16` read 335 ps, 79.8 and 80.5 ps.
-- The ECO stage: the cause of its blow-up in run `full_w16` was found (extraction rewrote the
-  routed wires, so the router met markers it could not mend) and fixed in commit `b1f99f4`, but
-  no ECO has routed to the end since, so it stays off.
-- Detailed routing takes 2 h 46 min and 42 GB with 8 threads; the layer adjustments moved wire
-  off M2 but did not shorten it, and the memory peak's cause is not known
-  (`runs/route_margins.rst`, `runs/r3.rst`).
+  outside the schedule 97.6 ps at SS and 86.0 ps at FF against 80; `u_grid_bank3` 16.2 ps early
+  at FF. The causes are carrier-table segment-gate trunks that global and detailed routing send
+  on detours, and free-running leaves strung along SRAM channels (`runs/tree_gated.rst`). The
+  tree stage now gives such leaves a buffer of their own and takes out the delay buffers above
+  the gates by the gain their registers make on the routes. On r3's placement the new clock check
+  on the global routes (`make clock_schedule_global_route`, calibrated on r3) reads 329.1 ps and
+  60.9 ps at SS, 236.7 and 55.3 ps at FF, every SRAM within 13.3 ps of plan. No routed run has
+  this tree yet, and the calibration rests on one run.
+- The ECO stage: on r3's routed database it now routes its edits to the end (107 hold buffers,
+  2 slew buffers, 0 markers after four passes, 29 minutes) once the clock trees' non-default rule
+  is taken off before its route; the first attempt stopped at 885 markers between that rule's
+  clock nets and the rails. Its hold margin at FF is thin (+0.5 ps by sign-off's reading), and
+  no full run has gone through it. It is make's default now.
+- Detailed routing takes 2 h 46 min and 42 GB with 8 threads. A third of the memory is the
+  rails' V1 cuts (`runs/route_memory.rst`); a sparser cut pitch is measured but not taken in.
 - The block holds 97,454 placed standard cells (16,255 um2, taps and fill aside) against the
   planned 50,000; the size table by unit is in the specification.
 - The faults check: the planted clock-schedule fault cannot be told apart while the clean layout
@@ -152,8 +172,9 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
 | `make ci` | sign-off groups lock, design, bench, coverage and mutants; the switch check; the flow through scan stitching; early sign-off on the stitched database; the floorplan and scan target check |
 | `make place` | synthesis to detailed placement and timing repair, `build/rmm/5_3_place.odb` |
-| `make global_route`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the later stages; `eco` passes the routed database on unchanged unless `ECO=on` |
-| `make signoff` | everything to GDS, then the sign-off command, the clock schedule check and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about 4 h 30 min with 8 threads in run `r3`, up to 42 GB in detailed routing, so nothing else heavy can run beside it |
+| `make global_route`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the later stages; `eco` repairs the last misses on the routed wires, and passes the database on unchanged with `ECO=off` |
+| `make clock_schedule_global_route` | the clock schedule check on the global-route database, with the shift that routing brought in run `r3` added |
+| `make signoff` | everything to GDS, then the sign-off command, the clock schedule checks on the global routes and on the routed wires, and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about 4 h 30 min with 8 threads in run `r3`, up to 42 GB in detailed routing, so nothing else heavy can run beside it |
 | `make handoff` | the hand-off views from the final database, their comparison with the block, the pin order check and the clock schedule, collected in `build/rmm/handoff` |
 | `make picture ODB=... PNG=...` | a layout picture (`VIEW=cells`, `routes`, `clock` or `congestion`) for a run record |
 | `make unit_size` | cells, flops and area by unit from a hierarchical synthesis |
