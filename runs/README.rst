@@ -211,3 +211,12 @@ that stage reads none.
      - 0
      - none
      - none
+   * - ``route_ndr``
+     - ``022fb22``, global-route database of ``r3``, clock non-default rule taken off
+     - detailed route to 50% of its second pass, stopped
+     - none
+     - none
+     - none
+     - none
+     - 32,690 markers after the first pass (r3 37,011)
+     - none

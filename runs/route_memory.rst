@@ -1,5 +1,5 @@
-Detailed-route memory and the rail vias
-=======================================
+Detailed-route memory and time
+==============================
 
 Run ``r3``'s detailed route peaked at 42.2 GB of the machine's 47 GB with 8 threads, so nothing
 else of size can run beside it. The router's region query of that run holds 3,910,224 shapes on V1
@@ -42,3 +42,34 @@ markers came at the same points, 5 to 8% sooner, and two other jobs shared the m
 trial. The grid change was not taken into the flow, since neither static IR drop nor the grid and
 DRC checks of sign-off have been run with it. Run r3 read 1.11% drop on VDD and 1.15% on VSS
 against 3%.
+
+The clock trees' non-default rule
+---------------------------------
+
+The ECO stage's route stalled on clock nets that carry the tree builder's non-default rule (double
+spacing on 290 trunk nets, run record "ECO on run r3's routed database"), so run ``route_ndr``
+took the rule off those nets on r3's global-route database and ran the flow's detailed route, 8
+threads, stopped at 50% of the second pass. The wires were routed as for any other net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - r3: time, markers
+     - rule off: time, markers
+   * - first pass, 50%
+     - 10:36, 8,213
+     - 6:39, 6,302
+   * - first pass, end
+     - 36:22, 37,011
+     - 16:18, 32,690
+   * - second pass, 40%
+     - 20:16, 27,075
+     - 6:51, 23,525
+
+The router's peak stayed near r3's (35.7 GB after the first pass, against 37.5 GB). The first pass
+took 45% of r3's time and the second ran three times as fast, so the rule, on 0.3% of the nets,
+holds most of the detailed route's time. It was not taken into the flow: the rule keeps the clock
+trunks apart from their neighbours, the sign-off command measures no crosstalk, and the clock
+figures that the tree stage is judged by were calibrated on r3's routes with the rule in place.
+A CI run shared the machine during part of both passes, so these times are if anything long.

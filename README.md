@@ -122,7 +122,11 @@ Open, with run `r3`'s figures and what has changed since:
   clock nets and the rails. Its hold margin at FF is thin (+0.5 ps by sign-off's reading), and
   no full run has gone through it. It is make's default now.
 - Detailed routing takes 2 h 46 min and 42 GB with 8 threads. A third of the memory is the
-  rails' V1 cuts (`runs/route_memory.rst`); a sparser cut pitch is measured but not taken in.
+  rails' V1 cuts, and most of the time goes to the 290 clock trunks that carry the tree's
+  non-default rule: without it the first pass took 16 min against 36 and the second ran three
+  times as fast (`runs/route_memory.rst`). Neither change is taken in: the sparser cuts need a
+  full run for their drop, and the sign-off command measures no crosstalk, which the rule guards
+  against.
 - The block holds 97,454 placed standard cells (16,255 um2, taps and fill aside) against the
   planned 50,000; the size table by unit is in the specification.
 - The faults check: the planted clock-schedule fault cannot be told apart while the clean layout
