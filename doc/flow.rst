@@ -71,7 +71,7 @@ Settings are kept by stage in ``flow/settings.tcl``. The kit is read where it is
      - ``flow/eco.tcl``
      - ``7_3_eco.odb``
      - extraction, setup repair by sizing and buffering, slew repair of the constant nets, a
-       chain of buffers before each endpoint within 2 ps of a hold miss, the touched nets routed
+       chain of buffers before each endpoint within 5 ps of a hold miss, the touched nets routed
        again
    * - ``final``, ``gds``
      - ``flow/final.tcl``, ``flow/stream_gds.py``

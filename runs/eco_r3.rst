@@ -94,8 +94,7 @@ the router's peak. On its own extraction afterwards, with both corners loaded:
    eco slow: worst setup slack 9.4 ps, worst hold slack 21.0 ps
    eco fast: worst setup slack 249.1 ps, worst hold slack 0.5 ps
 
-Hold at FF is met by 0.5 ps. The chains were sized at 8 ps a buffer, which the result shows to be
-optimistic for BUFx2 at FF.
+Hold at FF is met by 0.5 ps, on an endpoint that got no buffer (section Calibration).
 
 Sign-off on the result
 ----------------------
@@ -116,11 +115,33 @@ Every timing and electrical item passes in both modes at SS, TT and FF; the one 
 each check is the pending row, which no longer covers a miss. Both rows are gone from the
 pending list. The other sign-off checks were not run on this layout.
 
+Calibration
+-----------
+
+``scripts/hold_slacks.tcl`` read the hold slack of each endpoint within 30 ps of a miss at FF in
+func, on the routed database with its SPEF and on the stage's result with its own, and
+``scripts/hold_gain.py`` compared the two (stage settings of the time: 2 ps margin, 8 ps a buffer):
+
+::
+
+   chained endpoints: 96; gain a buffer: least 9.64 ps, median 12.62 ps, most 24.81 ps
+   endpoints left alone: 28858; 10487 lost slack, the most 3.10 ps
+     u_ingest.skid_entry[1][29]$_DFFE_PP_/SI: 23.74 -> 20.64 ps
+   endpoints under 2 ps before: 96
+   endpoints under 5 ps before: 183
+
+Each BUFx2 gave at least 9.6 ps, so 8 ps a buffer is on the safe side. The worst endpoint after
+the stage, ``u_ingest.head_tdata[29]`` at +0.48 ps, had 2.46 ps before and no buffer: the
+stage's route took up to 3.1 ps from endpoints that it did not chain (the rerouted neighbours of
+the new cells). The stage's margin is therefore 5 ps since this record, which covers that loss
+with 1.9 ps to spare and chains about 183 endpoints on this database instead of 96. The new
+margin has not been run on this database.
+
 Open
 ----
 
-- The stage is make's default now, but no full run has gone through it, and its hold margin is
-  thin (+0.48 ps at FF by sign-off's reading).
+- The stage is make's default now, but no full run has gone through it. Its hold margin was
+  thin (+0.48 ps at FF by sign-off's reading) and is wider since (section Calibration).
 - Not run on this layout: routing, DRC, LVS, clocks and the other sign-off checks.
 - The causes that the ECO mends are now also fixed before routing (run record "Port budgets and
   constant-net slew"), which a full run has not yet confirmed.
