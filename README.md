@@ -10,128 +10,108 @@ share the block, and a 64x256 SRAM holds their running state. The host reaches i
 AHB-Lite. The block is implemented flat on ASAP7 at 1.125 GHz, in a 3:2 die of
 272.970 x 181.980 um.
 
-![Routed block, run r3](runs/r3.png)
+![Routed block, run r4](runs/r4.png)
 
-**Release 1.0 (not signed off).** Release 1.0 rests on run `r3` (record `runs/r3.rst`): a
-clean clone of commit `022fb22` built from synthesis to GDS at full size and signed off by one
-`make signoff`, with `runs/signoff.csv` renewed from it. The make was never restarted, but it
-was paused once while the views were written, so that `signoff/pending` could be brought to the
-routed database's figures before the sign-off command read it; no flow stage reads that file.
+**Run r4: SIGNOFF PASS.** Run `r4` (record `runs/r4.rst`) is a clean clone of main built from
+synthesis to GDS at full size by one `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`, with
+the ECO stage on (make's default), and `runs/signoff.csv` renewed from it. The clone started at
+commit `4650b6e` and was moved, while the tree stage ran, to commit `0fc2313`, which changes only
+the ECO stage's hold margin, a script and documents; no stage before the ECO reads those files,
+so the figures are those of commit `0fc2313`. The make was never stopped or restarted. The
+sign-off command printed `SIGNOFF PASS rmm: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, record`: setup +15.3 ps at SS and hold +4.8 ps at FF, in both modes at SS, TT
+and FF. The project's own checks are listed in the table below. The pending list is empty.
 
-The block is not signed off. The sign-off command printed SIGNOFF FAIL: 25 checks passed, slack
-and electrical were open on the pending list, and the faults check failed because one planted
-fault rests on the project's clock-schedule check, which already fails on the clean layout
-(insertion delay, skew outside the schedule, one SRAM offset). A pending row for faults was
-added after the run. Each open item below is listed with its figure and cause.
-
-The hand-off views were built from run `r3`'s final database by `make handoff` of the release
-commit, which adds to commit `022fb22` only changes to the ECO stage (off by default), the
-pending list, documents and run records. The RTL froze at commit `29367c5` and has changed twice
-since, each time for a report (`221c5a2` and `fce0e47`, listed in `doc/spec.rst`, section RTL
-freeze).
-
-**Since release 1.0.** The flow has changed for each open item, and each change was judged on
-r3's own databases, not yet in a full run. On r3's routed database the ECO stage, now on by
-default, buffered the port paths and the scan-enable net, and the sign-off command, run on the
-result for slack and electrical alone, found no miss in any mode or corner: setup +9.4 ps, hold
-+0.5 ps (run `eco_r3`, `runs/eco_r3.rst`). On r3's placed database the new tree stage passes
-the clock check on the global routes at SS and FF (run `gr_combined`). The pending list is
-therefore empty, so that the next full run can show SIGNOFF PASS or name what still fails. Run
-r3's open items are listed in `runs/r3.rst`.
+**Release 1.0** rests on the earlier run `r3` (commit `022fb22`, record `runs/r3.rst`), which
+ended SIGNOFF FAIL (hold at FF on port paths, scan-enable slew, the clock schedule). Its
+hand-off views (`make handoff`) were built from r3's database; those of run r4 were written by
+its `make signoff` (`make views`) and compared with the block by `make abstract_check` only as
+far as the table below says. The RTL froze at commit `29367c5` and has changed twice since, each
+time for a report (`221c5a2` and `fce0e47`, listed in `doc/spec.rst`, section RTL freeze).
 
 ## Targets and results
 
-The figures come from run `r3` (commit `022fb22`, ECO stage off) unless a row names another
-run. Timing is read one corner a session on the routed wires, as sign-off reads it, and rests
-on the typical-only SRAM views.
+The figures come from run `r4` (commit `0fc2313`, ECO stage on). Timing is read one corner a
+session on the routed wires, as sign-off reads it, and rests on the typical-only SRAM views.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` 888.9 ps | met | +9.4 ps | sign-off slack; `runs/r3.rst` |
-| Hold at SS, TT and FF, both modes | met | met at SS and TT; -10.6 ps at FF on 57 endpoints in func and in shift, all from input ports; open | sign-off slack |
-| Insertion delay, `clk_core` and `clk_mod` | at most 350 ps | 377.4 ps (`clk_core`) and 209.0 ps (`clk_mod`) at SS; open | `make clock_schedule` |
-| Skew outside the schedule | at most 80 ps | 97.6 ps at SS, 86.0 ps at FF; open | `make clock_schedule` |
-| Scheduled SRAM offsets | within 15 ps of plan at SS and FF | 17 of 18 within; `u_grid_bank3` 16.2 ps early at FF; open | `make clock_schedule` |
-| Electrical (slew, capacitance, fanout) | Liberty limits | slew over 320 ps on 14 scan-enable pins at SS (342.1 ps), none at TT or FF; open | sign-off electrical |
-| Static IR drop | 3% per rail | 1.11% on VDD and 1.15% on VSS, static, from the block's own M9 pins | sign-off ir |
-| Power | estimate | 82.6 mW at the sign-off command's power corner, with the locked SRAM powers | sign-off power |
-| Hold buffers | under 10% of cell area | 1,210 buffers, 88.2 um2, 0.54% | `make own_checks` |
-| SLVT cells | at most 28% | 2.41% (2,348 of 97,454) | `make own_checks` |
-| Utilization | 53% at the start | 53.1% at the start on the fixed die; 55.7% after routing | floorplan stage, `make own_checks` |
+| Setup at SS, `clk_core` 888.9 ps | met | +15.3 ps | sign-off slack; `runs/r4.rst` |
+| Hold at SS, TT and FF, both modes | met | +4.8 ps at FF, +13.6 ps at TT, +22.1 ps at SS, in both modes | sign-off slack |
+| Insertion delay, `clk_core` and `clk_mod` | at most 350 ps | 340.4 ps (`clk_core`) and 201.1 ps (`clk_mod`) at SS | `make clock_schedule` |
+| Skew outside the schedule | at most 80 ps | 65.0 ps at SS, 61.3 ps at FF | `make clock_schedule` |
+| Scheduled SRAM offsets | within 15 ps of plan at SS and FF | 18 of 18 within; worst `u_cbuf_bank3` 14.6 ps late at SS, `u_grid_bank0` 11.6 ps early at FF | `make clock_schedule` |
+| Electrical (slew, capacitance, fanout) | Liberty limits | no pin over its limit in either mode at SS, TT or FF | sign-off electrical |
+| Static IR drop | 3% per rail | 1.10% on VDD and 1.15% on VSS, static, from the block's own M9 pins | sign-off ir |
+| Power | estimate | 82.4 mW at the sign-off command's power corner, with the locked SRAM powers | sign-off power |
+| Hold buffers | under 10% of cell area | 1,398 buffers, 101.9 um2, 0.62% | `make own_checks` |
+| SLVT cells | at most 28% | 2.79% (2,731 of 97,969) | `make own_checks` |
+| Utilization | 53% at the start | 53.1% at the start on the fixed die; 55.8% after routing | floorplan stage, `make own_checks` |
 | Outline | 3:2, long side east-west; goal at most 49,862 um2 | die 272.970 x 181.980 um, 49,675 um2 | floorplan stage, sign-off goals |
 | Throughput | 1.0 data RE per core cycle at 256QAM | 1.0000 (`test=workload`) | sign-off goals |
 | Carrier switch to first coded bit out of the reader | within 10 core cycles | 9 (`test=drift`, `test=workload`, `test=backpressure`), no lost turn in 43 ready switches | `make switch_check` |
 | Scan shift through every chain | every chain | 8 chains, 22,831 flops, all shift a 64-bit pattern | `make own_checks` |
 | No unknown control output after reset | none | 0 unknown samples, Icarus four-state | `make own_checks` |
-| Synthesized cells | at most 100,000 (locked); plan about 50,000 | 87,490 (size check passes); by unit in `doc/spec.rst` | sign-off size, `make unit_size` |
+| Synthesized cells | at most 100,000 (locked); plan about 50,000 | 87,481 (size check passes); by unit in `doc/spec.rst` | sign-off size, `make unit_size` |
 | DRC, LVS | clean | pass (DRC on 107 of 532 windows drawn by the command; LVS traced to the cells' pins, SRAMs as black boxes) | sign-off |
-| Sign-off at both corners in both modes | SIGNOFF PASS | SIGNOFF FAIL: failed faults (clock schedule), open slack and electrical | `runs/r3.rst` |
+| Sign-off at both corners in both modes | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; lock, frozen, antenna, rebuilt, levels and record not applicable | `runs/r4.rst` |
 
 ## What is closed and what is open
 
 Closed:
 
+- Sign-off: run `r4`, one uninterrupted `make signoff` from a clean clone, ended SIGNOFF PASS in
+  both modes at SS, TT and FF (bench 17 of 17, coverage, mutants, size, structure, crossings,
+  equivalence, the comparison with the RTL, gate-level simulation, placement, macros, grid,
+  routing, DRC, LVS, corners, parasitics, slack, electrical, power, IR, clocks, SDC,
+  constrained, exceptions, faults and goals; lock, frozen, antenna, rebuilt, levels and record
+  are not applicable). The pending list is empty.
+- The project's own checks on run r4's layout: the clock schedule on the global routes and on
+  the routed wires at SS and FF, the four-state run, the switch check, scan shift, and the
+  layout figures (hold buffers, SLVT share, utilization), each in the table above.
 - The specification, interface notes, review table (every finding names its run or test) and
   the reference model with its cases.
 - RTL at full size with the nine SRAMs. Two changes since run `full_w16`, each with its report:
   the carrier-table lookup takes a registered copy of the pick for each group of eight entries,
-  so no select net spans the table (setup is met), and the reader reads the window's second word
-  only when the window reaches it, which leaves the banks to the ingest's flush (throughput
-  0.9975 to 1.0000, `runs/throughput_attempts.rst`).
+  so no select net spans the table, and the reader reads the window's second word only when the
+  window reaches it, which leaves the banks to the ingest's flush (throughput 0.9975 to 1.0000,
+  `runs/throughput_attempts.rst`).
 - The testbench with twelve runs, coverage and mutants in CI; the switch check (`make
   switch_check`) with its lost-turn assertion and counted cover; review case 6 (a partly filled
   last grid word) asserted and covered in `test=backpressure`. `test=switch` prints its rate of
   0.12 data RE per cycle with no goal, the stated rate for blocks (K = 40, E = 64 and 72) below
   the least E of 672 bits.
-- The fixed 3:2 die, scan chains ordered by clock branch (the 183 scan-link hold misses of run
-  `full_w16` are gone), fanout and slew repair on the global routes (slew misses from 61 to 83
-  pins down to 14), and a tree whose register arrivals spread 38 ps at SS on placement
-  parasitics (`runs/tree_clusters.rst`).
-- Power and IR now run with the renewed macro powers. In run `r3` the block draws 82.6 mW and drops 1.11% on VDD and 1.15% on VSS, against 3%.
+- Each of run r3's open classes, fixed where it started and confirmed by run r4: the port
+  budgets read again after the parasitics (`runs/port_budgets.rst`; routed hold at FF -0.6 ps
+  before the ECO against r3's -10.6 ps), the constant nets repaired again on the global routes
+  and by the ECO, the tree stage's channel-leaf buffers and gate delay buffers
+  (`runs/tree_gated.rst`; routed `clk_core` insertion 340.4 ps and skew 65.0 ps at SS against
+  r3's 377.4 and 97.6), and the ECO stage on the routed wires (`runs/eco_r3.rst`; in r4 37 hold
+  buffers and 2 slew buffers, 0 markers after its route).
 - The hand-off: abstract LEF with the keep-out open on M1 to M4, timing models of the func mode
-  at SS, TT and FF and of the shift mode at SS and FF, each compared with the routed block
-  within 1 ps, the pin order with its check, and the planned and achieved skew schedule
-  (`doc/integration.rst`).
-- The sign-off checks that pass in run `r3`: design, bench 17 of 17, coverage, mutants, size, structure, crossings, equivalence, the comparison with the RTL, gate-level simulation, placement, macros, grid, routing, DRC, LVS, corners, parasitics, power, IR, clocks, SDC, constrained, exceptions and goals (throughput 1.0 and the die area); antenna, levels, frozen and rebuilt are not applicable.
+  at SS, TT and FF and of the shift mode at SS and FF, the pin order with its check, and the
+  planned and achieved skew schedule (`doc/integration.rst`). On run r4 all five models matched
+  the routed block (worst difference 0.000 ps) and the pins matched the committed order.
 
-Open, with run `r3`'s figures and what has changed since:
+Open:
 
-- Hold at FF, -10.6 ps on 57 endpoints in both modes, on paths from input ports. The cause is
-  found: every stage read the SDC before its parasitics, so the port budgets counted from a
-  register whose routed clock came 15 ps late at FF, and the flow read these paths as met (-0.9
-  ps). Commit `218c1b2` reads the SDC again once the parasitics are in; on r3's tree database the
-  global-route repair then ends at +6.2 ps with the right budgets (`runs/port_budgets.rst`). On
-  r3's routed database the ECO stage buffers them, and sign-off's slack check then passes in both
-  modes at every corner (hold +0.5 ps, run `eco_r3`). No full run has these changes yet.
-- Slew on 14 pins of the scan-enable tree at SS, up to 342.1 ps against 320. The constant nets
-  are now repaired again on the global routes at an 8% margin (worst 294 ps there, against 326 ps
-  in r3), and again by the ECO stage on the routed wires, after which sign-off's electrical check
-  passes on r3's layout (run `eco_r3`). No full run has these changes yet.
-- The clock schedule: the latest `clk_core` register at 377.4 ps against 350, and skew
-  outside the schedule 97.6 ps at SS and 86.0 ps at FF against 80; `u_grid_bank3` 16.2 ps early
-  at FF. The causes are carrier-table segment-gate trunks that global and detailed routing send
-  on detours, and free-running leaves strung along SRAM channels (`runs/tree_gated.rst`). The
-  tree stage now gives such leaves a buffer of their own and takes out the delay buffers above
-  the gates by the gain their registers make on the routes. On r3's placement the new clock check
-  on the global routes (`make clock_schedule_global_route`, calibrated on r3) reads 329.1 ps and
-  60.9 ps at SS, 236.7 and 55.3 ps at FF, every SRAM within 13.3 ps of plan. No routed run has
-  this tree yet, and the calibration rests on one run.
-- The ECO stage: on r3's routed database it now routes its edits to the end (107 hold buffers,
-  2 slew buffers, 0 markers after four passes, 29 minutes) once the clock trees' non-default rule
-  is taken off before its route; the first attempt stopped at 885 markers between that rule's
-  clock nets and the rails. Its hold margin at FF is thin (+0.5 ps by sign-off's reading), and
-  no full run has gone through it. It is make's default now.
-- Detailed routing takes 2 h 46 min and 42 GB with 8 threads. A third of the memory is the
-  rails' V1 cuts, and most of the time goes to the 290 clock trunks that carry the tree's
-  non-default rule: without it the first pass took 16 min against 36 and the second ran three
-  times as fast (`runs/route_memory.rst`). Neither change is taken in: the sparser cuts need a
-  full run for their drop, and the sign-off command measures no crosstalk, which the rule guards
-  against.
-- The block holds 97,454 placed standard cells (16,255 um2, taps and fill aside) against the
-  planned 50,000; the size table by unit is in the specification.
-- The faults check: the planted clock-schedule fault cannot be told apart while the clean layout
-  fails that check, so sign-off counted faults as failed in run `r3`; its pending row was added
-  after the run.
+- Margins are thin in three places on run r4's layout: hold +4.8 ps at FF, the `clk_core`
+  insertion 340.4 ps against 350, and `u_cbuf_bank3` 14.6 ps off plan at SS against 15. The
+  tree's correction for routing rests on run r3 alone; run r4 matched its global-route estimate
+  within 11.3 ps (insertion at SS) and 1.3 ps (the worst SRAM offset).
+- Detailed routing took 3 h 31 min and 42.9 GB with 8 threads (r3 2 h 46 min); 45 minutes of it
+  went to passes 4 to 7 on 14 to 18 markers at the carrier-table gates' clock trunks, which
+  carry the tree's non-default rule. A third of the router's memory is the rails' V1 cuts, and
+  without the non-default rule the first pass took 16 min against 36 (`runs/route_memory.rst`).
+  Neither change is taken in: the sparser cuts need a full run for their drop, and the sign-off
+  command measures no crosstalk, which the rule guards against.
+- The block holds 97,969 placed standard cells (16,311 um2, taps and fill aside) against the
+  planned 50,000; the size table by
+  unit is in the specification.
+- `doc/integration.rst` and the specification's section on achieved offsets still give run r3's
+  figures (SIGNOFF FAIL, the old clock schedule); run r4's are in `runs/r4.rst` and the table
+  above. Run r4's hand-off views were written and compared by `make abstract_check` and `make
+  pin_order_check` in its build folder; `make handoff` itself was not run on it.
 
 Known weaknesses: the SRAM views are typical-only; the switch check binds to the reader's
 ports and counts offsets with 3 to 12 hits each; the E_min table rests on ingest latencies
