@@ -158,7 +158,7 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | `make place` | synthesis to detailed placement and timing repair, `build/rmm/5_3_place.odb` |
 | `make global_route`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the later stages; `eco` repairs the last misses on the routed wires, and passes the database on unchanged with `ECO=off` |
 | `make clock_schedule_global_route` | the clock schedule check on the global-route database, with the shift that routing brought in run `r3` added |
-| `make signoff` | everything to GDS, then the sign-off command, the clock schedule checks on the global routes and on the routed wires, and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about 4 h 30 min with 8 threads in run `r3`, up to 42 GB in detailed routing, so nothing else heavy can run beside it |
+| `make signoff` | everything to GDS, then the sign-off command, the clock schedule checks on the global routes and on the routed wires, and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about 6 h with 8 threads in run `r4` (3 h 31 min of it detailed routing), up to 43 GB in detailed routing and the ECO, so nothing else heavy can run beside it |
 | `make handoff` | the hand-off views from the final database, their comparison with the block, the pin order check and the clock schedule, collected in `build/rmm/handoff` |
 | `make picture ODB=... PNG=...` | a layout picture (`VIEW=cells`, `routes`, `clock` or `congestion`) for a run record |
 | `make unit_size` | cells, flops and area by unit from a hierarchical synthesis |
