@@ -105,7 +105,7 @@ early: $(BUILD)/5_2_stitch.odb
 check_floorplan: $(BUILD)/5_2_stitch.odb
 	ODB=$(BUILD)/5_2_stitch.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-ci: bench switch_check stitch early check_floorplan
+ci: bench switch_check shift_gate_demo stitch early check_floorplan
 
 clock_schedule: $(BUILD)/8_final.odb $(BUILD)/8_final.spef
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -202,7 +202,8 @@ FUNC_CORNERS := SS TT FF
 SHIFT_CORNERS := SS FF
 FUNC_LIBS := $(FUNC_CORNERS:%=$(VIEW_DIR)/rmm_%.lib)
 SHIFT_LIBS := $(SHIFT_CORNERS:%=$(VIEW_DIR)/rmm_shift_%.lib)
-VIEW_LIBS := $(FUNC_LIBS) $(SHIFT_LIBS)
+MIN_LIBS := $(FUNC_LIBS:%.lib=%_min.lib) $(SHIFT_LIBS:%.lib=%_min.lib)
+VIEW_LIBS := $(FUNC_LIBS) $(SHIFT_LIBS) $(MIN_LIBS)
 VIEW_SDCS := $(VIEW_DIR)/rmm_func.sdc $(VIEW_DIR)/rmm_shift.sdc
 VIEWS := $(VIEW_DIR)/rmm.lef $(VIEW_LIBS)
 PIN_ORDER ?= doc/pin_order.csv
@@ -218,19 +219,22 @@ $(VIEW_SDCS): $(VIEW_DIR)/%.sdc: constraints/%.sdc
 	grep -q 'all_inputs -no_clocks' $@ && ! grep -q 'set_load' $@ || \
 	  { echo "$<: expected one set_driving_cell on [all_inputs] and set_load only at line starts"; rm -f $@; exit 1; }
 
-# One corner and one mode a session.
+# One corner and one mode a session, which writes the model and its hold model.
 define view_session
 mkdir -p $(BUILD)/logs
-VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEW_DIR)/rmm_$(2).sdc VIEW_LIB=$@ \
+VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEW_DIR)/rmm_$(2).sdc VIEW_LIB=$@ VIEW_MIN_LIB=$(@:%.lib=%_min.lib) \
   $(OPENROAD) -log $(BUILD)/logs/views_$(2)_$(1).log flow/views.tcl > $(BUILD)/logs/views_$(2)_$(1).out 2>&1 || \
   { tail -n 20 $(BUILD)/logs/views_$(2)_$(1).out; exit 1; }
 endef
 
-$(SHIFT_LIBS): $(VIEW_DIR)/rmm_shift_%.lib: $(BUILD)/8_final.odb $(BUILD)/8_final.spef $(VIEW_DIR)/rmm_shift.sdc flow/views.tcl
+$(SHIFT_LIBS): $(VIEW_DIR)/rmm_shift_%.lib: $(BUILD)/8_final.odb $(BUILD)/8_final.spef $(VIEW_DIR)/rmm_shift.sdc flow/views.tcl flow/shift_gates.tcl
 	$(call view_session,$*,shift)
 
 $(FUNC_LIBS): $(VIEW_DIR)/rmm_%.lib: $(BUILD)/8_final.odb $(BUILD)/8_final.spef $(VIEW_DIR)/rmm_func.sdc flow/views.tcl
 	$(call view_session,$*,func)
+
+$(MIN_LIBS): %_min.lib: %.lib
+	@test -s $@ || { echo "$@: not written with $<"; exit 1; }
 
 $(VIEW_DIR)/rmm.lef: $(BUILD)/8_final.odb flow/views.tcl
 	mkdir -p $(@D) $(BUILD)/logs
@@ -239,21 +243,45 @@ $(VIEW_DIR)/rmm.lef: $(BUILD)/8_final.odb flow/views.tcl
 
 views: $(VIEWS)
 
-# Each model against the block's own timing at its corner and mode, within 1 ps.
-abstract_check: $(VIEWS)
+# Each model and its hold model against the block's own timing at its corner and mode, within 1 ps.
+abstract_check: $(VIEWS) scripts/abstract_compare.tcl flow/shift_gates.tcl
 	mkdir -p $(BUILD)/reports
 	status=0; \
 	for view in $(FUNC_CORNERS:%=func:%) $(SHIFT_CORNERS:%=shift:%); do \
 	  mode=$${view%:*}; corner=$${view#*:}; \
 	  lib=$(VIEW_DIR)/rmm_$$corner.lib; [ $$mode = func ] || lib=$(VIEW_DIR)/rmm_$${mode}_$$corner.lib; \
 	  CORNER=$$corner MODE=$$mode ODB=$(BUILD)/8_final.odb SPEF=$(BUILD)/8_final.spef SDC=$(VIEW_DIR)/rmm_$$mode.sdc \
-	    LIB=$$lib REPORT=$(BUILD)/reports/abstract_$${mode}_$$corner.txt \
+	    LIB=$$lib MIN_LIB=$${lib%.lib}_min.lib REPORT=$(BUILD)/reports/abstract_$${mode}_$$corner.txt \
 	    $(OPENROAD) -log $(BUILD)/logs/abstract_$${mode}_$$corner.log scripts/abstract_compare.tcl \
 	    > $(BUILD)/logs/abstract_$${mode}_$$corner.out 2>&1; \
 	  result=$$?; grep -E '^(FAIL|abstract)' $(BUILD)/logs/abstract_$${mode}_$$corner.out | tail -n 12; \
 	  [ $$result -eq 0 ] || { tail -n 3 $(BUILD)/logs/abstract_$${mode}_$$corner.out; status=1; }; \
 	done; \
 	exit $$status
+
+# OpenSTA drops the kit's clock gate's rising edge with SE held at 1; flow/shift_gates.tcl frees it.
+.PHONY: shift_gate_demo
+shift_gate_demo:
+	sta -no_init -exit scripts/shift_gate_demo.tcl
+
+# The check against a hold model with one clock-to-output value moved by 2 ps, at FF in func:
+# the probe passes only where the check fails on that arc.
+.PHONY: abstract_probe
+abstract_probe: $(VIEWS) scripts/abstract_compare.tcl
+	mkdir -p $(BUILD)/probe $(BUILD)/logs
+	awk '!done && edge && match($$0, /values\("[^"]*"/) { \
+	  n = split(substr($$0, RSTART + 8, RLENGTH - 9), v, ","); line = ""; \
+	  for (i = 1; i <= n; i++) line = line (i > 1 ? "," : "") sprintf("%.5f", v[i] + 2.0); \
+	  print substr($$0, 1, RSTART + 7) line substr($$0, RSTART + RLENGTH - 1); done = 1; next } \
+	  /timing_type : rising_edge/ { edge = 1 } { print }' $(VIEW_DIR)/rmm_FF_min.lib > $(BUILD)/probe/rmm_FF_min.lib
+	! cmp -s $(VIEW_DIR)/rmm_FF_min.lib $(BUILD)/probe/rmm_FF_min.lib
+	CORNER=FF MODE=func ODB=$(BUILD)/8_final.odb SPEF=$(BUILD)/8_final.spef SDC=$(VIEW_DIR)/rmm_func.sdc \
+	  LIB=$(VIEW_DIR)/rmm_FF.lib MIN_LIB=$(BUILD)/probe/rmm_FF_min.lib REPORT=$(BUILD)/probe/abstract_func_FF.txt \
+	  $(OPENROAD) -log $(BUILD)/logs/abstract_probe.log scripts/abstract_compare.tcl > $(BUILD)/logs/abstract_probe.out 2>&1; \
+	  result=$$?; grep -E '^(FAIL|abstract)' $(BUILD)/logs/abstract_probe.out; \
+	  if [ $$result -ne 0 ] && grep -q '^FAIL .* in the hold model' $(BUILD)/logs/abstract_probe.out; then \
+	    echo "abstract probe: the check failed on the moved value, as it should"; \
+	  else echo "abstract probe: the check did not fail on the moved value"; exit 1; fi
 
 # The pin order file and its tables by interface are written from the final database and
 # committed. The check writes them again and fails where the layout's pins differ.
@@ -286,7 +314,7 @@ $(HANDOFF_FILES):
 	cp -p $< $@
 
 # The checks run in order and stop the hand-off at the first that fails.
-handoff: $(HANDOFF_FILES) abstract_check pin_order_check clock_schedule
+handoff: $(HANDOFF_FILES) abstract_check abstract_probe pin_order_check clock_schedule
 	mkdir -p $(HANDOFF)/reports
 	cp -p $(BUILD)/reports/abstract_*.txt $(BUILD)/reports/clock_schedule_*.txt $(HANDOFF)/reports/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

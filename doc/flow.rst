@@ -78,15 +78,42 @@ Settings are kept by stage in ``flow/settings.tcl``. The kit is read where it is
      - ``8_final.odb``, ``8_final.gds``
      - fill, DEF, netlist, SDC, extraction to SPEF, GDS with the platform's layer map
    * - ``views``
-     - ``flow/views.tcl``
-     - ``views/rmm.lef``, ``views/rmm_{SS,TT,FF}.lib``, ``views/rmm_shift_{SS,FF}.lib``
+     - ``flow/views.tcl``, ``flow/shift_gates.tcl``
+     - ``views/rmm.lef``, ``views/rmm_{SS,TT,FF}.lib``, ``views/rmm_shift_{SS,FF}.lib``, each
+       model with its hold model ``*_min.lib``
      - abstract with the keep-out open on M1 to M4, timing models of the func mode at three
-       corners and the shift mode at two, one corner and mode a session
+       corners and the shift mode at two, one corner and mode a session; each hold model is its
+       model with the clock-to-output tables moved to the earliest arrival
 
 ``make ci`` runs the sign-off groups lock, design, bench, coverage and mutants, the flow to
 ``5_2_stitch.odb``, ``signoff run --early`` on it and ``scripts/check_floorplan.tcl``.
 ``make signoff`` builds to GDS and the views, runs the whole sign-off command, the clock
 schedule check and the project's own checks (``make own_checks``).
+
+Repeatability
+-------------
+
+Every stage up to the detailed route has repeated to the last digit from the same inputs at
+8 threads: a clean clone of commit ``13783d0`` built on a second machine of the same kind gave
+run r4's cell count, slacks, wire length and marker count after each of the detailed route's
+eight passes. The ECO stage's route did not. Its placed buffers, rerouted nets and timing on the
+extracted wires were r4's, but its passes ended with 449, 19, 8 and 0 markers against r4's 313,
+10, 0 and 0, so the two runs part in the first pass.
+
+That pass runs in the router's incremental mode, which the full route never enters: nets that
+keep their wires are read back from the database and left out, and the rerouted nets follow
+guides from an incremental global route that is rebuilt around the existing wires. The cause is
+not found. Public OpenROAD reports name orderings in this path that do not repeat (the guide and
+pin query order, races in pin access), and the two machines may differ in their CPUs. The stage
+writes the guides of its rerouted nets to ``reports/eco_guides.txt``, so that two runs can be
+told apart before the detailed route: equal guides put the difference in the detailed router,
+unequal ones in the global route.
+
+The timing still repeats because the difference stays inside the stage's own route: it
+reroutes only the nets of new, resized or moved cells and the wires beside them, the stage fails
+unless that route ends with no marker, and the final stage extracts the result again, so sign-off
+reads the wires that the route left. Two runs of the stage may thus leave different wires on a
+few hundred short nets; their slack agreed to 0.1 ps.
 
 The flow stops with an error on any of these:
 

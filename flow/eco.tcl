@@ -345,6 +345,25 @@ if {[llength $changed]} {
     }
   }
   global_route -end_incremental
+
+  # The route's guides for the nets that lost their wires, so that two runs of the stage can be
+  # compared ahead of the detailed route, which has not repeated marker for marker (doc/flow.rst).
+  set guide_file [open $out_dir/reports/eco_guides.txt w]
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [format "%s %d %d %d %d" [[$guide getLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box [lsort $boxes] {
+      puts $guide_file "$name $box"
+    }
+  }
+  close $guide_file
+
   set drc_report $out_dir/reports/eco_route_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
   set markers [regexp -all -line {^violation type:} [read [open $drc_report]]]

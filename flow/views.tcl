@@ -80,5 +80,95 @@ foreach clock [all_clocks] {
   }
 }
 
+if {$::env(VIEW_MODE) eq "shift"} {
+  source flow/shift_gates.tcl
+  release_shift_gates [get_ports {test_mode scan_en}]
+}
+
 set library_name [expr {$::env(VIEW_MODE) eq "func" ? "rmm_$corner" : "rmm_$::env(VIEW_MODE)_$corner"}]
 write_timing_model -library_name $library_name -cell_name rmm $::env(VIEW_LIB)
+
+# HOLD MODEL
+# write_timing_model keeps only the latest arrival at an output, which a top would also use for
+# hold. The hold model is the same model with each clock-to-output table moved down by the gap
+# between the earliest and the latest arrival at its port, edge by edge; the top reads it with
+# read_liberty -min. The arrivals are taken as the model takes them, without derates.
+unset_timing_derate
+sta::find_timing_cmd 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_name $clock] [get_full_name $source]
+  }
+}
+set arrivals {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set vertex [lindex [[sta::get_port_pin_error port $name] vertices] 0]
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) ([v^]) } [$path tag] -> clock launch]} {
+          error "$name: path tag not read: [$path tag]"
+        }
+        if {![dict exists $clock_ports $clock]} continue
+        set launch_edge [expr {$launch eq "^" ? "rise" : "fall"}]
+        set delay [expr {([$path arrival] - [[sta::find_clock $clock] time $launch_edge]) * 1e12}]
+        set key [list $name [dict get $clock_ports $clock] [expr {$launch eq "^" ? "rising_edge" : "falling_edge"}] $edge]
+        if {![dict exists $arrivals $key $side]
+            || ($side eq "max" ? $delay > [dict get $arrivals $key $side] : $delay < [dict get $arrivals $key $side])} {
+          dict set arrivals $key $side $delay
+        }
+      }
+      $paths finish
+    }
+  }
+}
+
+set file [open $::env(VIEW_LIB)]
+set lines [split [read $file] \n]
+close $file
+set hold_lines {}
+set pin ""
+set related ""
+set type ""
+set table ""
+set moved 0
+foreach line $lines {
+  if {[regexp {^library\s*\((\S+)\)} $line -> name]} {
+    if {$name ne $library_name} {
+      error "$::env(VIEW_LIB): library $name, expected $library_name"
+    }
+    set line [string map [list $name ${library_name}_min] $line]
+  } elseif {[regexp {^\s*pin\s*\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+  } elseif {[regexp {^\s*timing\s*\(\)\s*\{} $line]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\s*\(\S*\)\s*\{} $line -> table]} {
+  } elseif {[regexp {^(\s*values\s*\(")([^"]*)("\);.*)$} $line -> head values tail]
+      && $type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}} {
+    set key [list $pin $related $type [expr {$table eq "cell_rise" ? "rise" : "fall"}]]
+    if {![dict exists $arrivals $key max] || ![dict exists $arrivals $key min]} {
+      error "$pin: no early and late arrival for its $type $table arc to $related"
+    }
+    set gap [expr {[dict get $arrivals $key max] - [dict get $arrivals $key min]}]
+    set shifted {}
+    foreach value [split $values ,] {
+      lappend shifted [format %.5f [expr {[string trim $value] - $gap}]]
+    }
+    set line $head[join $shifted ,]$tail
+    incr moved
+  }
+  lappend hold_lines $line
+}
+if {!$moved} {
+  error "$::env(VIEW_LIB): no clock-to-output table to move"
+}
+set file [open $::env(VIEW_MIN_LIB) w]
+puts -nonewline $file [join $hold_lines \n]
+close $file
+puts "hold model: $moved clock-to-output tables moved to the earliest arrival"

@@ -23,69 +23,77 @@ proc note {line} {
 # ABSTRACT
 # A reader for the subset of Liberty that write_timing_model emits. Any other line stops the
 # check, so that nothing in the model goes unread.
-set lines [split [read [open $lib_file]] \n]
-set stack {}
-set pins {}
-set arcs {}
-set units {}
-set number 0
-foreach line $lines {
-  incr number
-  if {[regexp {^\s*$} $line]} continue
-  if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$} $line -> group name]} {
-    lappend stack [list $group $name {}]
-    continue
-  }
-  if {[regexp {^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;?\s*$} $line -> key value]} {
-    set top [lindex $stack end]
-    lset stack end 2 [dict replace [lindex $top 2] $key [string trim $value]]
-    if {[lindex $top 0] eq "library" && $key eq "time_unit"} {
-      dict set units time $value
+proc read_model {lib_file} {
+  set lines [split [read [open $lib_file]] \n]
+  set stack {}
+  set pins {}
+  set arcs {}
+  set units {}
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[regexp {^\s*$} $line]} continue
+    if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$} $line -> group name]} {
+      lappend stack [list $group $name {}]
+      continue
     }
-    continue
-  }
-  if {[regexp {^\s*(\w+)\s*\((.*)\)\s*;\s*$} $line -> key value]} {
-    set top [lindex $stack end]
-    lset stack end 2 [dict replace [lindex $top 2] $key [string map {\" "" " " ""} $value]]
-    if {$key eq "capacitive_load_unit"} {
-      dict set units capacitance [string map {" " ""} $value]
-    }
-    continue
-  }
-  if {![regexp {^\s*\}\s*$} $line]} {
-    error "$lib_file:$number: line not read: $line"
-  }
-  if {![llength $stack]} {
-    error "$lib_file:$number: unbalanced brace"
-  }
-  lassign [lindex $stack end] group name attributes
-  set stack [lrange $stack 0 end-1]
-  set parent [lindex $stack end]
-  switch -- $group {
-    pin {
-      dict set pins $name [dict get $attributes direction]
-    }
-    timing {
-      set pin_name [lindex [lsearch -inline -index 0 -all $stack pin] end 1]
-      set related [expr {[dict exists $attributes related_pin] ? [dict get $attributes related_pin] : $pin_name}]
-      set key [list $pin_name $related [dict get $attributes timing_type]]
-      if {[dict exists $arcs $key]} {
-        error "$lib_file:$number: a second $key arc"
+    if {[regexp {^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;?\s*$} $line -> key value]} {
+      set top [lindex $stack end]
+      lset stack end 2 [dict replace [lindex $top 2] $key [string trim $value]]
+      if {[lindex $top 0] eq "library" && $key eq "time_unit"} {
+        dict set units time $value
       }
-      dict set arcs $key [dict remove $attributes related_pin timing_type timing_sense]
+      continue
     }
-    rise_constraint - fall_constraint - cell_rise - cell_fall - rise_transition - fall_transition {
-      set table [list [expr {[dict exists $attributes index_1] ? [split [dict get $attributes index_1] ,] : {}}] \
-        [split [dict get $attributes values] ,]]
-      lset stack end 2 [dict replace [lindex $parent 2] $group $table]
+    if {[regexp {^\s*(\w+)\s*\((.*)\)\s*;\s*$} $line -> key value]} {
+      set top [lindex $stack end]
+      lset stack end 2 [dict replace [lindex $top 2] $key [string map {\" "" " " ""} $value]]
+      if {$key eq "capacitive_load_unit"} {
+        dict set units capacitance [string map {" " ""} $value]
+      }
+      continue
+    }
+    if {![regexp {^\s*\}\s*$} $line]} {
+      error "$lib_file:$number: line not read: $line"
+    }
+    if {![llength $stack]} {
+      error "$lib_file:$number: unbalanced brace"
+    }
+    lassign [lindex $stack end] group name attributes
+    set stack [lrange $stack 0 end-1]
+    set parent [lindex $stack end]
+    switch -- $group {
+      pin {
+        dict set pins $name [dict get $attributes direction]
+      }
+      timing {
+        set pin_name [lindex [lsearch -inline -index 0 -all $stack pin] end 1]
+        set related [expr {[dict exists $attributes related_pin] ? [dict get $attributes related_pin] : $pin_name}]
+        set key [list $pin_name $related [dict get $attributes timing_type]]
+        if {[dict exists $arcs $key]} {
+          error "$lib_file:$number: a second $key arc"
+        }
+        dict set arcs $key [dict remove $attributes related_pin timing_type timing_sense]
+      }
+      rise_constraint - fall_constraint - cell_rise - cell_fall - rise_transition - fall_transition {
+        set table [list [expr {[dict exists $attributes index_1] ? [split [dict get $attributes index_1] ,] : {}}] \
+          [split [dict get $attributes values] ,]]
+        lset stack end 2 [dict replace [lindex $parent 2] $group $table]
+      }
     }
   }
+  if {[llength $stack]} {
+    error "$lib_file: [llength $stack] groups left open"
+  }
+  if {[dict get $units time] ne "1ps" || [dict get $units capacitance] ne "1,fF"} {
+    error "$lib_file: units are [dict get $units time] and [dict get $units capacitance], expected 1ps and 1,fF"
+  }
+  return [list $pins $arcs]
 }
-if {[llength $stack]} {
-  error "$lib_file: [llength $stack] groups left open"
-}
-if {[dict get $units time] ne "1ps" || [dict get $units capacitance] ne "1,fF"} {
-  error "$lib_file: units are [dict get $units time] and [dict get $units capacitance], expected 1ps and 1,fF"
+lassign [read_model $lib_file] pins arcs
+set min_lib_file [expr {[info exists ::env(MIN_LIB)] ? $::env(MIN_LIB) : ""}]
+if {$min_lib_file ne ""} {
+  lassign [read_model $min_lib_file] min_pins min_arcs
 }
 
 # A table value at a load, interpolated along its one index and extrapolated past its ends.
@@ -125,6 +133,10 @@ foreach command {set_input_delay set_output_delay} {
   rename sdc_$command $command
 }
 unset_timing_derate
+if {$mode eq "shift"} {
+  source flow/shift_gates.tcl
+  release_shift_gates [get_ports {test_mode scan_en}]
+}
 foreach port [all_outputs] {
   if {[sta::port_ext_pin_cap $port max] != 0.0 || [sta::port_ext_wire_cap $port max] != 0.0} {
     error "[get_full_name $port] has a load in $sdc_file, which the model's base delay would keep"
@@ -250,8 +262,9 @@ foreach port [all_outputs] {
             dict set block_arcs $key cell_$edge $delay
             dict set block_arcs $key load $load
           }
-        } elseif {![dict exists $early_outputs $key $edge] || $delay < [dict get $early_outputs $key $edge]} {
-          dict set early_outputs $key $edge $delay
+        } elseif {![dict exists $early_outputs $key cell_$edge] || $delay < [dict get $early_outputs $key cell_$edge]} {
+          dict set early_outputs $key cell_$edge $delay
+          dict set early_outputs $key load $load
         }
         if {[regexp {^(s_axis|m_axis|ahb)_} $name] && [regexp { crpr_pin (\S+)} [$path tag] -> register_clock]
             && $register_clock ne "null" && $side eq "max"} {
@@ -313,17 +326,60 @@ foreach port [concat [all_inputs] [all_outputs]] {
   }
 }
 
-# EARLY CLOCK-TO-OUTPUT
-# The model carries the late clock-to-output alone, which the top also uses for hold.
-note ""
-note [format "%-22s %-9s %-6s %12s %12s %9s" port related edge late_ps early_ps diff_ps]
+# HOLD MODEL
+# The hold model's clock-to-output is the earliest arrival at the port for each launching clock
+# edge, at the block's own load. Its other arcs are the model's, value for value.
 set spread 0.0
-dict for {key edges} $early_outputs {
-  dict for {edge delay} $edges {
-    if {[dict exists $block_arcs $key cell_$edge]} {
-      set late [dict get $block_arcs $key cell_$edge]
-      set spread [expr {max($spread, $late - $delay)}]
-      note [format "%-22s %-9s %-6s %12.3f %12.3f %9.3f" [lindex $key 0] [lindex $key 1] $edge $late $delay [expr {$late - $delay}]]
+if {$min_lib_file ne ""} {
+  note ""
+  note "hold model [file tail $min_lib_file]"
+  note [format "%-22s %-9s %-20s %-16s %12s %12s %9s %9s" port related arc table hold_ps block_ps diff_ps late_ps]
+  if {[lsort [dict keys $pins]] ne [lsort [dict keys $min_pins]]} {
+    fail "the hold model's pins differ from the model's"
+  }
+  dict for {key model} $arcs {
+    if {![dict exists $min_arcs $key]} {
+      fail "the hold model leaves out [lindex $key 2] of [lindex $key 0] to [lindex $key 1]"
+    }
+  }
+  dict for {key hold} $min_arcs {
+    lassign $key name related type
+    if {![dict exists $arcs $key]} {
+      fail "the hold model has $type of $name to $related, which the model lacks"
+      continue
+    }
+    set model [dict get $arcs $key]
+    if {$type ni {rising_edge falling_edge}} {
+      if {$hold ne $model} {
+        fail "the hold model's $type of $name to $related differs from the model's"
+      }
+      continue
+    }
+    foreach table {cell_rise cell_fall} {
+      if {![dict exists $hold $table]} continue
+      if {![dict exists $early_outputs $key $table]} {
+        fail "the hold model has $type $table of $name to $related, which the block's early paths lack"
+        continue
+      }
+      set load [dict get $early_outputs $key load]
+      set value [dict get $early_outputs $key $table]
+      set expected [table_value [dict get $hold $table] $load]
+      set late [table_value [dict get $model $table] $load]
+      set diff [expr {$expected - $value}]
+      set worst [expr {max($worst, abs($diff))}]
+      set spread [expr {max($spread, $late - $expected)}]
+      incr compared
+      note [format "%-22s %-9s %-20s %-16s %12.3f %12.3f %9.3f %9.3f" $name $related $type $table $expected $value $diff $late]
+      if {abs($diff) > $tolerance_ps} {
+        fail [format "%s %s %s to %s in the hold model: %.3f ps, block's earliest %.3f ps" $name $type $table $related $expected $value]
+      }
+    }
+  }
+  dict for {key tables} $early_outputs {
+    foreach table {cell_rise cell_fall} {
+      if {[dict exists $tables $table] && ![dict exists $min_arcs $key $table]} {
+        fail "the hold model leaves out [lindex $key 2] $table of [lindex $key 0] to [lindex $key 1]"
+      }
     }
   }
 }
@@ -346,8 +402,11 @@ dict for {clock port} $clock_ports {
   note [format "%-9s %15s %15s %16s %16s" $clock {*}$figures]
 }
 
-set summary [format "abstract %s %s: %d values compared, worst difference %.3f ps, early clock-to-output up to %.1f ps below the abstract's" \
+set summary [format "abstract %s %s: %d values compared, worst difference %.3f ps, hold model's clock-to-output up to %.1f ps below the model's" \
   $mode $corner $compared $worst $spread]
+if {$min_lib_file eq ""} {
+  fail "no hold model given"
+}
 note ""
 note $summary
 set channel [open $report_file w]
