@@ -55,11 +55,13 @@ eco_views: $(ECO_BUILD)/8_final.gds
 eco_signoff: $(ECO_BUILD)/8_final.gds
 	signoff run signoff/rmm_eco.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) --out build/signoff/rmm_eco
 
+# The four-state run takes the patched RTL, and the switch check runs inside the copy, whose bench
+# and cases carry the change.
 eco_own_checks: $(ECO_BUILD)/8_final.gds
 	status=0; \
 	  $(MAKE) --no-print-directory clock_schedule BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR) || status=1; \
 	  $(PYTHON) scripts/xcheck.py --design $(ECO_SRC)/design.json || status=1; \
-	  $(PYTHON) tb/switch_check.py --design $(ECO_SRC)/design.json || status=1; \
+	  (cd $(ECO_SRC) && $(PYTHON) tb/switch_check.py --design design.local.json) || status=1; \
 	  $(MAKE) --no-print-directory scan_shift ODB=$(ECO_BUILD)/8_final.odb || status=1; \
 	  $(MAKE) --no-print-directory layout_figures ODB=$(ECO_BUILD)/8_final.odb || status=1; \
 	  if [ $$status -eq 0 ]; then echo "ECO own checks: pass"; else echo "ECO own checks: FAIL"; fi; \

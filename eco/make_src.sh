@@ -76,6 +76,10 @@ rm -f "$destination"/tests/cases/*.hex
 (cd "$destination" && python3 model/test_model.py)
 
 # DESIGN DESCRIPTION
+# The copy keeps its own description, with paths inside the copy, for the project's checks that
+# run there (the switch check takes the bench from tb/ where it runs).
+cp "$destination/design.json" "$destination/design.local.json"
+
 # The frozen bench reads its cases from tests/cases/ under the directory it runs in, which
 # for signoff is the root. CASE_FOLDER names the copy's cases for a bench that reads it.
 python3 - "$destination/design.json" "$prefix" << 'EOF'
