@@ -106,7 +106,7 @@ Findings
      - covered
      - 64QAM (code 2) never passes through a reset, since the reset runs share a case of codes
        0, 1 and 3. Each bit still takes both values there, and after the level stage each bit
-       has its own flops, so we add no case.
+       has its own flops, so no case is added.
      - ``eco/mutant_check.sh``: caught by the tag check in 8, 10 and 11 of 12 runs, clean copy
        passes
    * - 9
