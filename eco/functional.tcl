@@ -461,12 +461,157 @@ dict for {name inst} $new_insts {
     }
   }
 }
+set cell_nets [dict size $touched]
+set eco_boxes {}
+dict for {name inst} $new_insts {
+  set box [$inst getBBox]
+  lappend eco_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# The two selections below repeat the ECO stage's (flow/eco.tcl), which stays as release 1.1
+# has it.
+# Wires of untouched nets on M1 and M2, and vias down to them, that come within two M2 track
+# pitches of a new, resized or moved cell. They would crowd its pins, and the router leaves them
+# in place through its first passes. Such nets are routed again as well.
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(0.072 * $dbu)}]
+set bin_size [expr {5 * $dbu}]
+set bins {}
+foreach box $eco_boxes {
+  lassign $box x1 y1 x2 y2
+  set box [list [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] \
+    [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+  for {set i [expr {[lindex $box 0] / $bin_size}]} {$i <= [lindex $box 2] / $bin_size} {incr i} {
+    for {set j [expr {[lindex $box 1] / $bin_size}]} {$j <= [lindex $box 3] / $bin_size} {incr j} {
+      dict lappend bins $i,$j $box
+    }
+  }
+}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {![dict size $bins]} break
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+  set hit 0
+  $path_iterator begin $wire
+  while {!$hit && [$path_iterator getNextPath $path]} {
+    while {!$hit && [$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if {$level > 2} continue
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set i [expr {$x1 / $bin_size}]} {!$hit && $i <= $x2 / $bin_size} {incr i} {
+        for {set j [expr {$y1 / $bin_size}]} {!$hit && $j <= $y2 / $bin_size} {incr j} {
+          if {![dict exists $bins $i,$j]} continue
+          foreach box [dict get $bins $i,$j] {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 <= $bx2 && $bx1 <= $x2 && $y1 <= $by2 && $by1 <= $y2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$hit} { dict set touched [$net getName] $net }
+}
+set beside [expr {[dict size $touched] - $cell_nets}]
+
+# Wires cut on a pin of their own net. The router cuts wires at its tile edges and does not join
+# them again where the cut lies on a pin of the net, so the net meets that pin there and not at an
+# access point. A first pass whose tile holds such a cut but none of the pin's access points stops
+# with DRT-1231 (net21534 on a scan-enable strap, in the fourth ECO route of run eco_confined), so
+# these nets are routed again too.
+set grid [$block getGCellGrid]
+set grid_x {}
+foreach x [$grid getGridX] { dict set grid_x $x 1 }
+set grid_y {}
+foreach y [$grid getGridY] { dict set grid_y $y 1 }
+set cut_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+  set cuts {}
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      if {$x2 - $x1 >= $y2 - $y1} {
+        foreach x [list $x1 $x2] {
+          if {[dict exists $grid_x $x]} { lappend cuts [list $layer $x [expr {($y1 + $y2) / 2}]] }
+        }
+      } else {
+        foreach y [list $y1 $y2] {
+          if {[dict exists $grid_y $y]} { lappend cuts [list $layer [expr {($x1 + $x2) / 2}] $y] }
+        }
+      }
+    }
+  }
+  if {![llength $cuts]} continue
+  set hit 0
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    lassign [$inst getLocation] left bottom
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    foreach mpin [[$pin getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set mx1 [$box xMin]
+        set my1 [$box yMin]
+        set mx2 [$box xMax]
+        set my2 [$box yMax]
+        switch $orient {
+          R0    { set bx1 [expr {$left + $mx1}]; set bx2 [expr {$left + $mx2}]
+                  set by1 [expr {$bottom + $my1}]; set by2 [expr {$bottom + $my2}] }
+          MX    { set bx1 [expr {$left + $mx1}]; set bx2 [expr {$left + $mx2}]
+                  set by1 [expr {$bottom + $height - $my2}]; set by2 [expr {$bottom + $height - $my1}] }
+          MY    { set bx1 [expr {$left + $width - $mx2}]; set bx2 [expr {$left + $width - $mx1}]
+                  set by1 [expr {$bottom + $my1}]; set by2 [expr {$bottom + $my2}] }
+          R180  { set bx1 [expr {$left + $width - $mx2}]; set bx2 [expr {$left + $width - $mx1}]
+                  set by1 [expr {$bottom + $height - $my2}]; set by2 [expr {$bottom + $height - $my1}] }
+          default { lassign [list [[$pin getBBox] xMin] [[$pin getBBox] yMin] \
+                      [[$pin getBBox] xMax] [[$pin getBBox] yMax]] bx1 by1 bx2 by2 }
+        }
+        foreach cut $cuts {
+          lassign $cut layer x y
+          if {$layer eq [$box getTechLayer] && $bx1 <= $x && $x <= $bx2 && $by1 <= $y && $y <= $by2} {
+            set hit 1
+          }
+        }
+      }
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] $net
+    incr cut_nets
+  }
+}
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $touched] nets routed again"
+puts "ECO: [dict size $touched] nets routed again, $cell_nets of new cells, $beside beside them, $cut_nets cut on a pin"
 $block destroyParasitics [$block getNets]
 global_route -end_incremental
 set drc_report $out_dir/reports/eco_route_drc.rpt
