@@ -532,32 +532,38 @@ Every timing exception, and why it holds:
 Timing abstract
 ---------------
 
-The top times the block by its Liberty models, one file for each corner and mode, cell
-``rmm``:
+The top times the block by its Liberty models, cell ``rmm``, two files for each corner and mode:
+the model, for setup and for everything else, and its hold model ``*_min.lib``, which the top
+reads with ``read_liberty -min`` at the same corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - Files
      - Mode
      - Corner
      - Use at the top
-   * - ``rmm_SS.lib``
+   * - ``rmm_SS.lib``, ``rmm_SS_min.lib``
      - ``func``
      - SS, 0.63 V, 100 C
      - Setup, and hold at SS
-   * - ``rmm_TT.lib``
+   * - ``rmm_TT.lib``, ``rmm_TT_min.lib``
      - ``func``
      - TT
      - Typical timing and power runs
-   * - ``rmm_FF.lib``
+   * - ``rmm_FF.lib``, ``rmm_FF_min.lib``
      - ``func``
      - FF
      - Hold
-   * - ``rmm_shift_SS.lib``, ``rmm_shift_FF.lib``
+   * - ``rmm_shift_SS.lib``, ``rmm_shift_FF.lib`` and their ``_min`` files
      - ``shift``
      - SS, FF
      - Scan shift at 100 MHz
+
+In OpenSTA, for example at FF::
+
+    read_liberty -corner ff rmm_FF.lib
+    read_liberty -corner ff -min rmm_FF_min.lib
 
 Each model is written by ``write_timing_model`` in an OpenROAD session of its own, with only
 its corner's Liberty loaded, from the final database with its SPEF. With several corners
@@ -580,16 +586,17 @@ What the models carry, and what the top must add:
   setup pessimistic and hold optimistic by that delay.
 * A clock-to-output table is indexed by the total load on the port's net, including the
   block's own wire from its output buffer.
-* The clock-to-output is the late one only, and the top also uses it for hold. The early
-  clock-to-output is much smaller on ports behind muxes or reset gates (table below), so hold
-  on the block's outputs must be checked flat (``rmm.v`` with ``rmm.spef``) or against the early
-  figures in ``reports/abstract_func_CORNER.txt``.
+* ``write_timing_model`` keeps only the latest clock-to-output, which a top would also use for
+  hold. The hold model is the same model with each clock-to-output table moved down, edge by
+  edge, by the gap between the latest and the earliest arrival at its port, taken as the model
+  takes them, without derates. Its setup, hold and clock-tree arcs are the model's. The tables'
+  slopes against load and the output transitions are the late path's; only the delay at each
+  load moves.
 * The clock pins carry the insertion delay above as clock-tree arcs.
-* The models hold no clock period. The ``shift`` models lack the registers behind the clock
-  gates (below).
+* The models hold no clock period.
 
-Largest difference between the late and the early clock-to-output on each output interface, run
-``r3``:
+Largest difference between the late and the early clock-to-output on each output interface,
+run ``r3``, read from the block by the abstract comparison before the hold models existed:
 
 .. list-table::
    :header-rows: 1
@@ -640,29 +647,34 @@ Largest difference between the late and the early clock-to-output on each output
      - 146.0
      - 139.1
 
-``make abstract_check`` (``scripts/abstract_compare.tcl``) compares each model with the routed
-block in a session of its own at the model's corner and mode, with the same SDC and the
-derates set aside. It compares every input's setup and hold arcs, every output's
-clock-to-output at the block's own load and the clock-tree arcs, within 1 ps, and fails on a
-port or arc that either side lacks. On run ``r3`` all five models passed with a largest
-difference under 1 fs, the ``func`` models with 814 values each and the ``shift`` models
-with 798. Fourteen inputs and six outputs have no timing on
-either side: the unread inputs (``ahb_addr[1:0]``, ``ahb_burst``, ``ahb_prot``,
-``ahb_trans[0]``, ``s_axis_tuser[47:46]``), ``test_mode`` and ``scan_en``, which case analysis
-holds in both modes, and the constant outputs ``m_axis_tdata[47:42]``.
+In ``shift`` the clock gates' test enable is held at 1. OpenSTA then takes out the kit's ICG
+arc that carries the rising clock edge, because a conditional arc whose condition
+ENA+(!ENA*SE) is now constant true carries only the falling edge, and the registers behind the
+136 gates lose their clock (``make shift_gate_demo`` shows it on three cells). The sign-off
+command times those registers. The ``shift`` views and their comparison therefore move the
+port constants from ``test_mode`` and ``scan_en`` to every pin where they end, except the
+gates' own ENA and SE pins, which stay free, and take out the gates' enable checks
+(``flow/shift_gates.tcl``). The gates then pass the clock, as they do in shift, and the
+``shift`` models time ``scan_in[2:0]`` and ``scan_out[1:0]``, whose chains begin and end on
+gated registers.
 
-In ``shift`` mode ``scan_in[2:0]`` and ``scan_out[1:0]`` have no timing either, in the block or
-in its model. ``test_mode`` holds the test enable of every clock gate at 1, and OpenSTA passes
-no clock edge through an ICG held so, which leaves the registers behind the 136 clock gates
-unclocked. Chains 0 to 2 begin and chains 0 and 1 end on such registers, since the chains take
-the gated branches first. For the same reason the latest ``clk_core`` tree arc of the ``shift``
-models is 305.9 ps at SS against 354.8 ps in ``func``. The top must take shift timing of those
-scan ports from the block's sign-off, which times the gated registers, and not from the
-``shift`` models.
-
-The late clock-to-output of ``s_axis_tready`` and ``m_axis_tvalid`` is also smaller in
-``shift`` (420.4 and 240.8 ps at SS, against 645.8 and 462.5 ps in ``func``), because
-``test_mode`` holds inactive the synchronized resets that gate both.
+``make abstract_check`` (``scripts/abstract_compare.tcl``) compares each model and its hold
+model with the routed block in a session of its own at the model's corner and mode, with the
+same SDC and the derates set aside. It compares every input's setup and hold arcs, every
+output's late clock-to-output (model) and early clock-to-output (hold model) at the block's own
+load and the clock-tree arcs, within 1 ps, checks that the hold model's other arcs equal the
+model's, and fails on a port or arc that either side lacks. ``make abstract_probe`` moves one
+clock-to-output table of ``rmm_FF_min.lib`` by 2 ps and passes only if the comparison then
+fails on that arc. On run ``r3`` all five models of
+that time (no hold models, and ``shift`` models that still lacked the gated registers) passed
+with a largest difference under 1 fs. The hold models, the ``shift`` treatment of the clock
+gates and the probe have so far run only on a placed database of the same flow, with
+placement parasitics: the ``func`` and ``shift`` models at FF and their hold models each
+matched the block on 988 values (worst difference 0.001 ps), and the probe's moved value
+failed the comparison by 2.000 ps. Fourteen inputs and six outputs have no timing on either
+side: the unread inputs (``ahb_addr[1:0]``, ``ahb_burst``, ``ahb_prot``, ``ahb_trans[0]``,
+``s_axis_tuser[47:46]``), ``test_mode`` and ``scan_en``, which case analysis holds in both
+modes, and the constant outputs ``m_axis_tdata[47:42]``.
 
 For the chip's own sign-off, the block can also be timed flat: read ``rmm.v``, link the top and
 read ``rmm.spef`` with ``-path`` set to the instance.
@@ -711,6 +723,9 @@ Hand-off
      - The block's constraints by mode
    * - ``rmm_SS.lib``, ``rmm_TT.lib``, ``rmm_FF.lib``, ``rmm_shift_SS.lib``, ``rmm_shift_FF.lib``
      - Timing abstract
+   * - ``rmm_SS_min.lib``, ``rmm_TT_min.lib``, ``rmm_FF_min.lib``, ``rmm_shift_SS_min.lib``,
+       ``rmm_shift_FF_min.lib``
+     - Hold models, read with ``read_liberty -min``
    * - ``pin_order.csv``
      - Pin order, checked against the layout
    * - ``reports/``
@@ -718,8 +733,8 @@ Hand-off
    * - ``SHA256SUMS``
      - Checksums of the files above
 
-The checks run in order (abstract comparison, pin order, clock schedule), and the hand-off
-stops at the first that fails. Its reports stay in ``BUILD/reports``. To package a run that
+The checks run in order (abstract comparison, its probe, pin order, clock schedule), and the
+hand-off stops at the first that fails. Its reports stay in ``BUILD/reports``. To package a run that
 was built elsewhere without make rebuilding its flow, mark its final files old, for example
 ``make handoff BUILD=... -o BUILD/8_final.odb -o BUILD/8_final.gds``.
 
@@ -736,10 +751,12 @@ What the hand-off leaves unchecked
   (``clk_core`` insertion delay at SS, skew outside the schedule at SS and FF, ``u_grid_bank3``
   at FF), hold at FF misses on input ports, and 14 scan-enable pins are over the slew limit.
 * The scan shift check of run ``r3`` passed through all 8 chains (22,831 flops).
-* The ``shift`` models leave the registers behind the clock gates untimed (above).
+* The ``shift`` models time the registers behind the clock gates only because the views move
+  the test enable's constant off the gates (above); the sign-off command times them on its own.
 * The SRAMs have typical views only, read at every corner with a 10% derate in the block's
   SDC. Every SRAM path is an estimate. No SRAM path reaches a port, so the models carry them
   only through the SRAM clock pins' insertion delay.
-* The early clock-to-output is not in the models (above).
+* The hold models move each clock-to-output table by one gap at the block's own load, so the
+  table's slope against load is the late path's (above).
 * No top-level grid, routing or placement against this LEF was built, and how the sensor's
   wires leave the keep-out is open.
