@@ -22,6 +22,18 @@ sign-off command printed `SIGNOFF PASS rmm: 28 passed; not applicable: lock, fro
 rebuilt, levels, record`: setup +15.3 ps at SS and hold +4.8 ps at FF, in both modes at SS, TT
 and FF. The project's own checks are listed in the table below. The pending list is empty.
 
+**Release 1.1 is not built yet.** Commit `f3b1cb1` adds what release 1.1 needs in its
+hand-off: a hold model beside each timing model (`*_min.lib`, the earliest clock-to-output,
+for `read_liberty -min`) with its comparison and a probe that the comparison fails on a moved
+value (`make abstract_probe`), and `shift` models that time the registers behind the clock
+gates (`flow/shift_gates.tcl`; `make shift_gate_demo` shows on three cells why OpenSTA dropped
+them). The ECO stage also writes the guides of the nets it routes again. A clean clone of
+`f3b1cb1` started the release run `r5` (`make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`,
+then `make handoff`) at 05:58; by 10:20 it had repeated run r4's figures to the last digit
+through the detailed route's fourth pass (87,490 cells, 1,048,251 um of global route with
+setup +3.08 ps and hold +8.00 ps, 36,936, 4,997, 3,495 and 77 markers), and it was still
+routing when this README was written. Its record is not written.
+
 **Release 1.0** rests on the earlier run `r3` (commit `022fb22`, record `runs/r3.rst`), which
 ended SIGNOFF FAIL (hold at FF on port paths, scan-enable slew, the clock schedule). Its
 hand-off views (`make handoff`) were built from r3's database; those of run r4 were written by
@@ -108,25 +120,39 @@ Open:
 - The block holds 97,969 placed standard cells (16,311 um2, taps and fill aside) against the
   planned 50,000; the size table by
   unit is in the specification.
-- `doc/integration.rst` and the specification's section on achieved offsets still give run r3's
-  figures (SIGNOFF FAIL, the old clock schedule); run r4's are in `runs/r4.rst` and the table
-  above. Run r4's hand-off views were written and compared by `make abstract_check` and `make
-  pin_order_check` in its build folder; `make handoff` itself was not run on it.
+- Release 1.1: the release run `r5` of commit `f3b1cb1` has not finished, so its sign-off,
+  hand-off and `SHA256SUMS` are not recorded. `doc/integration.rst` and the specification's
+  section on achieved offsets still give run r3's figures (SIGNOFF FAIL, the old clock
+  schedule); run r4's are in `runs/r4.rst` and the table above. The hold models, the `shift`
+  models' clock-gate treatment and the probe have run only on a placed database so far (988
+  values each matched within 0.001 ps at FF; the probe's moved value failed by 2.000 ps).
+- The ECO stage's route did not repeat to the marker on a second machine (`doc/flow.rst`,
+  section Repeatability); the cause is not found, and the stage now writes its guides so that
+  two runs can be compared.
+- Release 1.2, the modulation code in tag bits [11:10] as a functional ECO on release 1.1
+  (`eco/README.rst`): the patches, the patched bench (lock, design, bench 17 of 17, coverage
+  and mutants pass through `signoff/rmm_eco.toml`), three mutants of the new logic caught
+  (`eco/mutant_check.sh`), the review (`eco/review.rst`, one case added, the documents' tag
+  table open), and the cone plan (42 new registers, 195 cone cells) are in. The layout script
+  `eco/functional.tcl` has carried the cells into a placed database only; its route, fill,
+  views, sign-off with a [frozen] table and own checks have not run, and `eco/eco.mk` is not
+  yet included in the Makefile.
 
 Known weaknesses: the SRAM views are typical-only; the switch check binds to the reader's
 ports and counts offsets with 3 to 12 hits each; the E_min table rests on ingest latencies
 measured with the reader idle and is optimistic by up to about 60 cycles of turnaround; the
-timing models carry only the late clock-to-output, so the top must check hold at the block's
-outputs flat; mutants 99 and 110 survive as before.
+hold models keep the late path's slope against load; mutants 99 and 110 survive as before.
 
 ## Hand-off
 
 `make signoff` followed by `make handoff` builds the release from a clean checkout. The
 hand-off collects in `build/rmm/handoff`: GDS, abstract LEF, gate-level netlist, SPEF (one
 extraction corner, the kit has one RC set), the SDC of both modes, the timing models
-`rmm_{SS,TT,FF}.lib` (func) and `rmm_shift_{SS,FF}.lib`, the pin order (`doc/pin_order.csv`)
-and the clock schedule reports. `make abstract_check` compares each model with the routed block
-and `make pin_order_check` the pins with the committed order. The release's views were built
+`rmm_{SS,TT,FF}.lib` (func) and `rmm_shift_{SS,FF}.lib`, each with its hold model
+`*_min.lib`, the pin order (`doc/pin_order.csv`) and the clock schedule reports. `make
+abstract_check` compares each model and hold model with the routed block, `make abstract_probe`
+shows that comparison failing on a value moved by 2 ps, and `make pin_order_check` compares the
+pins with the committed order. The release's views were built
 from run `r3`'s database; `doc/integration.rst` gives the chip team the outline, pins, supplies,
 clocks, scan, constraints and what the hand-off leaves unchecked.
 
@@ -144,6 +170,7 @@ clocks, scan, constraints and what the hand-off leaves unchecked.
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, flow and integration notes, pin order |
 | `runs/` | run records with report excerpts and layout pictures |
+| `eco/` | the functional ECO of release 1.2: patches to a copy of the design, bench and model, mutants, the review, the cone plan and layout scripts |
 
 ## Tools and commands
 
@@ -154,12 +181,15 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the switch check; the flow through scan stitching; early sign-off on the stitched database; the floorplan and scan target check |
+| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the switch check; the clock-gate demonstration; the flow through scan stitching; early sign-off on the stitched database; the floorplan and scan target check |
 | `make place` | synthesis to detailed placement and timing repair, `build/rmm/5_3_place.odb` |
 | `make global_route`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the later stages; `eco` repairs the last misses on the routed wires, and passes the database on unchanged with `ECO=off` |
 | `make clock_schedule_global_route` | the clock schedule check on the global-route database, with the shift that routing brought in run `r3` added |
 | `make signoff` | everything to GDS, then the sign-off command, the clock schedule checks on the global routes and on the routed wires, and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about 6 h with 8 threads in run `r4` (3 h 31 min of it detailed routing), up to 43 GB in detailed routing and the ECO, so nothing else heavy can run beside it |
 | `make handoff` | the hand-off views from the final database, their comparison with the block, the pin order check and the clock schedule, collected in `build/rmm/handoff` |
+| `make abstract_probe` | the abstract comparison on a hold model with one value moved by 2 ps; passes only if the comparison fails |
+| `make shift_gate_demo` | OpenSTA on three cells: the register behind a clock gate whose SE is held at 1 has no clock, and is timed once the views' treatment frees the gate (in `make ci`) |
+| `bash eco/make_src.sh build/eco/src` | the patched copy of release 1.2's design, bench and cases; `signoff run signoff/rmm_eco.toml --only lock,design,bench,coverage,mutants` runs its bench |
 | `make picture ODB=... PNG=...` | a layout picture (`VIEW=cells`, `routes`, `clock` or `congestion`) for a run record |
 | `make unit_size` | cells, flops and area by unit from a hierarchical synthesis |
 | `make switch_check` | the switch check: the bench with the reader monitor on three runs, `FIGURE switch_latency_cycles` |
