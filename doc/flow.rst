@@ -94,26 +94,32 @@ Repeatability
 -------------
 
 Every stage up to the detailed route has repeated to the last digit from the same inputs at
-8 threads: a clean clone of commit ``13783d0`` built on a second machine of the same kind gave
-run r4's cell count, slacks, wire length and marker count after each of the detailed route's
-eight passes. The ECO stage's route did not. Its placed buffers, rerouted nets and timing on the
-extracted wires were r4's, but its passes ended with 449, 19, 8 and 0 markers against r4's 313,
-10, 0 and 0, so the two runs part in the first pass.
+8 threads: a clean clone of commit ``13783d0`` built on a second machine of the same kind, and
+release run ``r5`` (commit ``f3b1cb1``, which changes none of those stages' inputs), gave run
+r4's cell count, slacks, wire length and marker count after each of the detailed route's eight
+passes.
 
-That pass runs in the router's incremental mode, which the full route never enters: nets that
-keep their wires are read back from the database and left out, and the rerouted nets follow
-guides from an incremental global route that is rebuilt around the existing wires. The cause is
-not found. Public OpenROAD reports name orderings in this path that do not repeat (the guide and
-pin query order, races in pin access), and the two machines may differ in their CPUs. The stage
-writes the guides of its rerouted nets to ``reports/eco_guides.txt``, so that two runs can be
-told apart before the detailed route: equal guides put the difference in the detailed router,
-unequal ones in the global route.
+The ECO stage's route has not repeated in every run. On the same routed database, with the
+same placed buffers (37) and rerouted nets (165), its passes ended with 449, 19, 8 and 0
+markers in the second machine's clone and in run r5, and with 313, 10, 0 and 0 in run r4. So
+the two later runs agree marker for marker, on two machines, and r4 parted from them in the
+first pass. r4's make ran in a session whose environment was not recorded, and its clone was
+moved to a later commit while its tree stage ran (a move that changed no input of the ECO
+stage). The cause of r4's difference is not found.
 
-The timing still repeats because the difference stays inside the stage's own route: it
-reroutes only the nets of new, resized or moved cells and the wires beside them, the stage fails
-unless that route ends with no marker, and the final stage extracts the result again, so sign-off
-reads the wires that the route left. Two runs of the stage may thus leave different wires on a
-few hundred short nets; their slack agreed to 0.1 ps.
+The first pass runs in the router's incremental mode, which the full route never enters: nets
+that keep their wires are read back from the database and left out, and the rerouted nets
+follow guides from an incremental global route that is rebuilt around the existing wires.
+Public OpenROAD reports name orderings in this path that do not always repeat (the guide and
+pin query order, races in pin access). Since run r5 the stage writes the guides of its rerouted
+nets to ``reports/eco_guides.txt``, so that two runs can be told apart before the detailed
+route: equal guides put a difference in the detailed router, unequal ones in the global route.
+
+The timing repeated in all three runs (setup +15.3 ps at SS, hold +21.9 ps at SS and +4.8 ps
+at FF after the stage), because a difference stays inside the stage's own route: it reroutes
+only the nets of new, resized or moved cells and the wires beside them, the stage fails unless
+that route ends with no marker, and the final stage extracts the result again, so sign-off
+reads the wires that the route left.
 
 The flow stops with an error on any of these:
 

@@ -29,10 +29,14 @@ value (`make abstract_probe`), and `shift` models that time the registers behind
 gates (`flow/shift_gates.tcl`; `make shift_gate_demo` shows on three cells why OpenSTA dropped
 them). The ECO stage also writes the guides of the nets it routes again. A clean clone of
 `f3b1cb1` started the release run `r5` (`make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`,
-then `make handoff`) at 05:58; by 10:20 it had repeated run r4's figures to the last digit
-through the detailed route's fourth pass (87,490 cells, 1,048,251 um of global route with
-setup +3.08 ps and hold +8.00 ps, 36,936, 4,997, 3,495 and 77 markers), and it was still
-routing when this README was written. Its record is not written.
+then `make handoff`) at 05:58. It repeated run r4's figures to the last digit through the
+detailed route (87,490 cells; 1,048,251 um of global route with setup +3.08 ps and hold +8.00 ps;
+36,936, 4,997, 3,495, 77, 18, 14, 14 and 0 markers, in 4 h 29 min against r4's 3 h 31 min).
+Its ECO stage read r4's routed timing, placed r4's 37 hold buffers and ended with r4's slack
+(setup +15.3 ps at SS, hold +4.8 ps at FF); its route took 449, 19, 8 and 0 markers, as the
+second machine's clone did and r4 did not (`doc/flow.rst`, section Repeatability). At 12:20 it
+was in the final stage; the sign-off command and `make handoff` were still to come when this
+README was written, and its record is not written.
 
 **Release 1.0** rests on the earlier run `r3` (commit `022fb22`, record `runs/r3.rst`), which
 ended SIGNOFF FAIL (hold at FF on port paths, scan-enable slew, the clock schedule). Its
@@ -126,9 +130,9 @@ Open:
   schedule); run r4's are in `runs/r4.rst` and the table above. The hold models, the `shift`
   models' clock-gate treatment and the probe have run only on a placed database so far (988
   values each matched within 0.001 ps at FF; the probe's moved value failed by 2.000 ps).
-- The ECO stage's route did not repeat to the marker on a second machine (`doc/flow.rst`,
-  section Repeatability); the cause is not found, and the stage now writes its guides so that
-  two runs can be compared.
+- The ECO stage's route gave the same markers in run r5 and in the second machine's clone but
+  not in run r4 (`doc/flow.rst`, section Repeatability); the cause of r4's difference is not
+  found, and the stage now writes its guides so that two runs can be compared.
 - Release 1.2, the modulation code in tag bits [11:10] as a functional ECO on release 1.1
   (`eco/README.rst`): the patches, the patched bench (lock, design, bench 17 of 17, coverage
   and mutants pass through `signoff/rmm_eco.toml`), three mutants of the new logic caught
