@@ -7,7 +7,9 @@ the ports is in the interface specification, and the design and its margins are 
 specification.
 
 Every figure here comes from run ``r3``, a clean checkout of commit ``022fb22`` built to GDS
-by ``make signoff``, and from the hand-off views written from its final database.
+by ``make signoff``, and from the hand-off views written from its final database, except in
+the section Timing abstract, whose models and comparisons are those of release run ``r5``
+(commit ``f3b1cb1``, not yet through ``make handoff``).
 The block is not signed off. The sign-off command ended run ``r3`` with SIGNOFF FAIL: 25 checks
 passed, slack and electrical were open (hold at FF misses by 10.6 ps on 57 endpoints in both
 modes, all from input ports, the worst from ``scan_in[2]``, and 14 scan-enable pins are over the
@@ -595,8 +597,9 @@ What the models carry, and what the top must add:
 * The clock pins carry the insertion delay above as clock-tree arcs.
 * The models hold no clock period.
 
-Largest difference between the late and the early clock-to-output on each output interface,
-run ``r3``, read from the block by the abstract comparison before the hold models existed:
+Largest difference between the late and the early clock-to-output on each output interface, in
+the ``func`` models and hold models of release run ``r5``'s final layout, at the block's own load
+(``reports/abstract_func_CORNER.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -607,45 +610,45 @@ run ``r3``, read from the block by the abstract comparison before the hold model
      - Late FF (ps)
      - Early FF (ps)
    * - ``ahb_rdata``
-     - 632.1
-     - 189.1
-     - 339.0
-     - 110.7
+     - 635.0
+     - 187.5
+     - 341.0
+     - 109.9
    * - ``ahb_resp``
-     - 420.0
-     - 160.5
-     - 232.4
-     - 94.6
+     - 422.0
+     - 160.4
+     - 233.2
+     - 94.1
    * - ``ahb_readyout``
-     - 410.9
-     - 181.9
-     - 227.7
-     - 105.1
+     - 413.1
+     - 182.2
+     - 228.6
+     - 104.8
    * - ``m_axis_tvalid``
-     - 462.5
-     - 224.0
-     - 297.0
-     - 145.6
+     - 455.0
+     - 219.7
+     - 289.7
+     - 141.9
    * - ``s_axis_tready``
-     - 645.8
-     - 398.2
-     - 403.8
-     - 260.2
+     - 597.0
+     - 396.5
+     - 386.1
+     - 259.6
    * - ``scan_out``
-     - 637.8
-     - 614.2
-     - 404.1
-     - 388.7
+     - 635.7
+     - 611.8
+     - 403.6
+     - 388.0
    * - ``m_axis_tdata``
-     - 222.8
-     - 209.5
-     - 146.8
-     - 138.5
+     - 218.1
+     - 205.0
+     - 143.2
+     - 135.1
    * - ``m_axis_tlast``
-     - 228.1
-     - 216.9
-     - 146.0
-     - 139.1
+     - 219.3
+     - 208.3
+     - 140.0
+     - 133.3
 
 In ``shift`` the clock gates' test enable is held at 1. OpenSTA then takes out the kit's ICG
 arc that carries the rising clock edge, because a conditional arc whose condition
@@ -665,13 +668,15 @@ output's late clock-to-output (model) and early clock-to-output (hold model) at 
 load and the clock-tree arcs, within 1 ps, checks that the hold model's other arcs equal the
 model's, and fails on a port or arc that either side lacks. ``make abstract_probe`` moves one
 clock-to-output table of ``rmm_FF_min.lib`` by 2 ps and passes only if the comparison then
-fails on that arc. On run ``r3`` all five models of
-that time (no hold models, and ``shift`` models that still lacked the gated registers) passed
-with a largest difference under 1 fs. The hold models, the ``shift`` treatment of the clock
-gates and the probe have so far run only on a placed database of the same flow, with
-placement parasitics: the ``func`` and ``shift`` models at FF and their hold models each
-matched the block on 988 values (worst difference 0.001 ps), and the probe's moved value
-failed the comparison by 2.000 ps. Fourteen inputs and six outputs have no timing on either
+fails on that arc. On release run ``r5``'s final layout the five models
+and their hold models were compared by the same script in sessions of their own, beside the
+sign-off command and before ``make handoff`` ran: each pair matched the block on 988 values with
+a largest difference under 1 fs, the ``shift`` models as many as the ``func`` ones, and the
+latest ``clk_core`` tree arc of the ``shift`` model at FF is the ``func`` one's, 240.1 ps. The
+probe's copy of ``rmm_FF_min.lib``, with ``ahb_readyout``'s rising clock-to-output moved by
+2 ps, failed on that arc (110.900 ps against the block's 108.900). (On run ``r3`` the five
+models of that time, without hold models and with the gated registers missing in ``shift``,
+had passed with 814 and 798 values.) Fourteen inputs and six outputs have no timing on either
 side: the unread inputs (``ahb_addr[1:0]``, ``ahb_burst``, ``ahb_prot``, ``ahb_trans[0]``,
 ``s_axis_tuser[47:46]``), ``test_mode`` and ``scan_en``, which case analysis holds in both
 modes, and the constant outputs ``m_axis_tdata[47:42]``.

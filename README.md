@@ -35,8 +35,9 @@ detailed route (87,490 cells; 1,048,251 um of global route with setup +3.08 ps a
 Its ECO stage read r4's routed timing, placed r4's 37 hold buffers and ended with r4's slack
 (setup +15.3 ps at SS, hold +4.8 ps at FF); its route took 449, 19, 8 and 0 markers, as the
 second machine's clone did and r4 did not (`doc/flow.rst`, section Repeatability). At 12:20 it
-was in the final stage; the sign-off command and `make handoff` were still to come when this
-README was written, and its record is not written.
+was in the final stage, and at 12:33 its views were written and the sign-off command
+started; the sign-off verdict and `make handoff` were still to come when this README was
+written, and its record is not written.
 
 **Release 1.0** rests on the earlier run `r3` (commit `022fb22`, record `runs/r3.rst`), which
 ended SIGNOFF FAIL (hold at FF on port paths, scan-enable slew, the clock schedule). Its
@@ -127,9 +128,11 @@ Open:
 - Release 1.1: the release run `r5` of commit `f3b1cb1` has not finished, so its sign-off,
   hand-off and `SHA256SUMS` are not recorded. `doc/integration.rst` and the specification's
   section on achieved offsets still give run r3's figures (SIGNOFF FAIL, the old clock
-  schedule); run r4's are in `runs/r4.rst` and the table above. The hold models, the `shift`
-  models' clock-gate treatment and the probe have run only on a placed database so far (988
-  values each matched within 0.001 ps at FF; the probe's moved value failed by 2.000 ps).
+  schedule), apart from its section Timing abstract; run r4's are in `runs/r4.rst` and the
+  table above. On run r5's final layout the five models and their hold models, compared beside
+  the sign-off command and not yet by `make handoff`, each matched the block on 988 values
+  within 1 fs, the `shift` models timing the gated registers, and the probe's moved value failed
+  by 2.000 ps.
 - The ECO stage's route gave the same markers in run r5 and in the second machine's clone but
   not in run r4 (`doc/flow.rst`, section Repeatability); the cause of r4's difference is not
   found, and the stage now writes its guides so that two runs can be compared.
