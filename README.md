@@ -36,8 +36,8 @@ Its ECO stage read r4's routed timing, placed r4's 37 hold buffers and ended wit
 (setup +15.3 ps at SS, hold +4.8 ps at FF); its route took 449, 19, 8 and 0 markers, as the
 second machine's clone did and r4 did not (`doc/flow.rst`, section Repeatability). At 12:20 it
 was in the final stage, and at 12:33 its views were written and the sign-off command
-started; the sign-off verdict and `make handoff` were still to come when this README was
-written, and its record is not written.
+started. At 13:23 it had passed 27 checks with none failed and was still running; its verdict,
+the own checks and `make handoff` were still to come, and the run's record is not written.
 
 **Release 1.0** rests on the earlier run `r3` (commit `022fb22`, record `runs/r3.rst`), which
 ended SIGNOFF FAIL (hold at FF on port paths, scan-enable slew, the clock schedule). Its
