@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is generated:
 the sign-off command writes it with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
-the one here comes from the sign-off run of ``r4``; later sign-off runs compare their
+the one here comes from the sign-off run of ``r5`` (byte for byte ``r4``'s); later sign-off runs compare their
 main figures with it. Slack is setup at the slow
 corner in ps. Placement figures use ideal clocks and placement parasitics. A figure that does not exist at
 that stage reads none.
@@ -223,6 +223,15 @@ that stage reads none.
    * - ``r4``
      - ``0fc2313`` (ECO stage on), width 16
      - clean checkout to GDS, sign-off run: SIGNOFF PASS
+     - +15.3 (sign-off)
+     - 0
+     - +4.8 at FF (sign-off, both modes)
+     - 0
+     - 0 router markers; sign-off DRC passes
+     - 16,311 (sign-off cell_area_um2)
+   * - ``r5``
+     - ``f3b1cb1`` (release 1.1), width 16
+     - clean checkout to GDS, sign-off run: SIGNOFF PASS, ``make handoff`` complete
      - +15.3 (sign-off)
      - 0
      - +4.8 at FF (sign-off, both modes)

@@ -10,50 +10,45 @@ share the block, and a 64x256 SRAM holds their running state. The host reaches i
 AHB-Lite. The block is implemented flat on ASAP7 at 1.125 GHz, in a 3:2 die of
 272.970 x 181.980 um.
 
-![Routed block, run r4](runs/r4.png)
+![Routed block, release run r5](runs/r5.png)
 
-**Run r4: SIGNOFF PASS.** Run `r4` (record `runs/r4.rst`) is a clean clone of main built from
-synthesis to GDS at full size by one `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`, with
-the ECO stage on (make's default), and `runs/signoff.csv` renewed from it. The clone started at
-commit `4650b6e` and was moved, while the tree stage ran, to commit `0fc2313`, which changes only
-the ECO stage's hold margin, a script and documents; no stage before the ECO reads those files,
-so the figures are those of commit `0fc2313`. The make was never stopped or restarted. The
-sign-off command printed `SIGNOFF PASS rmm: 28 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, record`: setup +15.3 ps at SS and hold +4.8 ps at FF, in both modes at SS, TT
-and FF. The project's own checks are listed in the table below. The pending list is empty.
+**Release 1.1: signed off.** Release 1.1 is commit `f3b1cb1`, built by release run `r5`
+(record `runs/r5.rst`). A clean clone of that commit, never moved, ran `make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record` and then `make handoff` in the same build folder. The
+session ended during the sign-off command, and the same two commands went on in the next
+session from the same clone and folder, where make found every stage up to the views current.
+The sign-off command printed `SIGNOFF PASS rmm: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, record`: setup +15.3 ps at SS and hold +4.8 ps at FF, in both modes at
+SS, TT and FF. The clock schedule checks and the project's own checks passed, and `make
+handoff` passed its abstract comparison (five models and their hold models, 988 values each,
+worst difference 0.000 ps), the comparison's probe, the pin order and the clock schedule, and
+wrote the hand-off with its `SHA256SUMS` (listed in the record). Every figure equals run r4's
+to the last digit except the ECO stage's route markers (449, 19, 8 and 0 against r4's 313, 10,
+0 and 0), with the same timing after it. `runs/signoff.csv` comes from this run. The pending
+list is empty.
 
-**Release 1.1 is not built yet.** Commit `f3b1cb1` adds what release 1.1 needs in its
-hand-off: a hold model beside each timing model (`*_min.lib`, the earliest clock-to-output,
-for `read_liberty -min`) with its comparison and a probe that the comparison fails on a moved
-value (`make abstract_probe`), and `shift` models that time the registers behind the clock
-gates (`flow/shift_gates.tcl`; `make shift_gate_demo` shows on three cells why OpenSTA dropped
-them). The ECO stage also writes the guides of the nets it routes again. A clean clone of
-`f3b1cb1` started the release run `r5` (`make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`,
-then `make handoff`) at 05:58. It repeated run r4's figures to the last digit through the
-detailed route (87,490 cells; 1,048,251 um of global route with setup +3.08 ps and hold +8.00 ps;
-36,936, 4,997, 3,495, 77, 18, 14, 14 and 0 markers, in 4 h 29 min against r4's 3 h 31 min).
-Its ECO stage read r4's routed timing, placed r4's 37 hold buffers and ended with r4's slack
-(setup +15.3 ps at SS, hold +4.8 ps at FF); its route took 449, 19, 8 and 0 markers, as the
-second machine's clone did and r4 did not (`doc/flow.rst`, section Repeatability). At 12:20 it
-was in the final stage, and at 12:33 its views were written and the sign-off command
-started. At 13:23 it had passed 27 checks with none failed and was still running; its verdict,
-the own checks and `make handoff` were still to come, and the run's record is not written.
+**Release 1.0** (commit `022fb22`, run `r3`, record `runs/r3.rst`) is not signed off: r3 ended
+SIGNOFF FAIL (hold at FF on port paths, scan-enable slew, the clock schedule). It is superseded
+by release 1.1. Run `r4` (commit `0fc2313`, record `runs/r4.rst`) ended SIGNOFF PASS on the
+same flow inputs as release 1.1 up to the views. Release 1.1 adds a hold model beside each
+timing model (`*_min.lib`, the earliest clock-to-output, for `read_liberty -min`) with its
+comparison and probe, `shift` models that time the registers behind the clock gates
+(`flow/shift_gates.tcl`), and the ECO stage's guide report.
 
-**Release 1.0** rests on the earlier run `r3` (commit `022fb22`, record `runs/r3.rst`), which
-ended SIGNOFF FAIL (hold at FF on port paths, scan-enable slew, the clock schedule). Its
-hand-off views (`make handoff`) were built from r3's database; those of run r4 were written by
-its `make signoff` (`make views`) and compared with the block by `make abstract_check` only as
-far as the table below says. The RTL froze at commit `29367c5` and has changed twice since, each
-time for a report (`221c5a2` and `fce0e47`, listed in `doc/spec.rst`, section RTL freeze).
+The RTL froze at commit `29367c5` and has changed twice since, each time for a report
+(`221c5a2` and `fce0e47`, listed in `doc/spec.rst`, section RTL freeze). Release 1.2, a
+functional ECO on release 1.1 (the modulation code in the output tag, `eco/README.rst`), is
+listed under Open.
 
 ## Targets and results
 
-The figures come from run `r4` (commit `0fc2313`, ECO stage on). Timing is read one corner a
-session on the routed wires, as sign-off reads it, and rests on the typical-only SRAM views.
+The figures come from release run `r5` (release 1.1, commit `f3b1cb1`). Timing is read one
+corner a session on the routed wires, as sign-off reads it, and rests on the typical-only SRAM
+views.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `clk_core` 888.9 ps | met | +15.3 ps | sign-off slack; `runs/r4.rst` |
+| Setup at SS, `clk_core` 888.9 ps | met | +15.3 ps | sign-off slack; `runs/r5.rst` |
 | Hold at SS, TT and FF, both modes | met | +4.8 ps at FF, +13.6 ps at TT, +22.1 ps at SS, in both modes | sign-off slack |
 | Insertion delay, `clk_core` and `clk_mod` | at most 350 ps | 340.4 ps (`clk_core`) and 201.1 ps (`clk_mod`) at SS | `make clock_schedule` |
 | Skew outside the schedule | at most 80 ps | 65.0 ps at SS, 61.3 ps at FF | `make clock_schedule` |
@@ -71,19 +66,20 @@ session on the routed wires, as sign-off reads it, and rests on the typical-only
 | No unknown control output after reset | none | 0 unknown samples, Icarus four-state | `make own_checks` |
 | Synthesized cells | at most 100,000 (locked); plan about 50,000 | 87,481 (size check passes); by unit in `doc/spec.rst` | sign-off size, `make unit_size` |
 | DRC, LVS | clean | pass (DRC on 107 of 532 windows drawn by the command; LVS traced to the cells' pins, SRAMs as black boxes) | sign-off |
-| Sign-off at both corners in both modes | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; lock, frozen, antenna, rebuilt, levels and record not applicable | `runs/r4.rst` |
+| Sign-off at both corners in both modes | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; lock, frozen, antenna, rebuilt, levels and record not applicable | `runs/r5.rst` |
 
 ## What is closed and what is open
 
 Closed:
 
-- Sign-off: run `r4`, one uninterrupted `make signoff` from a clean clone, ended SIGNOFF PASS in
-  both modes at SS, TT and FF (bench 17 of 17, coverage, mutants, size, structure, crossings,
-  equivalence, the comparison with the RTL, gate-level simulation, placement, macros, grid,
-  routing, DRC, LVS, corners, parasitics, slack, electrical, power, IR, clocks, SDC,
-  constrained, exceptions, faults and goals; lock, frozen, antenna, rebuilt, levels and record
-  are not applicable). The pending list is empty.
-- The project's own checks on run r4's layout: the clock schedule on the global routes and on
+- Sign-off of release 1.1: release run `r5`, one `make signoff` from a clean clone of
+  `f3b1cb1`, ended SIGNOFF PASS in both modes at SS, TT and FF (bench 17 of 17, coverage,
+  mutants, size, structure, crossings, equivalence, the comparison with the RTL, gate-level
+  simulation, placement, macros, grid, routing, DRC, LVS, corners, parasitics, slack,
+  electrical, power, IR, clocks, SDC, constrained, exceptions, faults and goals; lock, frozen,
+  antenna, rebuilt, levels and record are not applicable, lock because the clone lay outside
+  the work area, whose CI run compares it). The pending list is empty.
+- The project's own checks on run r5's layout: the clock schedule on the global routes and on
   the routed wires at SS and FF, the four-state run, the switch check, scan shift, and the
   layout figures (hold buffers, SLVT share, utilization), each in the table above.
 - The specification, interface notes, review table (every finding names its run or test) and
@@ -105,19 +101,29 @@ Closed:
   (`runs/tree_gated.rst`; routed `clk_core` insertion 340.4 ps and skew 65.0 ps at SS against
   r3's 377.4 and 97.6), and the ECO stage on the routed wires (`runs/eco_r3.rst`; in r4 37 hold
   buffers and 2 slew buffers, 0 markers after its route).
-- The hand-off: abstract LEF with the keep-out open on M1 to M4, timing models of the func mode
-  at SS, TT and FF and of the shift mode at SS and FF, the pin order with its check, and the
-  planned and achieved skew schedule (`doc/integration.rst`). On run r4 all five models matched
-  the routed block (worst difference 0.000 ps) and the pins matched the committed order.
+- The hand-off of release 1.1, built by `make handoff` from run r5's final database: abstract
+  LEF with the keep-out open on M1 to M4, timing models of the func mode at SS, TT and FF and
+  of the shift mode at SS and FF, each with its hold model, the pin order with its check, and
+  the planned and achieved skew schedule (`doc/integration.rst`). All five models and their
+  hold models matched the routed block on 988 values each (worst difference 0.000 ps), the
+  probe's moved value failed by 2.000 ps as it should, the pins matched the committed order,
+  and the clock schedule passed at SS and FF. The `shift` models time `scan_in[2:0]` and
+  `scan_out[1:0]` through the clock gates.
 
 Open:
 
-- Margins are thin in three places on run r4's layout: hold +4.8 ps at FF, the `clk_core`
-  insertion 340.4 ps against 350, and `u_cbuf_bank3` 14.6 ps off plan at SS against 15. The
-  tree's correction for routing rests on run r3 alone; run r4 matched its global-route estimate
-  within 11.3 ps (insertion at SS) and 1.3 ps (the worst SRAM offset).
-- Detailed routing took 3 h 31 min and 42.9 GB with 8 threads (r3 2 h 46 min); 45 minutes of it
-  went to passes 4 to 7 on 14 to 18 markers at the carrier-table gates' clock trunks, which
+- Margins are thin in three places on release 1.1's layout (run r5): hold +4.8 ps at FF, the
+  `clk_core` insertion 340.4 ps against 350, and `u_cbuf_bank1` and `u_cbuf_bank3` 14.5 and
+  14.6 ps off plan at SS against 15. What would widen them: a larger hold margin in the ECO
+  stage (5 ps today) for the FF hold, at the cost of more buffers on paths with setup to spare;
+  a shallower `clk_core` tree or lower placement density around the SRAM channels for the
+  insertion; and a tap for the two buffer banks that the tree stage plans from the routed delay
+  rather than from r3's routing shift. The tree's correction for routing rests on run r3, and
+  runs r4 and r5 matched its global-route estimate within 11.3 ps (insertion at SS) and 1.3 ps
+  (the worst SRAM offset).
+- Detailed routing took 4 h 30 min and 41.1 GB with 8 threads in run r5 (r4 3 h 31 min with
+  the same markers after every pass, r3 2 h 46 min). In r4, 45 minutes of it went to passes 4
+  to 7 on 14 to 18 markers at the carrier-table gates' clock trunks, which
   carry the tree's non-default rule. A third of the router's memory is the rails' V1 cuts, and
   without the non-default rule the first pass took 16 min against 36 (`runs/route_memory.rst`).
   Neither change is taken in: the sparser cuts need a full run for their drop, and the sign-off
@@ -125,14 +131,6 @@ Open:
 - The block holds 97,969 placed standard cells (16,311 um2, taps and fill aside) against the
   planned 50,000; the size table by
   unit is in the specification.
-- Release 1.1: the release run `r5` of commit `f3b1cb1` has not finished, so its sign-off,
-  hand-off and `SHA256SUMS` are not recorded. `doc/integration.rst` and the specification's
-  section on achieved offsets still give run r3's figures (SIGNOFF FAIL, the old clock
-  schedule), apart from its section Timing abstract; run r4's are in `runs/r4.rst` and the
-  table above. On run r5's final layout the five models and their hold models, compared beside
-  the sign-off command and not yet by `make handoff`, each matched the block on 988 values
-  within 1 fs, the `shift` models timing the gated registers, and the probe's moved value failed
-  by 2.000 ps.
 - The ECO stage's route gave the same markers in run r5 and in the second machine's clone but
   not in run r4 (`doc/flow.rst`, section Repeatability); the cause of r4's difference is not
   found, and the stage now writes its guides so that two runs can be compared.
@@ -148,7 +146,10 @@ Open:
 Known weaknesses: the SRAM views are typical-only; the switch check binds to the reader's
 ports and counts offsets with 3 to 12 hits each; the E_min table rests on ingest latencies
 measured with the reader idle and is optimistic by up to about 60 cycles of turnaround; the
-hold models keep the late path's slope against load; mutants 99 and 110 survive as before.
+hold models keep the late path's slope against load. The sign-off command's mutant check passes
+its bars with four survivors (3, 22, 99 and 110). Mutants 3, 99 and 110 cannot be seen at a
+port (`runs/mutants_baseline.rst`). Mutant 22 was caught by an earlier bench only through the
+timing of one STATUS read and survives in release 1.1's bench, so it needs a better test.
 
 ## Hand-off
 
@@ -159,8 +160,8 @@ extraction corner, the kit has one RC set), the SDC of both modes, the timing mo
 `*_min.lib`, the pin order (`doc/pin_order.csv`) and the clock schedule reports. `make
 abstract_check` compares each model and hold model with the routed block, `make abstract_probe`
 shows that comparison failing on a value moved by 2 ps, and `make pin_order_check` compares the
-pins with the committed order. The release's views were built
-from run `r3`'s database; `doc/integration.rst` gives the chip team the outline, pins, supplies,
+pins with the committed order. Release 1.1's hand-off was built from run `r5`'s database, and
+its `SHA256SUMS` are in `runs/r5.rst`; `doc/integration.rst` gives the chip team the outline, pins, supplies,
 clocks, scan, constraints and what the hand-off leaves unchecked.
 
 ## Layout of the repository
@@ -192,7 +193,7 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | `make place` | synthesis to detailed placement and timing repair, `build/rmm/5_3_place.odb` |
 | `make global_route`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the later stages; `eco` repairs the last misses on the routed wires, and passes the database on unchanged with `ECO=off` |
 | `make clock_schedule_global_route` | the clock schedule check on the global-route database, with the shift that routing brought in run `r3` added |
-| `make signoff` | everything to GDS, then the sign-off command, the clock schedule checks on the global routes and on the routed wires, and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about 6 h with 8 threads in run `r4` (3 h 31 min of it detailed routing), up to 43 GB in detailed routing and the ECO, so nothing else heavy can run beside it |
+| `make signoff` | everything to GDS, then the sign-off command, the clock schedule checks on the global routes and on the routed wires, and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; about 6 h with 8 threads in run `r4` (3 h 31 min of it detailed routing) and 7 h 40 min in run `r5` (4 h 30 min), up to 43 GB in detailed routing and the ECO, so nothing else heavy can run beside it |
 | `make handoff` | the hand-off views from the final database, their comparison with the block, the pin order check and the clock schedule, collected in `build/rmm/handoff` |
 | `make abstract_probe` | the abstract comparison on a hold model with one value moved by 2 ps; passes only if the comparison fails |
 | `make shift_gate_demo` | OpenSTA on three cells: the register behind a clock gate whose SE is held at 1 has no clock, and is timed once the views' treatment frees the gate (in `make ci`) |
