@@ -6,22 +6,22 @@ notes give the chip team what it needs to place, connect and time the block. The
 the ports is in the interface specification, and the design and its margins are in the
 specification.
 
-Every figure here comes from run ``r3``, a clean checkout of commit ``022fb22`` built to GDS
-by ``make signoff``, and from the hand-off views written from its final database, except in
-the section Timing abstract, whose models and comparisons are those of release run ``r5``
-(commit ``f3b1cb1``, not yet through ``make handoff``).
-The block is not signed off. The sign-off command ended run ``r3`` with SIGNOFF FAIL: 25 checks
-passed, slack and electrical were open (hold at FF misses by 10.6 ps on 57 endpoints in both
-modes, all from input ports, the worst from ``scan_in[2]``, and 14 scan-enable pins are over the
-slew limit at SS), and the faults check failed because one planted fault rests on the
-project's clock-schedule check, which fails on the clean layout (below). The README lists
-every open item.
+Release 1.1 is commit ``f3b1cb1``. Every measured figure here comes from its release run
+``r5``, in which a clean clone of that commit ran ``make signoff`` and then ``make handoff`` in
+one build folder, and from the hand-off views written from that run's final database.
+
+The block is signed off. The sign-off command ended run ``r5`` with SIGNOFF PASS in both modes
+at SS, TT and FF. In all, 28 checks passed, and lock, frozen, antenna, rebuilt, levels and
+record were not applicable. The worst slack is +15.3 ps for setup at SS and +4.8 ps for hold at
+FF. The project's own checks and every check of the hand-off passed too. What the run leaves
+unchecked is listed at the end of these notes.
 
 Outline and keep-out
 --------------------
 
 The outline is an exact 3:2 rectangle, long side east-west, set as ``die_width`` and
-``die_height`` in ``flow/settings.tcl``. The origin is at the lower-left corner.
+``die_height`` in ``flow/settings.tcl``. The origin is at the lower-left corner. The positions
+below are those that the floorplan stage of run ``r5`` reported and that its final DEF holds.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,8 @@ order from the edge's start. West and east pins are counted from the south end o
 north and south pins from the west end. ``make pin_order`` writes that file and the tables
 below from the final database (``scripts/pin_order.tcl``). Neither is edited by hand.
 ``make pin_order_check``, part of ``make handoff``, writes both again and fails where the
-layout's pins differ from the committed files. Both files now come from run ``r3``.
+layout's pins differ from the committed files. In run ``r5`` the hand-off found the layout's
+pins equal to both committed files, so the file and the tables below describe release 1.1.
 
 The pin placer ordered the pins to shorten the wires, so bus bits are interleaved. A bus is shown
 as one line only where its bits stand in a run of consecutive orders.
@@ -143,7 +144,7 @@ Supplies and IR drop
 
 The supply pins are the block's M8 and M9 straps, 1.6 um wide at 21.6 um pitch for each net,
 with VDD and VSS 10.8 um apart. The M8 straps run the width of the core (x 2.16 to 270.81) and
-the M9 straps its height.
+the M9 straps its height. The table is read from the LEF of run ``r5``.
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +162,14 @@ the M9 straps its height.
      - 13
      - y 6.36 to 7.96 on M8, x 6.36 to 7.96 on M9
 
-The block is analysed for a static IR drop of 3% per rail, measured from its own M8 and M9 pins.
-The drop of the top's grid down to those pins adds to it, so the chip's limit must be shared out
-between the top and the block. In the sign-off of run ``r3`` the analysis took the block's power
-as 82.6 mW and found a worst drop of 7.78 mV (1.11%) on VDD and 8.03 mV (1.15%) on VSS.
+The block is analysed for a static IR drop of 3% per rail, measured from its own pins. The drop
+of the top's grid down to those pins adds to it, so the chip's limit must be shared out between
+the top and the block. In the sign-off of run ``r5`` the analysis took the block's power as
+82.4 mW (``test=workload`` at TT), held the supplies ideal at the 12 VDD and 13 VSS pin shapes
+on M9, and found a worst drop of 7.72 mV (1.10%) on VDD and 8.05 mV (1.15%) on VSS, both at the
+clock buffer ``clkbuf_6_1__f_clk_core_regs`` near x 52, y 21 um. The SRAMs' power is only what
+their Liberty and the sign-off configuration state, and the activity comes from a simulation
+without cell delays, so the power and the drop are estimates.
 
 Clocks and resets
 -----------------
@@ -196,8 +201,9 @@ arrival of each clock at the port registers.
 Insertion delay as the timing abstract carries it, from the clock pin with no slew and no
 derate, is below. Tree is the earliest and latest rising arrival at any register or SRAM of the
 clock (the abstract's clock-tree arcs). Port registers is the range at the registers behind the
-``s_axis``, ``m_axis`` and ``ahb`` ports. Both come from ``make abstract_check`` on run ``r3``
-(reports ``abstract_func_CORNER.txt``).
+``s_axis``, ``m_axis`` and ``ahb`` ports. Both come from the abstract comparison that
+``make handoff`` ran on run ``r5`` (reports ``abstract_func_CORNER.txt``). The ``shift`` models
+carry the same clock-tree arcs at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -211,63 +217,63 @@ clock (the abstract's clock-tree arcs). Port registers is the range at the regis
      - Limit (ps)
    * - ``clk_core``
      - SS
-     - 205.9
-     - 354.8
-     - 257.6 to 286.3
+     - 210.0
+     - 315.3
+     - 258.1 to 286.2
      - 350
    * - ``clk_core``
      - TT
-     - 168.0
-     - 296.9
-     - 210.5 to 235.0
+     - 166.7
+     - 264.5
+     - 210.9 to 234.1
      - 350
    * - ``clk_core``
      - FF
-     - 145.1
-     - 269.1
-     - 186.9 to 209.7
+     - 143.8
+     - 240.1
+     - 187.2 to 208.2
      - 350
    * - ``clk_mod``
      - SS
-     - 101.7
-     - 151.5
-     - 101.9 to 151.5
+     - 97.2
+     - 146.2
+     - 97.3 to 146.2
      - 350
    * - ``clk_mod``
      - TT
-     - 87.4
-     - 129.6
-     - 87.6 to 129.6
+     - 83.3
+     - 124.7
+     - 83.4 to 124.7
      - 350
    * - ``clk_mod``
      - FF
-     - 80.6
-     - 118.9
-     - 80.8 to 118.9
+     - 76.6
+     - 114.1
+     - 76.8 to 114.1
      - 350
    * - ``hclk``
      - SS
-     - 58.1
-     - 71.4
-     - 58.2 to 71.4
+     - 57.9
+     - 70.5
+     - 58.4 to 70.5
      - none
    * - ``hclk``
      - TT
-     - 45.9
-     - 57.3
-     - 46.2 to 57.3
+     - 45.7
+     - 56.7
+     - 46.3 to 56.7
      - none
    * - ``hclk``
      - FF
-     - 39.6
-     - 50.3
-     - 40.1 to 50.3
+     - 39.4
+     - 49.7
+     - 40.1 to 49.7
      - none
 
-The latest ``clk_core`` arc at SS is 354.8 ps, above the 350 ps limit. The limit itself is
+The latest ``clk_core`` arc at SS is 315.3 ps, below the 350 ps limit. The limit itself is
 judged by the clock schedule check (below), which reads the sign-off SDC, with its 5% derate
 and a ``BUFx2`` driving the clock pin, and takes each pin midway between its early and late
-arrival.
+arrival. That check reads 340.4 ps.
 
 Resets:
 
@@ -292,9 +298,11 @@ its SPEF under the sign-off SDC, one corner a session, and writes
 within 15 ps of its corner's plan, and skew outside the schedule must stay within 80 ps. A
 group's achieved offset is the mean of its SRAMs.
 
-The figures below are from run ``r3``, measured by the hand-off on its final database. Every
-SRAM is within 15 ps of plan at SS. At FF ``u_grid_bank3`` is 16.2 ps early, and skew outside
-the schedule misses at both corners.
+The figures below are from run ``r5``'s final layout. ``make signoff`` measured them, and
+``make handoff`` measured them again with the same result. Every SRAM is within 15 ps of plan at
+both corners, and insertion delay and skew outside the schedule are within their limits. The
+closest to a limit are ``u_cbuf_bank3`` and ``u_cbuf_bank1`` at SS, 14.6 and 14.5 ps later than
+plan.
 
 .. list-table::
    :header-rows: 1
@@ -309,88 +317,88 @@ the schedule misses at both corners.
      - Difference FF
    * - ``u_cbuf_bank0``
      - -50
-     - -54.6
-     - -4.6
+     - -47.4
+     - 2.6
      - -33
-     - -44.5
-     - -11.5
+     - -39.1
+     - -6.1
    * - ``u_cbuf_bank1``
      - -50
-     - -43.9
-     - 6.1
+     - -35.5
+     - 14.5
      - -33
-     - -44.9
-     - -11.9
+     - -38.7
+     - -5.7
    * - ``u_cbuf_bank2``
      - -50
-     - -54.5
-     - -4.5
+     - -47.2
+     - 2.8
+     - -33
+     - -39.0
+     - -6.0
+   * - ``u_cbuf_bank3``
+     - -50
+     - -35.4
+     - 14.6
+     - -33
+     - -38.6
+     - -5.6
+   * - ``u_context_ram``
+     - -50
+     - -48.7
+     - 1.3
+     - -33
+     - -41.4
+     - -8.4
+   * - ``u_grid_bank0``
+     - -50
+     - -50.8
+     - -0.8
+     - -33
+     - -44.6
+     - -11.6
+   * - ``u_grid_bank1``
+     - -50
+     - -50.7
+     - -0.7
      - -33
      - -44.4
      - -11.4
-   * - ``u_cbuf_bank3``
+   * - ``u_grid_bank2``
      - -50
-     - -43.8
-     - 6.2
+     - -39.7
+     - 10.3
      - -33
-     - -44.8
-     - -11.8
-   * - ``u_context_ram``
+     - -41.7
+     - -8.7
+   * - ``u_grid_bank3``
      - -50
-     - -62.4
-     - -12.4
+     - -39.2
+     - 10.8
      - -33
-     - -44.8
-     - -11.8
-   * - ``u_grid_bank0``
+     - -41.2
+     - -8.2
+   * - Group context
+     - -50
+     - -48.7
+     - 1.3
+     - -33
+     - -41.4
+     - -8.4
+   * - Group grid
+     - -50
+     - -45.1
+     - 4.9
+     - -33
+     - -43.0
+     - -10.0
+   * - Group buffer
      - -50
      - -41.4
      - 8.6
      - -33
-     - -42.7
-     - -9.7
-   * - ``u_grid_bank1``
-     - -50
-     - -55.1
-     - -5.1
-     - -33
-     - -47.2
-     - -14.2
-   * - ``u_grid_bank2``
-     - -50
-     - -41.6
-     - 8.4
-     - -33
-     - -43.1
-     - -10.1
-   * - ``u_grid_bank3``
-     - -50
-     - -57.6
-     - -7.6
-     - -33
-     - -49.2
-     - -16.2 (miss)
-   * - Group context
-     - -50
-     - -62.4
-     - -12.4
-     - -33
-     - -44.8
-     - -11.8
-   * - Group grid
-     - -50
-     - -48.9
-     - 1.1
-     - -33
-     - -45.5
-     - -12.5
-   * - Group buffer
-     - -50
-     - -49.2
-     - 0.8
-     - -33
-     - -44.7
-     - -11.7
+     - -38.9
+     - -5.9
 
 All figures are in ps, negative meaning early. Each clock's insertion delay (latest register or
 SRAM) and skew outside the schedule under the same SDC:
@@ -405,25 +413,25 @@ SRAM) and skew outside the schedule under the same SDC:
      - Skew FF
      - Limits
    * - ``clk_core``
-     - 377.4 (miss)
-     - 97.6 (miss)
-     - 274.6
-     - 86.0 (miss)
+     - 340.4
+     - 65.0
+     - 247.0
+     - 61.3
      - 350 and 80
    * - ``clk_mod``
-     - 209.0
-     - 43.7
-     - 137.3
-     - 33.6
+     - 201.1
+     - 43.2
+     - 131.5
+     - 33.0
      - 350 and 80
    * - ``hclk``
-     - 92.9
-     - 9.2
-     - 59.2
-     - 8.2
+     - 91.0
+     - 8.4
+     - 58.3
+     - 7.8
      - 80 (skew)
 
-The mean register arrival of ``clk_core`` is 304.1 ps at SS and 209.3 ps at FF, against which
+The mean register arrival of ``clk_core`` is 297.9 ps at SS and 204.1 ps at FF, against which
 the offsets are taken.
 
 Scan
@@ -453,8 +461,12 @@ synchronizers are not on a chain.
      - 257
 
 The chains hold 22,831 flops, and the longest takes 3,752 shift cycles, 37.5 us. The lengths
-are those that the stitch stage of run ``r3`` reported. The project's scan shift check runs after sign-off and had
-not reported on run ``r3``.
+are those that the stitch stage of run ``r5`` reported. Chains 0, 6 and 7 have an odd length,
+so a pattern leaves them inverted, and chains 1 to 5 pass it true.
+
+The project's scan shift check passed on run ``r5``'s final layout. It shifted a 64-bit pattern
+through all 8 chains of the netlist written from the layout, in 3,824 shift cycles, and saw
+each scan output after exactly its chain's length.
 
 Constraints
 -----------
@@ -668,18 +680,19 @@ output's late clock-to-output (model) and early clock-to-output (hold model) at 
 load and the clock-tree arcs, within 1 ps, checks that the hold model's other arcs equal the
 model's, and fails on a port or arc that either side lacks. ``make abstract_probe`` moves one
 clock-to-output table of ``rmm_FF_min.lib`` by 2 ps and passes only if the comparison then
-fails on that arc. On release run ``r5``'s final layout the five models
-and their hold models were compared by the same script in sessions of their own, beside the
-sign-off command and before ``make handoff`` ran: each pair matched the block on 988 values with
-a largest difference under 1 fs, the ``shift`` models as many as the ``func`` ones, and the
-latest ``clk_core`` tree arc of the ``shift`` model at FF is the ``func`` one's, 240.1 ps. The
-probe's copy of ``rmm_FF_min.lib``, with ``ahb_readyout``'s rising clock-to-output moved by
-2 ps, failed on that arc (110.900 ps against the block's 108.900). (On run ``r3`` the five
-models of that time, without hold models and with the gated registers missing in ``shift``,
-had passed with 814 and 798 values.) Fourteen inputs and six outputs have no timing on either
-side: the unread inputs (``ahb_addr[1:0]``, ``ahb_burst``, ``ahb_prot``, ``ahb_trans[0]``,
-``s_axis_tuser[47:46]``), ``test_mode`` and ``scan_en``, which case analysis holds in both
-modes, and the constant outputs ``m_axis_tdata[47:42]``.
+fails on that arc.
+
+``make handoff`` ran both on release run ``r5``'s final layout. Each of the five models matched
+the block, together with its hold model, on 988 values, with a worst difference of 0.000 ps.
+The ``shift`` models compare as many values as the ``func`` ones, and the latest ``clk_core``
+tree arc of the ``shift`` model at FF is the ``func`` one's, 240.1 ps. The probe's copy of
+``rmm_FF_min.lib``, with ``ahb_readyout``'s rising clock-to-output moved by 2 ps, failed on that
+arc (110.900 ps against the block's 108.900 ps), as it should.
+
+Fourteen inputs and six outputs have no timing on either side: the unread inputs
+(``ahb_addr[1:0]``, ``ahb_burst``, ``ahb_prot``, ``ahb_trans[0]``, ``s_axis_tuser[47:46]``),
+``test_mode`` and ``scan_en``, which case analysis holds in both modes, and the constant
+outputs ``m_axis_tdata[47:42]``.
 
 For the chip's own sign-off, the block can also be timed flat: read ``rmm.v``, link the top and
 read ``rmm.spef`` with ``-path`` set to the instance.
@@ -688,16 +701,19 @@ Routing over the block
 ----------------------
 
 The block's signals use M1 to M7 and its supply straps M8 and M9. The abstract LEF is written
-with ``write_abstract_lef -bloat_occupied_layers``, which obstructs every layer over the whole
+with ``write_abstract_lef -bloat_occupied_layers``, which obstructs every layer over the
 outline, and ``flow/views.tcl`` then opens the implant layers and M1 to M4 over the keep-out,
 one site inside its edge, where the layout has no cell and no wire. The top can place the
 process monitor and thermal sensor there and wire them on M1 to M4 inside the keep-out. M5 to
-M9 stay obstructed over the whole outline, the keep-out included, since the block's own
-signals cross the keep-out on M5 to M7 and its straps run on M5 to M9. The 9.2 um gaps
-between the M8 and M9 straps are free in the layout, but the LEF does not offer them.
+M9 stay obstructed over the outline, the keep-out included. In run ``r5`` the block's own
+signals cross the keep-out on M5 and M6, and its straps on M5 to M9. The 9.2 um gaps between
+the M8 and M9 straps are free in the layout, but the LEF does not offer them.
 
-In the LEF of run ``r3`` the opening spans x 168.804 to 193.698 um and y 78.624 to 103.356 um,
-which matches the layout's own routing blockages on M1 to M4.
+In the LEF of run ``r5`` the opening spans x 168.804 to 193.698 um and y 78.624 to 103.356 um,
+which matches the routing blockages on M1 to M4 in the final DEF. The block's own signal wires
+reach down to y 0.204 um, into the margin below the core, and the obstructions of every layer
+start at y 0.187 um. A strip 0.187 um high along the south edge is therefore left open in the
+LEF.
 
 How the sensor's wires leave the keep-out is open. They need a channel through M5 and above
 that the block would reserve over the keep-out, or the sensor would be instantiated inside the
@@ -743,24 +759,31 @@ hand-off stops at the first that fails. Its reports stay in ``BUILD/reports``. T
 was built elsewhere without make rebuilding its flow, mark its final files old, for example
 ``make handoff BUILD=... -o BUILD/8_final.odb -o BUILD/8_final.gds``.
 
-On a copy of run ``r3``'s final database, ``make views`` and then ``make handoff``, both with
-``NUM_THREADS=3``, took 6 min 49 s and 13 min 42 s. The LEF, the five models, the five
-comparisons and the pin order check passed, the last after ``make pin_order`` had written both
-pin order files from run ``r3``. The clock schedule failed at both corners as above, so the
-hand-off stopped there and wrote no ``SHA256SUMS`` and no ``reports/`` in ``BUILD/handoff``.
+Release 1.1's hand-off is that of run ``r5``. ``make handoff`` ran with ``NUM_THREADS=8`` in
+the run's own build folder after ``make signoff`` had exited 0, so it found the views current
+and rebuilt none. The five comparisons passed, the probe failed on its moved value as it should,
+the layout's pins matched both pin order files, and the clock schedule passed at SS and FF. The
+hand-off then wrote ``reports/`` and ``SHA256SUMS`` in ``BUILD/handoff``, and make exited 0.
+Besides the routed clock schedule, ``reports/`` holds the same check's estimate on the global
+routes. The checksums are listed in the run record ``r5``, section Hand-off.
 
 What the hand-off leaves unchecked
 ----------------------------------
 
-* The block is not signed off (SIGNOFF FAIL in run ``r3``). The clock schedule misses
-  (``clk_core`` insertion delay at SS, skew outside the schedule at SS and FF, ``u_grid_bank3``
-  at FF), hold at FF misses on input ports, and 14 scan-enable pins are over the slew limit.
-* The scan shift check of run ``r3`` passed through all 8 chains (22,831 flops).
-* The ``shift`` models time the registers behind the clock gates only because the views move
-  the test enable's constant off the gates (above); the sign-off command times them on its own.
 * The SRAMs have typical views only, read at every corner with a 10% derate in the block's
   SDC. Every SRAM path is an estimate. No SRAM path reaches a port, so the models carry them
   only through the SRAM clock pins' insertion delay.
+* The margins are thin: hold +4.8 ps at FF, ``clk_core`` insertion delay 340.4 ps against
+  350 ps at SS, and the offsets of ``u_cbuf_bank1`` and ``u_cbuf_bank3`` 0.5 and 0.4 ps inside
+  their 15 ps at SS.
+* The sign-off timing has no crosstalk analysis.
+* The sign-off command ran the kit's DRC deck on 107 of the die's 532 windows, and does not
+  judge 63,295 markers in 18 rules that stock blocks break too. ASAP7 has no LVS deck, so LVS
+  traced the GDS's metal and vias to the cells' pins and extracted no device. Both take the
+  SRAMs as black boxes with their LEF pins.
+* Power and IR drop are estimates (section Supplies and IR drop).
+* The ``shift`` models time the registers behind the clock gates only because the views move
+  the test enable's constant off the gates (above). The sign-off command times them on its own.
 * The hold models move each clock-to-output table by one gap at the block's own load, so the
   table's slope against load is the late path's (above).
 * No top-level grid, routing or placement against this LEF was built, and how the sensor's

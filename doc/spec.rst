@@ -1101,7 +1101,7 @@ the schedule (``make clock_schedule``, part of ``make signoff``).
 Achieved offsets
 ~~~~~~~~~~~~~~~~
 
-On the final layout of run ``r3`` with its SPEF, ``make clock_schedule`` reads, in ps:
+On the final layout of release run ``r5`` with its SPEF, ``make clock_schedule`` reads, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1115,43 +1115,48 @@ On the final layout of run ``r3`` with its SPEF, ``make clock_schedule`` reads, 
      - Within 15 ps
    * - ``u_cbuf_bank0`` and ``2``
      - -50
-     - -54.6, -54.5
+     - -47.4, -47.2
      - -33
-     - -44.5, -44.4
+     - -39.1, -39.0
      - yes
    * - ``u_cbuf_bank1`` and ``3``
      - -50
-     - -43.9, -43.8
+     - -35.5, -35.4
      - -33
-     - -44.9, -44.8
-     - yes
+     - -38.7, -38.6
+     - yes, 14.5 and 14.6 ps late at SS
    * - ``u_context_ram``
      - -50
-     - -62.4
+     - -48.7
      - -33
-     - -44.8
+     - -41.4
      - yes
    * - ``u_grid_bank0`` and ``1``
      - -50
-     - -41.4, -55.1
+     - -50.8, -50.7
      - -33
-     - -42.7, -47.2
+     - -44.6, -44.4
      - yes
    * - ``u_grid_bank2`` and ``3``
      - -50
-     - -41.6, -57.6
+     - -39.7, -39.2
      - -33
-     - -43.1, -49.2
-     - no, ``u_grid_bank3`` 16.2 ps early at FF
+     - -41.7, -41.2
+     - yes
 
-The same check reads the latest ``clk_core`` register at 377.4 ps at SS, over the 350 ps limit
-(``clk_mod`` 209.0 ps), and skew outside the schedule at 97.6 ps at SS and 86.0 ps at FF, both
-over 80. The latest registers are the 398 behind a few clock gates of the carrier table, whose
-leaf buffers read up to 74 ps on the routed wires, where the tree stage's estimate had every
-register within 332 ps. In run ``full_w16`` the same check read 335 ps, 79.8 ps at SS and
-80.5 ps at FF, with the second grid pair 17 ps early at FF
-(``runs/full_w16.rst``). In run ``route_w16`` five offsets missed, the context SRAM by 16.2 ps
-at SS.
+The same check reads the latest ``clk_core`` register at 340.4 ps at SS, under the 350 ps limit
+(``clk_mod`` 201.1 ps), and skew outside the schedule at 65.0 ps at SS and 61.3 ps at FF, both
+under 80. The margins left at SS are thin, 9.6 ps on insertion delay and 0.4 ps on the offset
+of ``u_cbuf_bank3``. ``make handoff`` ran the check again on the same layout and read the same
+figures.
+
+Earlier runs missed here. In run ``route_w16`` five offsets missed, the context SRAM by 16.2 ps
+at SS. In run ``full_w16`` the same check read 335 ps of insertion delay at SS and 79.8 ps (SS)
+and 80.5 ps (FF) of skew, with the second grid pair 17 ps early at FF (run record
+``full_w16``). In run ``r3`` the registers behind a few clock gates of the carrier table arrived
+late on the routed wires, past the insertion and skew limits. The tree stage now gives late
+leaves along an SRAM channel a buffer of their own and takes out the delay buffers above the
+gates (run record ``tree_gated``). In run ``r5`` it added 6 such buffers and took out 5.
 
 Scan
 ----
@@ -1308,11 +1313,14 @@ review or a failing test, and is recorded with it. Two have been made:
      - ``test=workload`` read 0.9975 against the throughput goal of 1.0 (run record
        ``throughput_attempts``).
 
-The RTL that run ``r3`` built, at commit ``022fb22``, has the tree hash
-``aedb5609c824dbf4ddcfa893cd7b7b63d52f9fc8`` (``git rev-parse 022fb22:rtl``).
+The RTL that release run ``r5`` built, at commit ``f3b1cb1``, has the tree hash
+``aedb5609c824dbf4ddcfa893cd7b7b63d52f9fc8`` (``git rev-parse f3b1cb1:rtl``), which is the tree
+of commit ``221c5a2``. The sign-off command's RTL check passed on that run's netlist, with 159 of
+its 72,321 compare points resting on 20,000 random cycles rather than on a proof.
 
 The outline fixed at RTL freeze is a 3:2 die of 272.970 x 181.980 um (49,675 um2) around a core
-of 268.650 x 177.660 um (47,729 um2), derived under Core size.
+of 268.650 x 177.660 um (47,728 um2), derived under Core size. The floorplan stage and the
+sign-off figures of run ``r5`` read the same outline and areas.
 
 Status of the figures
 ---------------------
