@@ -5,6 +5,9 @@ ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_START := $(BUILD)/8_final.odb
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+# A sub-make on the ECO's folder takes its final files as they are: the flow's own rules for them
+# would make them again from the stages before.
+ECO_OLD := -o $(ECO_BUILD)/8_final.odb -o $(ECO_BUILD)/8_final.def -o $(ECO_BUILD)/8_final.spef -o $(ECO_BUILD)/8_final.gds
 ECO_MACRO_LIBS := $(foreach name,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 
 .PHONY: eco_src eco_bench eco_mutants eco_layout eco_views eco_signoff eco_own_checks eco_handoff eco_release
@@ -49,7 +52,7 @@ $(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/8_final.def flow/stream_gds.py
 eco_layout: $(ECO_BUILD)/8_final.gds
 
 eco_views: $(ECO_BUILD)/8_final.gds
-	$(MAKE) views BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR)
+	$(MAKE) views BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR) $(ECO_OLD)
 
 # SIGN-OFF AND OWN CHECKS
 eco_signoff: $(ECO_BUILD)/8_final.gds
@@ -59,7 +62,7 @@ eco_signoff: $(ECO_BUILD)/8_final.gds
 # and cases carry the change.
 eco_own_checks: $(ECO_BUILD)/8_final.gds
 	status=0; \
-	  $(MAKE) --no-print-directory clock_schedule BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR) || status=1; \
+	  $(MAKE) --no-print-directory clock_schedule BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR) $(ECO_OLD) || status=1; \
 	  $(PYTHON) scripts/xcheck.py --design $(ECO_SRC)/design.json || status=1; \
 	  (cd $(ECO_SRC) && $(PYTHON) tb/switch_check.py --design design.local.json) || status=1; \
 	  $(MAKE) --no-print-directory scan_shift ODB=$(ECO_BUILD)/8_final.odb || status=1; \
@@ -68,12 +71,12 @@ eco_own_checks: $(ECO_BUILD)/8_final.gds
 	  exit $$status
 
 eco_handoff: eco_views
-	$(MAKE) handoff BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR) -o $(ECO_BUILD)/8_final.odb -o $(ECO_BUILD)/8_final.gds
+	$(MAKE) handoff BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR) $(ECO_OLD)
 
-# The whole ECO from release 1.1's final database: bench, layout, sign-off, own checks, views.
+# The whole ECO from release 1.1's final database: layout, the ECO's own mutants, sign-off (whose
+# bench, coverage and mutants cover eco_bench), own checks and views.
 eco_release: $(ECO_BUILD)/8_final.gds
 	status=0; \
-	  $(MAKE) --no-print-directory eco_bench || status=1; \
 	  $(MAKE) --no-print-directory eco_mutants || status=1; \
 	  $(MAKE) --no-print-directory eco_signoff || status=1; \
 	  $(MAKE) --no-print-directory eco_own_checks || status=1; \

@@ -42,15 +42,17 @@ proc cell_states {} {
 }
 
 # FILL
-# Fillers come out before the new cells go in and are placed again at the end.
-set fillers 0
+# Fillers come out before the new cells go in and are placed again at the end. The filler
+# placement names each filler by its row and site, so a filler that comes back where it stood
+# keeps its name.
+set fillers {}
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {
+    dict set fillers [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     odb::dbInst_destroy $inst
-    incr fillers
   }
 }
-puts "ECO: $fillers fillers taken out"
+puts "ECO: [dict size $fillers] fillers taken out"
 set before [cell_states]
 
 if {$stop eq ""} {
@@ -620,6 +622,7 @@ set markers [regexp -all -line {^violation type:} [read [open $drc_report]]]
 if {$markers} {
   error "the ECO route ended with $markers markers, see $drc_report"
 }
+write_db $out_dir/eco_routed.odb
 
 # FILL
 set fill_masters $fill_cells
@@ -636,13 +639,19 @@ global_connect
 check_supplies
 
 set added 0
+set kept 0
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    if {[dict exists $fillers $name] && [dict get $fillers $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr kept
+    }
+  } elseif {![dict exists $before $name]} {
     incr added
   }
 }
 puts "ECO: $added cells added to the released layout, none of its cells moved"
-
+puts "ECO: $kept of [dict size $fillers] fillers back under their own names and places"
 write_db $out_dir/8_final.odb
 write_def $out_dir/8_final.def
 write_verilog $out_dir/8_final.v

@@ -6,7 +6,21 @@ synth = "build/eco/1_synth.v"
 odb = "build/eco/8_final.odb"
 gds = "build/eco/8_final.gds"
 
-# [frozen] against release 1.1's final database is added with the ECO stage
+# RELEASE 1.1 KEPT
+# The ECO's start is release 1.1's final database, copied beside the result by the ECO stage.
+# The 42 new registers are clock sinks that the tree lacked.
+[frozen]
+start = "build/eco/start.odb"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = [
+  "u_readout.level_tag[10]*", "u_readout.level_tag[11]*",
+  "u_readout.amplitude_tag[10]*", "u_readout.amplitude_tag[11]*",
+  "u_readout.spare_word[42]*", "u_readout.spare_word[43]*",
+  "fifo_wr_data[42]*", "fifo_wr_data[43]*",
+  "u_fifo.entries[*][42]*", "u_fifo.entries[*][43]*",
+  "m_axis_tdata[42]*", "m_axis_tdata[43]*",
+]
+reason = "the registers of tag bits 11 and 10 on their way from the readout through the output stage and the FIFO to the port are new, 42 in all, and each joins an existing clock leaf as a new sink"
 
 # MODES
 [[mode]]
