@@ -59,10 +59,41 @@ No tool computes a functional patch, so the change is carried by script:
    its neighbours, and all are legalized with every existing cell locked. A new register joins
    the clock leaf net of the nearest register sink that its clock reaches through buffers alone,
    and the scan chain of its domain right after the nearest scan flop on such a leaf. New
-   endpoints within 15 ps of a hold miss get buffers. Only the nets of new cells lose their
-   wires and are routed again; the route must end with no marker. Fill, DEF, netlist, SDC and
-   SPEF follow.
+   endpoints within 15 ps of a hold miss get buffers. The nets of new cells lose their wires
+   and are routed again, with the nets whose M1 and M2 wires crowd a new cell, and the route
+   must end with no marker (``eco_routed.odb`` is kept). The fill is placed again, which gives
+   every filler that comes back to its place its old name, and DEF, netlist, SDC and SPEF
+   follow.
 4. GDS, the views, ``signoff/rmm_eco.toml`` with a [frozen] table against release 1.1's final
-   database, and the project's own checks on the new layout.
+   database (ports, placement, clock tree, pins, pin order and outline kept, the 42 new
+   registers named as new clock sinks), and the project's own checks on the new layout.
 
-``make eco_release`` (``eco/eco.mk``) runs the whole of it after ``make signoff``.
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco_release``
+     - After ``make signoff``: the whole ECO from release 1.1's final database, that is the
+       layout, ``eco_mutants``, ``eco_signoff``, ``eco_own_checks`` and ``eco_handoff``
+   * - ``make eco_layout``
+     - patched copy, synthesis, plan and the layout script, then GDS (``build/eco``)
+   * - ``make eco_bench``
+     - lock, design, bench, coverage and mutants of the patched copy (the sign-off run of
+       ``eco_signoff`` holds them too)
+   * - ``make eco_mutants``
+     - ``eco/mutant_check.sh``
+   * - ``make eco_signoff``
+     - the sign-off command on ``signoff/rmm_eco.toml`` (``build/signoff/rmm_eco``)
+   * - ``make eco_own_checks``
+     - clock schedule at SS and FF, four-state run and switch check on the patched copy, scan
+       shift and layout figures on the ECO's database
+   * - ``make eco_handoff``
+     - views, abstract comparison and probe, pin order and clock schedule, collected in
+       ``build/eco/handoff``
+
+``flow/``, ``rtl/`` and the rest of the frozen tree are not read differently, so ``make
+signoff`` still builds release 1.1.

@@ -388,6 +388,56 @@ foreach register $new_registers {
 close $chain_report
 puts "ECO: [llength $new_registers] registers joined to their domains' chains, see $out_dir/reports/eco_scan.txt"
 
+# LOADS
+# The plan copies synthesized gates, not the buffer trees that the flow grew on them, so the
+# cones add their loads straight onto existing nets and leave new nets unbuffered. In the first
+# ECO run that put 131 pins over the slew limit at SS: scan-enable nets with 12 and 15 new
+# loads, the readout's flow enable with 14 and a new FIFO input register with 17. The new
+# loads of an existing net that gains 4 or more, and all loads of a new net with more than 8,
+# therefore go behind buffers of 8 loads at most, taken in order along the rows. The new
+# registers' paths had 245 ps of setup slack or more in that run, far above what a buffer costs.
+set eco_load_cell BUFx2_ASAP7_75t_R
+set load_groups {}
+dict for {name inst} $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+    lassign [pin_point $iterm] x y
+    dict lappend load_groups [$net getName] [list $y $x $name/[[$iterm getMTerm] getName]]
+  }
+}
+set load_buffers 0
+dict for {net_name loads} $load_groups {
+  set net [$block findNet $net_name]
+  set new_net [string match eco_tag_net_* $net_name]
+  set all_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr all_loads }
+  }
+  if {$new_net ? $all_loads <= 8 : [llength $loads] < 4} continue
+  if {$new_net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_point $iterm] x y
+      lappend loads [list $y $x [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set pins {}
+    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+      lappend pins [get_pins [lindex $load 2]]
+    }
+    incr load_buffers
+    insert_buffer -load_pins $pins -buffer_cell $eco_load_cell -buffer_name eco_tag_load_$load_buffers \
+      -net_name eco_tag_load_net_$load_buffers
+  }
+  puts "ECO: [llength $loads] loads of $net_name ($all_loads in all) behind $groups buffers"
+}
+
 global_connect
 check_supplies
 
@@ -428,7 +478,7 @@ foreach inst [$block getInsts] {
     dict set new_insts [$inst getName] $inst
   }
 }
-if {$hold_buffers} {
+if {$hold_buffers || $load_buffers} {
   foreach inst [$block getInsts] {
     if {![dict exists $new_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
