@@ -1236,7 +1236,11 @@ RTL's author.
    * - ``qpsk_grid``
      - qpsk_grid
      - Four QPSK carriers whose blocks are larger than their segments, run to completion,
-       with the east port held for about 4,000 ``clk_mod`` cycles until the west port stops
+       with the east port held for about 4,000 ``clk_mod`` cycles until the west port stops.
+       Then two 256QAM blocks (carriers 62 and 63) are each stalled on a full 16-word segment
+       in a partly filled grid word, while a block of every other carrier passes through the
+       other slot, and STATUS of each such carrier must read idle (covers ``drained_first`` and
+       ``drained_second``)
    * - ``host``
      - host
      - An update of a busy carrier (refused, new ``c_init`` from its next first block) and of

@@ -185,9 +185,16 @@ def qpsk_grid():
     for carrier in range(4):
         case.configure(carrier, config(0x4000 + carrier, QPSK, 2896, 256 * carrier, lengths[carrier],
                                        symbol=1200, spacing=6 * (carrier % 2), rs_offset=carrier))
+    case.configure(62, config(0x403E, QAM256, 2048, 832, 16))
+    case.configure(63, config(0x403F, QAM256, 2048, 848, 16))
     for carrier in range(4):
         case.block(carrier, 6144, 8 * carrier + 3, 18600, carrier)
     case.block(0, 6144, 0, 18560, 3)
+
+    # Blocks of 96 and 320 words against 16-word segments, which the bench sends one at a
+    # time after the others have drained
+    case.block(62, 1024, 5, 6144, 0)
+    case.block(63, 1024, 9, 20480, 2)
     return case
 
 

@@ -60,3 +60,19 @@ be shown at a port:
   merge reads, and the word written is the same.
 * 110: the scrambler's held ``sc_block_last`` is read only while ``sc_valid`` is high, and
   the mutant changes it only while ``sc_valid`` is low.
+
+Mutant 22 again
+---------------
+
+Mutant 22 survived the sign-off run of release run ``r5``. It is not the busy flag's carrier
+number but its slot index: slot 0's open word of carrier 29 is compared with slot 1's carrier,
+so carrier 29 reads as holding data when slot 1's last, closed word was carrier 29's and slot 0
+holds a partly filled word of another carrier. The ``test=short`` catch needed that state in the
+very cycle of one STATUS read, and the reader change of ``fce0e47`` moved it away (the bench of
+today fails the mutant on the RTL of ``47b94b2`` and ``f920da6`` and passes it on that of
+``fce0e47``). ``test=qpsk_grid`` now builds the state on purpose: a 256QAM block stalls on its
+full segment in a partly filled word, confirmed by SNAPSHOT, while a block of every other
+carrier passes through the other slot, and each of those carriers must then read idle; the same
+is done with the slots swapped. The hand-made mutant fails ``test=qpsk_grid`` at every seed and
+at core periods of 0.888889 and 0.95 ns, and the sign-off command's mutant check, run on the
+bench with this change (``make bench``), left survivors 3, 99 and 110 only.

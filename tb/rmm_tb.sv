@@ -473,6 +473,10 @@ module rmm_tb;
   int commands_completed = 0;
   int framing_beat = -1;                 // case beat sent with tlast inverted
   logic [99:0] spare_beats [0:2];
+  int beat_limit = BEATS_MAX;            // case beats from here on wait for the run
+  int probe_carrier = 0;
+  int probe_left = 0;                    // beats of a spare block for probe_carrier still to send
+  bit probe_offered = 1'b0;
 
   function automatic logic [99:0] next_beat(input int index);
     logic [99:0] beat;
@@ -485,10 +489,17 @@ module rmm_tb;
     return beat;
   endfunction
 
+  function automatic logic [99:0] probe_beat(input int index);
+    logic [99:0] beat;
+    beat = spare_beats[index];
+    beat[54:49] = 6'(probe_carrier);
+    return beat;
+  endfunction
+
   function automatic bit beat_held(input int index);
     if (driver_spare)
       return index >= 3;
-    if (index >= beat_count)
+    if (index >= beat_count || index >= beat_limit)
       return 1'b1;
     return commands_completed < command_count && case_commands[commands_completed][223:192] <= 32'(index);
   endfunction
@@ -499,7 +510,10 @@ module rmm_tb;
     logic [99:0] beat;
     flush = flush_done != flush_request;
     if (s_axis_tvalid && s_axis_tready && !flush) begin
-      beat_index++;
+      if (probe_offered)
+        probe_left--;
+      else
+        beat_index++;
       beats_accepted++;
       progress_time = $realtime;
     end
@@ -508,11 +522,13 @@ module rmm_tb;
       beat_index = 0;
     end
     if (!s_axis_tvalid || s_axis_tready || flush) begin
-      if (driver_on && !beat_held(beat_index) && $urandom_range(99) >= gap_percent) begin
-        beat = next_beat(beat_index);
+      probe_offered = 1'b0;
+      if (driver_on && (probe_left > 0 || !beat_held(beat_index)) && $urandom_range(99) >= gap_percent) begin
+        probe_offered = probe_left > 0;
+        beat = probe_offered ? probe_beat(3 - probe_left) : next_beat(beat_index);
         s_axis_tvalid <= 1'b1;
         s_axis_tdata <= beat[47:0];
-        s_axis_tlast <= beat[48] ^ (!driver_spare && beat_index == framing_beat);
+        s_axis_tlast <= beat[48] ^ (!driver_spare && !probe_offered && beat_index == framing_beat);
         s_axis_tuser <= beat[96:49];
       end else begin
         s_axis_tvalid <= 1'b0;
@@ -1285,7 +1301,7 @@ module rmm_tb;
     repeat (3000) @(posedge clk_mod);
     accepted = beats_accepted;
     repeat (1000) @(posedge clk_mod);
-    if (beats_accepted != accepted && beat_index < beat_count)
+    if (beats_accepted != accepted && beat_index < beat_limit)
       report_error("west port still takes beats with the east port held and the segments full");
     for (int c = 0; c < 4; c++)
       carrier_state(c, state[c]);
@@ -1299,9 +1315,154 @@ module rmm_tb;
     else if (state[watch_carrier][1] !== 1'b1 || state[watch_carrier][3] !== 1'b0)
       report_error($sformatf("carrier %0d held in the readout gave %04b for idle, loading, data, active", watch_carrier,
                              state[watch_carrier]));
-    finish_traffic();
+    while (expect_left > held_res || beat_index < beat_limit)
+      @(posedge clk_mod);
+    wait_quiet(200);
     for (int c = 0; c < 4; c++)
       check_idle(c);
+  endtask
+
+  // PARTLY FILLED WORD BESIDE A DRAINED CARRIER
+  // The case's last two blocks are held back until the rest has drained. Each is then stalled on
+  // its full segment with a partly filled grid word, while blocks of every carrier without a
+  // segment pass through the other slot. Such a carrier must then read idle, although that slot
+  // still names it as the carrier of its closed word.
+  localparam int PROBE_LABELS = 32;      // the spare block, E = 64 at QPSK
+  int held_carriers [2];
+  int held_res = 0;
+  int held_labels [2];
+  int held_first_beat [2];
+
+  function automatic void hold_last_blocks();
+    for (int i = 0, start = 0; i < beat_count; i++)
+      if (case_beats[i][48]) begin
+        held_first_beat[0] = held_first_beat[1];
+        held_first_beat[1] = start;
+        start = i + 1;
+      end
+    beat_limit = held_first_beat[0];
+    held_res = 0;
+    for (int k = 0; k < 2; k++) begin
+      held_carriers[k] = int'(case_beats[held_first_beat[k]][54:49]);
+      held_res += int'(case_sizes[4 + held_carriers[k]]);
+      held_labels[k] = 0;
+      for (int i = 0; i < int'(case_sizes[4 + held_carriers[k]]); i++)
+        if (!case_expect[int'(case_sizes[68 + held_carriers[k]]) + i][38])
+          held_labels[k]++;
+    end
+  endfunction
+
+  // SNAPSHOT counts labels as they join a word, so a count that holds still over 1000 core cycles
+  // means that the slots have stalled.
+  task automatic wait_stalled(input logic [31:0] start, output logic [31:0] labels);
+    longint cycles;
+    longint value;
+    logic [31:0] previous;
+    snapshot(cycles, value);
+    labels = 32'(value);
+    do begin
+      previous = labels;
+      repeat (1000) @(posedge clk_core);
+      snapshot(cycles, value);
+      labels = 32'(value);
+    end while (labels != previous || labels == start);
+  endtask
+
+  // Every block starts a new word of 8 labels, so a block stalled after a count of labels that
+  // is not a multiple of 8 holds a partly filled word. Otherwise the east port is opened briefly
+  // and the block stalls again further on.
+  task automatic stall_partial(input int carrier, input logic [31:0] start, input int total, output logic [31:0] labels);
+    int attempts;
+    attempts = 0;
+    forever begin
+      wait_stalled(start, labels);
+      if (int'(labels - start) >= total) begin
+        report_error($sformatf("block of carrier %0d ended before it stalled in a partly filled word", carrier));
+        break;
+      end
+      if ((labels - start) % 8 != 0)
+        break;
+      if (attempts == 8) begin
+        report_error($sformatf("block of carrier %0d stalled %0d times at a word boundary", carrier, attempts + 1));
+        break;
+      end
+      ready_low = 1'b0;
+      repeat (100) @(posedge clk_mod);
+      ready_low = 1'b1;
+      attempts++;
+    end
+  endtask
+
+  task automatic probe_drained(inout logic [31:0] labels, output int checked);
+    logic [3:0] state;
+    longint cycles;
+    longint value;
+    int polls;
+    checked = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (c == held_carriers[0] || c == held_carriers[1])
+        continue;
+      probe_carrier = c;
+      probe_left = 3;
+      labels += PROBE_LABELS;
+      polls = 0;
+      do begin
+        snapshot(cycles, value);
+        polls++;
+      end while (32'(value) != labels && polls < 50);
+      if (32'(value) != labels) begin
+        report_error($sformatf("SNAPSHOT counts %0d labels after the spare block of carrier %0d, expected %0d",
+                               32'(value), c, labels));
+        break;
+      end
+      polls = 0;
+      do begin
+        carrier_state(c, state);
+        polls++;
+      end while (state[0] && polls < 4);
+      if (state !== 4'b1000)
+        report_error($sformatf("carrier %0d, its block through and no segment, gave %04b for idle, loading, data, active",
+                               c, state));
+      checked++;
+    end
+  endtask
+
+  task automatic run_partial_word();
+    longint cycles;
+    longint value;
+    logic [31:0] start;
+    logic [31:0] labels;
+    int first_labels;
+    int checked [2];
+    for (int i = 0; i < setup_commands; i++)
+      if (case_commands[i][133:128] != 6'(held_carriers[0]) && case_commands[i][133:128] != 6'(held_carriers[1]))
+        configure(case_to_port[case_commands[i][133:128]], '0, 1'b0);
+
+    // first block stalled, probes through the other slot
+    ready_low = 1'b1;
+    snapshot(cycles, value);
+    start = 32'(value);
+    beat_limit = held_first_beat[1];
+    stall_partial(held_carriers[0], start, held_labels[0], labels);
+    first_labels = int'(labels - start);
+    probe_drained(labels, checked[0]);
+
+    // second block into the slot that took the probes
+    // The first block is then run to its end, which frees its slot for the probes.
+    start = labels;
+    beat_limit = BEATS_MAX;
+    wait_stalled(start, labels);
+    ready_low = 1'b0;
+    while (received[held_carriers[0]] < expect_count[held_carriers[0]])
+      @(posedge clk_mod);
+    ready_low = 1'b1;
+    stall_partial(held_carriers[1], start + 32'(held_labels[0] - first_labels), held_labels[1], labels);
+    probe_drained(labels, checked[1]);
+
+    count_cover("drained_first", checked[0]);
+    count_cover("drained_second", checked[1]);
+    ready_low = 1'b0;
+    finish_traffic();
   endtask
 
   // The hold lets the 16-word segments fill, so every slot must stall on its full segment.
@@ -1529,12 +1690,11 @@ module rmm_tb;
   // for the sign-off command's coverage build.
   initial begin
     wait (set_up);
-    if (test_name inside {"workload", "switch", "backpressure", "long", "host", "qpsk_grid", "drift"}) begin
+    if (test_name inside {"workload", "switch", "backpressure", "long", "host", "drift"}) begin
       case (test_name)
         "workload": run_workload();
         "switch": run_switch();
         "backpressure": run_backpressure();
-        "qpsk_grid": run_grid();
         default: run_plain();
       endcase
       close_run();
@@ -1545,6 +1705,16 @@ module rmm_tb;
     wait (set_up);
     if (test_name == "short") begin
       run_carriers();
+      close_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "qpsk_grid") begin
+      hold_last_blocks();
+      run_grid();
+      run_partial_word();
       close_run();
     end
   end

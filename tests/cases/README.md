@@ -11,7 +11,7 @@ The files here are written by the reference model with `python3 model/gen_cases.
 | long | 0 (256QAM), 1 (64QAM) | K = 6144 with F from 5 to 63, each rv once, E from 18,536 to 37,200 (N_cb = 18,528) |
 | switch | 0 and 1, 256QAM | 16 blocks each at K = 40 with E = 64 and 72, sent alternately |
 | unequal | 0 (64QAM), 1 (256QAM), 2 (16QAM) | a long K = 6144 block beside a codeword of E = 4,710 in three K = 2048 blocks, a new codeword in mid stream, short blocks arriving later |
-| qpsk_grid | 0 to 3, QPSK | K = 6144 blocks of 9,300 labels against segments of 64 to 256 words |
+| qpsk_grid | 0 to 3 (QPSK), 62 and 63 (256QAM) | K = 6144 blocks of 9,300 labels against segments of 64 to 256 words, then K = 1024 blocks of 96 and 320 words against segments of 16 words, which the bench sends one at a time |
 | host | 0 and 1 | an update of a busy carrier and one of an idle carrier |
 | traffic | 0, 5 and 63 | a small mix for the reset and backpressure runs |
 | drift | 0 to 3, 256QAM | 200 blocks at K = 40 with E of 240 to 360, then 24 blocks of carriers 0 and 1 at K = 40, 512 and 1024 with E of 680 to 1,592 |
