@@ -238,6 +238,12 @@ foreach port [all_outputs] {
   set pin [sta::get_port_pin_error port $name]
   set vertex [lindex [$pin vertices] 0]
   set net [sta::find_net $name]
+  # A port that a cell drives straight, as the tie cells and the ECO's cone did, keeps the
+  # cell's net name, so its net is found through the port.
+  set term [[ord::get_db_block] findBTerm $name]
+  if {$net eq "NULL" && $term ne "NULL" && [$term getNet] ne "NULL"} {
+    set net [sta::find_net [[$term getNet] getName]]
+  }
   set load [expr {$net eq "NULL" ? "" : [$net capacitance $scene max] * 1e15}]
   foreach edge {rise fall} {
     foreach side {max min} {
