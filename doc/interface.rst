@@ -291,10 +291,13 @@ Each beat is one resource element, data or reference.
      - First data RE of a code block
    * - [9]
      - Last data RE of a transport block
-   * - [15:10]
+   * - [11:10]
+     - Modulation code of a data RE (0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM), 0 on a reference RE.
+       Since release 1.2; 0 in releases 1.0 and 1.1
+   * - [15:12]
      - 0
 
-A reference RE has tag bits 8 and 9 at 0, ``m_axis_tlast`` at 0, and I = Q = scale >> 1. A data
+A reference RE has tag bits 8 to 11 at 0, ``m_axis_tlast`` at 0, and I = Q = scale >> 1. A data
 RE has I = sign x ((magnitude x scale) >> 1), and Q alike, where sign and magnitude are those of
 the level of 3GPP TS 36.211, section 7.1, as given in the specification.
 

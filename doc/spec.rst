@@ -591,6 +591,9 @@ Tag and output order
 Each RE carries a 16-bit tag with the carrier, the reference flag, the first RE of an OFDM
 symbol (j = 0), the first data RE of a code block and the last data RE of a transport block.
 ``m_axis_tlast`` marks the last data RE of a code block. The modulator sorts REs by the tag.
+Since release 1.2 the tag also carries the modulation code of a data RE in bits [11:10], taken
+from label bits [9:8], so the modulator can check its constellation scaling per RE. A reference
+RE has them at 0, and bits [15:12] stay 0. In releases 1.0 and 1.1 bits [15:10] are 0.
 
 Within a carrier, REs leave in the order of the carrier's blocks, and within a block in the
 order of bit selection, with the reference REs at their comb positions. Across carriers the

@@ -78,7 +78,9 @@ Targets
      - What it does
    * - ``make eco_release``
      - After ``make signoff``: the whole ECO from release 1.1's final database, that is the
-       layout, ``eco_mutants``, ``eco_signoff``, ``eco_own_checks`` and ``eco_handoff``
+       layout, ``eco_mutants``, ``eco_signoff``, ``eco_own_checks`` and ``eco_handoff``.
+       The sign-off command compares its figures with the ``rmm_eco`` row of
+       ``runs/signoff.csv``; ``SIGNOFF_ARGS=--record`` writes that row afresh
    * - ``make eco_layout``
      - patched copy, synthesis, plan and the layout script, then GDS (``build/eco``)
    * - ``make eco_bench``

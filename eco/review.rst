@@ -23,8 +23,8 @@ mutants. On the patched copy built by ``bash eco/make_src.sh build/eco/review_sr
   the tag path. It reaches inside the design, which the bench must not do, so it served this
   review only and is not kept.
 
-Synthesis, OpenROAD, equivalence and gate-level simulation did not run for the review. No ECO database
-exists yet.
+Synthesis, OpenROAD, equivalence and gate-level simulation did not run for the review. They
+ran later on the ECO's layout (run record ``r6``), which finding 9 cites.
 
 Findings
 --------
@@ -57,7 +57,8 @@ Findings
      - For release 1.2 the table gets [11:10] as the modulation code of a data RE (0 on a
        reference RE) and [15:12] as 0, and Tag and output order names the code. The ECO plan
        keeps ``doc/`` out of the frozen tree, so both can change with the release.
-     - None, documents only. Open
+     - None, documents only. Done with release 1.2: the interface's East output table and the
+       specification's Tag and output order give the code and the release it came with
    * - 3
      - FIFO storage: a new bit lost or stuck in one of the 16 entries, or written and read
        under different indices
@@ -114,11 +115,14 @@ Findings
        so a wrong edge net or clock leaf would drop a bit in the netlist alone. The two new
        ``m_axis_tdata`` flops also load the ``m_axis_tready`` load enable (532 ps inside the
        block) and drive two more east outputs (482 ps)
-     - covered, not yet run
+     - covered
      - The ECO's sign-off configuration checks equivalence with the patched synthesis, runs
        the 12 bench runs on the final netlist and times the port budgets. The specification's
        budget for the load enable already counts all 49 data flops.
-     - Not run, because no ECO database exists yet. Open
+     - Run ``r6``: equiv against the patched synthesis, gate-level simulation on the final
+       netlist and slack in both modes at SS, TT and FF pass in the sign-off of
+       ``signoff/rmm_eco.toml``; in the first attempt's layout ``m_axis_tdata[43:42]`` had 302 and
+       311 ps of setup slack at the port. Closed
 
 Bench on the patched copy
 -------------------------

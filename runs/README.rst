@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is generated:
 the sign-off command writes it with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
-the one here comes from the sign-off run of ``r5`` (byte for byte ``r4``'s); later sign-off runs compare their
+the ``rmm`` rows here come from the sign-off run of ``r5`` (byte for byte ``r4``'s) and the
+``rmm_eco`` rows from that of ``r6``; later sign-off runs compare their
 main figures with it. Slack is setup at the slow
 corner in ps. Placement figures use ideal clocks and placement parasitics. A figure that does not exist at
 that stage reads none.
@@ -238,3 +239,13 @@ that stage reads none.
      - 0
      - 0 router markers; sign-off DRC passes
      - 16,311 (sign-off cell_area_um2)
+   * - ``r6``
+     - release 1.1 with the ECO patches of ``64f44a5`` (release 1.2)
+     - functional ECO on r5's final database, sign-off run at ``6565f75``: SIGNOFF PASS with
+       [frozen], own checks and ``make eco_handoff`` pass
+     - +15.3 (sign-off)
+     - 0
+     - +4.2 at FF (sign-off, both modes)
+     - 0
+     - 0 router markers after the ECO route; sign-off DRC passes
+     - 16,348 (sign-off cell_area_um2)

@@ -146,8 +146,9 @@ Sign-off
   rebuilt, levels, record.
 - The mutant check passed its bars with four survivors: 3, 22, 99 and 110. Mutants 3, 99 and
   110 cannot be seen at a port (``runs/mutants_baseline.rst``). Mutant 22 was caught by the
-  bench of commit ``47b94b2`` only by the timing of one STATUS read, and survives here; it needs
-  a better test, which is listed under Not run or not checked.
+  bench of commit ``47b94b2`` only by the timing of one STATUS read, and survives here. The
+  check that catches it came after this run, in commit ``1249cab``
+  (``runs/mutants_baseline.rst``, section Mutant 22 again).
 - ``runs/signoff.csv`` written by ``--record`` is byte for byte r4's.
 
 Own checks
@@ -221,6 +222,8 @@ Not run or not checked
 - The timing figures rest on the SRAMs' typical-only views.
 - DRC ran on the 107 of 532 windows that the sign-off command draws.
 - The sign-off command measures no crosstalk.
-- Mutant 22 survives (see Sign-off).
+- Mutant 22 survives this run's bench (see Sign-off).
+- The global-route clock report adds run r3's routing shift to the insertion and skew but not
+  to the mean, so its ``clk_core`` mean at SS (332.1 ps) reads above its insertion (329.1 ps).
 - The margins are thin: hold +4.8 ps at FF, ``clk_core`` insertion 9.6 ps under its limit at
   SS, and the offsets of ``u_cbuf_bank1`` and ``u_cbuf_bank3`` 0.5 and 0.4 ps inside theirs.

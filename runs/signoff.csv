@@ -19,3 +19,23 @@ rmm,setup_slack_ns,0.015314
 rmm,synth_cells,87481
 rmm,timed_endpoints,93475
 rmm,wire_length_um,826899
+rmm_eco,bench_cycles,23524
+rmm_eco,bench_data_re_per_cycle,1
+rmm_eco,bench_data_re_per_cycle_end_ns,6586.3
+rmm_eco,bench_data_re_per_cycle_start_ns,1199
+rmm_eco,bench_switch_data_re_per_cycle,0.1235
+rmm_eco,bench_switch_data_re_per_cycle_end_ns,950.3
+rmm_eco,bench_switch_data_re_per_cycle_start_ns,742.3
+rmm_eco,cell_area_um2,16348.1
+rmm_eco,core_area_um2,47728.4
+rmm_eco,die_area_um2,49675.1
+rmm_eco,excepted_endpoints,23356
+rmm_eco,exceptions,26
+rmm_eco,hold_slack_ns,0.00419
+rmm_eco,max_delays_ns,4.276
+rmm_eco,period_ns,0.888889
+rmm_eco,power_mw,82.5473
+rmm_eco,setup_slack_ns,0.015314
+rmm_eco,synth_cells,87341
+rmm_eco,timed_endpoints,93647
+rmm_eco,wire_length_um,831348

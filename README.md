@@ -27,6 +27,20 @@ to the last digit except the ECO stage's route markers (449, 19, 8 and 0 against
 0 and 0), with the same timing after it. `runs/signoff.csv` comes from this run. The pending
 list is empty.
 
+**Release 1.2: signed off.** Release 1.2 is release 1.1 with one functional ECO: tag bits [11:10]
+of the east output carry each data RE's modulation code (0 on a reference RE), made on release
+1.1's routed database by script (`eco/README.rst`) and recorded as run `r6` (`runs/r6.rst`).
+Its layout came from `make eco_release` at commit `64f44a5`: 283 cells added (42 scan flops,
+195 cone cells, 38 load buffers and 8 hold buffers), no cell of release 1.1 moved or removed,
+757 nets routed again to 0 markers. Its sign-off ran at commit `6565f75` on that layout in the
+same build folder, with `--record`: `SIGNOFF PASS rmm_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record`, with setup +15.3 ps at SS and hold +4.2 ps at FF in both modes at SS, TT and FF. The [frozen] check against release 1.1's
+final database passed (ports, placement, clock tree, pins, pin order and outline kept, the 42
+new registers named as new clock sinks). The own checks and `make eco_handoff` ran there too:
+the clock schedule at SS and FF, the four-state run, the switch check, scan shift (8 chains, 22,873 flops) and the layout figures passed, and the five models and their hold models matched the layout on 996 values each (worst 0.000 ps), with the probe, the pin order and the clock schedule passing (`SHA256SUMS` in the record). Release 1.2 is not one uninterrupted run of the ECO target: the first attempt's
+sign-off failed on slew (fixed in `64f44a5`), and the second's make was stopped after its
+sign-off, which lacked a recorded row, as the record explains. `make signoff` still builds
+release 1.1.
+
 **Release 1.0** (commit `022fb22`, run `r3`, record `runs/r3.rst`) is not signed off: r3 ended
 SIGNOFF FAIL (hold at FF on port paths, scan-enable slew, the clock schedule). It is superseded
 by release 1.1. Run `r4` (commit `0fc2313`, record `runs/r4.rst`) ended SIGNOFF PASS on the
@@ -36,9 +50,8 @@ comparison and probe, `shift` models that time the registers behind the clock ga
 (`flow/shift_gates.tcl`), and the ECO stage's guide report.
 
 The RTL froze at commit `29367c5` and has changed twice since, each time for a report
-(`221c5a2` and `fce0e47`, listed in `doc/spec.rst`, section RTL freeze). Release 1.2, a
-functional ECO on release 1.1 (the modulation code in the output tag, `eco/README.rst`), is
-listed under Open.
+(`221c5a2` and `fce0e47`, listed in `doc/spec.rst`, section RTL freeze). Release 1.2's change is
+a patch in `eco/patches`, applied to a copy, so `rtl/` stays release 1.1's.
 
 ## Targets and results
 
@@ -68,10 +81,33 @@ views.
 | DRC, LVS | clean | pass (DRC on 107 of 532 windows drawn by the command; LVS traced to the cells' pins, SRAMs as black boxes) | sign-off |
 | Sign-off at both corners in both modes | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed; lock, frozen, antenna, rebuilt, levels and record not applicable | `runs/r5.rst` |
 
+### Release 1.2
+
+From run `r6` (`runs/r6.rst`), on the ECO's layout.
+
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| Sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, [frozen] among them | `signoff/rmm_eco.toml`, `runs/r6.rst` |
+| Setup at SS, hold at SS, TT and FF | met | setup +15.3 ps at SS; hold +4.2 ps at FF, +13.2 ps at TT, +25.6 ps at SS, both modes | sign-off slack |
+| No cell of release 1.1 moved or removed | none | none; ports, placement, clock tree, pins, pin order and outline kept, 42 new clock sinks excepted | sign-off frozen, layout stage |
+| Cells added | a few tens of flops, a few hundred cells at most | 283: 42 scan flops, 195 cone cells, 38 load buffers, 8 hold buffers | layout stage |
+| Tag bits [11:10] | out of the constant-output allowance, checked on every RE | 4 constant outputs listed (bits [15:12]); bench 17 of 17 with the tag check on every data and reference RE; 3 mutants of the new logic caught | sign-off structure and bench, `make eco_mutants` |
+| Clock schedule at SS and FF | insertion 350 ps, skew 80 ps, SRAM offsets within 15 ps | `clk_core` 340.4 ps and 65.0 ps at SS, worst offset `u_cbuf_bank3` 14.5 ps at SS | `make eco_own_checks` |
+| Hold buffers, SLVT | under 10%, at most 28% | 0.62% (the ECO's 8 hold buffers not counted by name), 2.78% | `make eco_own_checks` |
+| Scan shift | every chain | 8 chains, 22,873 flops | `make eco_own_checks` |
+| Four-state run, switch check | no unknown output, within 10 cycles | 0 unknown samples; 9 cycles | `make eco_own_checks` |
+| Hand-off | models within 1 ps of the block | 996 values each, worst 0.000 ps; LEF unchanged | `make eco_handoff` |
+
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.2 (run `r6`): the modulation code in tag bits [11:10] as a functional ECO on
+  release 1.1's routed database, signed off with SIGNOFF PASS in both modes at SS, TT and FF,
+  [frozen] against release 1.1 passing, the own checks and the hand-off passing. The interface
+  notes (East output) and the specification (Tag and output order) give the tag as release
+  1.2 carries it, and the integration notes (section Release 1.2) what changes for the chip
+  team. The review of the change (`eco/review.rst`) has its findings closed.
 - Sign-off of release 1.1: release run `r5`, one `make signoff` from a clean clone of
   `f3b1cb1`, ended SIGNOFF PASS in both modes at SS, TT and FF (bench 17 of 17, coverage,
   mutants, size, structure, crossings, equivalence, the comparison with the RTL, gate-level
@@ -134,22 +170,24 @@ Open:
 - The ECO stage's route gave the same markers in run r5 and in the second machine's clone but
   not in run r4 (`doc/flow.rst`, section Repeatability); the cause of r4's difference is not
   found, and the stage now writes its guides so that two runs can be compared.
-- Release 1.2, the modulation code in tag bits [11:10] as a functional ECO on release 1.1
-  (`eco/README.rst`): the patches, the patched bench (lock, design, bench 17 of 17, coverage
-  and mutants pass through `signoff/rmm_eco.toml`), three mutants of the new logic caught
-  (`eco/mutant_check.sh`), the review (`eco/review.rst`, one case added, the documents' tag
-  table open), and the cone plan (42 new registers, 195 cone cells) are in. The layout script
-  `eco/functional.tcl` has carried the cells into a placed database only; its route, fill,
-  views, sign-off with a [frozen] table and own checks have not run, and `eco/eco.mk` is not
-  yet included in the Makefile.
+- Release 1.2 (run `r6`) is not one uninterrupted run of `make eco_release` from a clean
+  checkout. Its layout is one run of that target at `64f44a5`; its sign-off, own checks and
+  hand-off ran in the same build folder at `6565f75` with the ECO's final files marked old,
+  after the target's own sign-off had passed 29 checks and failed record for want of a row,
+  and after a fix to the abstract comparison for the two newly driven ports. A fresh
+  `make eco_release` on the current commit has not run. The ECO's own checks count its 8 hold
+  buffers out of the hold-buffer figure (their names), and 40 new registers lengthen one
+  `clk_core` chain to 3,792 flops.
 
 Known weaknesses: the SRAM views are typical-only; the switch check binds to the reader's
 ports and counts offsets with 3 to 12 hits each; the E_min table rests on ingest latencies
 measured with the reader idle and is optimistic by up to about 60 cycles of turnaround; the
-hold models keep the late path's slope against load. The sign-off command's mutant check passes
-its bars with four survivors (3, 22, 99 and 110). Mutants 3, 99 and 110 cannot be seen at a
-port (`runs/mutants_baseline.rst`). Mutant 22 was caught by an earlier bench only through the
-timing of one STATUS read and survives in release 1.1's bench, so it needs a better test.
+hold models keep the late path's slope against load. In release runs r5 and r6 the sign-off
+command's mutant check passed its bars with four survivors (3, 22, 99 and 110). Mutants 3, 99
+and 110 cannot be seen at a port (`runs/mutants_baseline.rst`). Mutant 22 was caught by an
+earlier bench only through the timing of one STATUS read. Commit `1249cab`, after both
+releases' commits, adds a check to `test=qpsk_grid` that catches it at every seed, and `make
+bench` on that commit leaves survivors 3, 99 and 110; the releases' own benches lack it.
 
 ## Hand-off
 
@@ -161,7 +199,9 @@ extraction corner, the kit has one RC set), the SDC of both modes, the timing mo
 abstract_check` compares each model and hold model with the routed block, `make abstract_probe`
 shows that comparison failing on a value moved by 2 ps, and `make pin_order_check` compares the
 pins with the committed order. Release 1.1's hand-off was built from run `r5`'s database, and
-its `SHA256SUMS` are in `runs/r5.rst`; `doc/integration.rst` gives the chip team the outline, pins, supplies,
+its `SHA256SUMS` are in `runs/r5.rst`. Release 1.2's hand-off, the same files for the ECO's
+layout, is built by `make eco_handoff` in `build/eco/handoff` (run `r6`, `SHA256SUMS` in
+`runs/r6.rst`); `doc/integration.rst` gives the chip team the outline, pins, supplies,
 clocks, scan, constraints and what the hand-off leaves unchecked.
 
 ## Layout of the repository
@@ -197,7 +237,8 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | `make handoff` | the hand-off views from the final database, their comparison with the block, the pin order check and the clock schedule, collected in `build/rmm/handoff` |
 | `make abstract_probe` | the abstract comparison on a hold model with one value moved by 2 ps; passes only if the comparison fails |
 | `make shift_gate_demo` | OpenSTA on three cells: the register behind a clock gate whose SE is held at 1 has no clock, and is timed once the views' treatment frees the gate (in `make ci`) |
-| `bash eco/make_src.sh build/eco/src` | the patched copy of release 1.2's design, bench and cases; `signoff run signoff/rmm_eco.toml --only lock,design,bench,coverage,mutants` runs its bench |
+| `make eco_release` | after `make signoff`: release 1.2 from release 1.1's final database, that is the ECO layout (`eco/functional.tcl`), the ECO's mutants, the sign-off command on `signoff/rmm_eco.toml`, the own checks and the hand-off, in `build/eco`; about 2 h with 8 threads, up to 42 GB in its route (`eco/README.rst` lists its parts) |
+| `bash eco/make_src.sh build/eco/src` | the patched copy of release 1.2's design, bench and cases; `make eco_bench` runs its bench |
 | `make picture ODB=... PNG=...` | a layout picture (`VIEW=cells`, `routes`, `clock` or `congestion`) for a run record |
 | `make unit_size` | cells, flops and area by unit from a hierarchical synthesis |
 | `make switch_check` | the switch check: the bench with the reader monitor on three runs, `FIGURE switch_latency_cycles` |
