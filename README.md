@@ -27,19 +27,24 @@ to the last digit except the ECO stage's route markers (449, 19, 8 and 0 against
 0 and 0), with the same timing after it. `runs/signoff.csv` comes from this run. The pending
 list is empty.
 
-**Release 1.2: signed off.** Release 1.2 is release 1.1 with one functional ECO: tag bits [11:10]
-of the east output carry each data RE's modulation code (0 on a reference RE), made on release
-1.1's routed database by script (`eco/README.rst`) and recorded as run `r6` (`runs/r6.rst`).
-Its layout came from `make eco_release` at commit `64f44a5`: 283 cells added (42 scan flops,
-195 cone cells, 38 load buffers and 8 hold buffers), no cell of release 1.1 moved or removed,
-757 nets routed again to 0 markers. Its sign-off ran at commit `6565f75` on that layout in the
-same build folder, with `--record`: `SIGNOFF PASS rmm_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record`, with setup +15.3 ps at SS and hold +4.2 ps at FF in both modes at SS, TT and FF. The [frozen] check against release 1.1's
-final database passed (ports, placement, clock tree, pins, pin order and outline kept, the 42
-new registers named as new clock sinks). The own checks and `make eco_handoff` ran there too:
-the clock schedule at SS and FF, the four-state run, the switch check, scan shift (8 chains, 22,873 flops) and the layout figures passed, and the five models and their hold models matched the layout on 996 values each (worst 0.000 ps), with the probe, the pin order and the clock schedule passing (`SHA256SUMS` in the record). Release 1.2 is not one uninterrupted run of the ECO target: the first attempt's
-sign-off failed on slew (fixed in `64f44a5`), and the second's make was stopped after its
-sign-off, which lacked a recorded row, as the record explains. `make signoff` still builds
-release 1.1.
+**Release 1.2: signed off.** Release 1.2 is release 1.1 with one functional ECO: tag bits
+[11:10] of the east output carry each data RE's modulation code (0 on a reference RE), made on
+release 1.1's routed database by script (`eco/README.rst`) and recorded as run `r6`
+(`runs/r6.rst`). Its layout came from `make eco_release` at commit `64f44a5`: 283 cells added
+(42 scan flops, 195 cone cells, 38 load buffers and 8 hold buffers), no cell of release 1.1
+moved or removed, and 757 nets routed again to 0 markers. Its sign-off ran on that layout at
+commit `6565f75` in the same build folder, with `--record`, and printed `SIGNOFF PASS rmm_eco:
+29 passed; not applicable: lock, antenna, rebuilt, levels, record`: setup +15.3 ps at SS and
+hold +4.2 ps at FF, in both modes at SS, TT and FF. Its [frozen] check against release 1.1's
+final database passed (ports, placement, clock tree, pins, pin order and outline kept, with the
+42 new registers named as new clock sinks). The own checks passed there too (clock schedule at
+SS and FF, four-state run, switch check, scan shift through 8 chains of 22,873 flops, layout
+figures), and `make eco_handoff` found the five models and their hold models equal to the
+layout on 996 values each (worst 0.000 ps), with the probe, pin order and clock schedule
+passing (`SHA256SUMS` in the record). Release 1.2 is not one uninterrupted run of the ECO
+target. The first attempt's sign-off failed on slew, which `64f44a5` mends, and the second
+attempt's make was stopped during its sign-off, which then ended with record failed for want
+of a recorded row (the record explains both). `make signoff` still builds release 1.1.
 
 **Release 1.0** (commit `022fb22`, run `r3`, record `runs/r3.rst`) is not signed off: r3 ended
 SIGNOFF FAIL (hold at FF on port paths, scan-enable slew, the clock schedule). It is superseded
@@ -159,13 +164,13 @@ Open:
   (the worst SRAM offset).
 - Detailed routing took 4 h 30 min and 41.1 GB with 8 threads in run r5 (r4 3 h 31 min with
   the same markers after every pass, r3 2 h 46 min). In r4, 45 minutes of it went to passes 4
-  to 7 on 14 to 18 markers at the carrier-table gates' clock trunks, which
-  carry the tree's non-default rule. A third of the router's memory is the rails' V1 cuts, and
+  to 7 on 14 to 18 markers at the carrier-table gates' clock trunks, which carry the tree's
+  non-default rule. A third of the router's memory is the rails' V1 cuts, and
   without the non-default rule the first pass took 16 min against 36 (`runs/route_memory.rst`).
   Neither change is taken in: the sparser cuts need a full run for their drop, and the sign-off
   command measures no crosstalk, which the rule guards against.
-- The block holds 97,969 placed standard cells (16,311 um2, taps and fill aside) against the
-  planned 50,000; the size table by
+- The block holds 97,969 placed standard cells in release 1.1 and 98,252 in release 1.2
+  (16,311 and 16,348 um2, taps and fill aside) against the planned 50,000; the size table by
   unit is in the specification.
 - The ECO stage's route gave the same markers in run r5 and in the second machine's clone but
   not in run r4 (`doc/flow.rst`, section Repeatability); the cause of r4's difference is not
