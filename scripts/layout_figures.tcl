@@ -22,8 +22,8 @@ proc area_um2 {master} {
 }
 
 # CELLS
-# Hold repair names every buffer it inserts holdN, and the routed hold ECO eco_hold_R_N; no
-# other step uses those names.
+# Hold repair names every buffer it inserts holdN, the routed hold ECO eco_hold_R_N and the
+# functional ECO of release 1.2 eco_tag_hold_N; no other step uses those names.
 set cell_area 0.0
 set macro_area 0.0
 set hold_area 0.0
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt_count
   }
-  if {[regexp {^(hold[0-9]+|eco_hold_[0-9_]+)$} [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|eco_hold_[0-9_]+|eco_tag_hold_[0-9]+)$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
@@ -72,7 +72,7 @@ set slvt_ok [expr {$slvt_share <= 0.28}]
 puts "database            $::env(ODB)"
 puts [format "standard cells      %d cells, %.1f um2, taps and fill aside" $cell_count $cell_area]
 puts [format "macros              %.1f um2" $macro_area]
-puts [format "hold buffers        %d cells named holdN or eco_hold_R_N, %.1f um2, %.2f%% of standard-cell area, limit under 10%%  %s" \
+puts [format "hold buffers        %d cells named holdN, eco_hold_R_N or eco_tag_hold_N, %.1f um2, %.2f%% of standard-cell area, limit under 10%%  %s" \
   $hold_count $hold_area [expr {100 * $hold_share}] [expr {$hold_ok ? "pass" : "MISS"}]]
 puts [format "SLVT share          %d of %d cells, %.2f%%, limit 28%%  %s" \
   $slvt_count $cell_count [expr {100 * $slvt_share}] [expr {$slvt_ok ? "pass" : "MISS"}]]
