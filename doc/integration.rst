@@ -771,7 +771,7 @@ routes. The checksums are listed in the run record ``r5``, section Hand-off.
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 with one functional ECO (run record ``r6``). Tag bits [11:10] of the
+Release 1.2 is release 1.1 with one functional ECO (commit ``13ba153``, run record ``r7``). Tag bits [11:10] of the
 east output (``m_axis_tdata[43:42]``) carry the modulation code of each data RE (0 QPSK, 1 16QAM,
 2 64QAM, 3 256QAM) and are 0 on a reference RE. In release 1.1 the two ports were tied low. The
 interface's East output table gives the tag as it now stands.
@@ -785,15 +785,15 @@ For the chip team the change is small:
   the top sees them toggle and must time them with the other tag bits. Their clock-to-output
   arcs are in the new models.
 * Every view is new: GDS, LEF, netlist, SPEF, the timing and hold models and the clock schedule
-  reports, collected by ``make eco_handoff`` in ``build/eco/handoff``. In run ``r6`` the five
+  reports, collected by ``make eco_handoff`` in ``build/eco/handoff``. In run ``r7`` the five
   models and their hold models matched the ECO's layout on 996 values each (the 988 of release
   1.1 and the 8 arcs of ``m_axis_tdata[43:42]``), worst difference 0.000 ps, the probe failed
   as it should, and the pins matched the committed order. The abstract LEF is byte for byte
   release 1.1's, and the SDC files are the same.
 * The scan chains are longer by the 42 new registers, each joined to the chain of its own
-  clock domain (run ``r6``: 40 on ``clk_core`` chain 3, now 3,792 flops, and 2 on the ``clk_mod``
+  clock domain (run ``r7``: 40 on ``clk_core`` chain 3, now 3,792 flops, and 2 on the ``clk_mod``
   chain, now 65; 22,873 flops in all, every chain shifting a 64-bit pattern).
-* The margins move a little (run ``r6``): hold at FF +4.2 ps (release 1.1 +4.8 ps), setup at
+* The margins move a little (run ``r7``): hold at FF +4.2 ps (release 1.1 +4.8 ps), setup at
   SS +15.3 ps as before, ``clk_mod`` insertion 201.3 ps at SS, and ``u_cbuf_bank1`` and
   ``u_cbuf_bank3`` 14.4 and 14.5 ps off plan at SS.
 

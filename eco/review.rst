@@ -24,7 +24,7 @@ mutants. On the patched copy built by ``bash eco/make_src.sh build/eco/review_sr
   review only and is not kept.
 
 Synthesis, OpenROAD, equivalence and gate-level simulation did not run for the review. They
-ran later on the ECO's layout (run record ``r6``), which finding 9 cites.
+ran later on the ECO's layout (run records ``r6`` and ``r7``), which finding 9 cites.
 
 Findings
 --------
@@ -119,8 +119,8 @@ Findings
      - The ECO's sign-off configuration checks equivalence with the patched synthesis, runs
        the 12 bench runs on the final netlist and times the port budgets. The specification's
        budget for the load enable already counts all 49 data flops.
-     - Run ``r6``: equiv against the patched synthesis, gate-level simulation on the final
-       netlist and slack in both modes at SS, TT and FF pass in the sign-off of
+     - Runs ``r6`` and ``r7``: equiv against the patched synthesis, gate-level simulation on the
+       final netlist and slack in both modes at SS, TT and FF pass in the sign-off of
        ``signoff/rmm_eco.toml``; in the first attempt's layout ``m_axis_tdata[43:42]`` had 302 and
        311 ps of setup slack at the port. Closed
 

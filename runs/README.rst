@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record beside this table. ``signoff.csv`` is generated:
 the sign-off command writes it with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
 the ``rmm`` rows here come from the sign-off run of ``r5`` (byte for byte ``r4``'s) and the
-``rmm_eco`` rows from that of ``r6``; later sign-off runs compare their
+``rmm_eco`` rows from that of ``r6`` (run ``r7`` compared its figures with them and found each
+equal); later sign-off runs compare their
 main figures with it. Slack is setup at the slow
 corner in ps. Placement figures use ideal clocks and placement parasitics. A figure that does not exist at
 that stage reads none.
@@ -243,6 +244,16 @@ that stage reads none.
      - release 1.1 with the ECO patches of ``64f44a5`` (release 1.2)
      - functional ECO on r5's final database, sign-off run at ``6565f75``: SIGNOFF PASS with
        [frozen], own checks and ``make eco_handoff`` pass
+     - +15.3 (sign-off)
+     - 0
+     - +4.2 at FF (sign-off, both modes)
+     - 0
+     - 0 router markers after the ECO route; sign-off DRC passes
+     - 16,348 (sign-off cell_area_um2)
+   * - ``r7``
+     - ``13ba153`` (release 1.2)
+     - one ``make eco_release`` on r5's final database from a clean checkout: SIGNOFF PASS with
+       [frozen] and record, own checks and ``make eco_handoff`` pass; layout byte for byte r6's
      - +15.3 (sign-off)
      - 0
      - +4.2 at FF (sign-off, both modes)

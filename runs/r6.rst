@@ -1,6 +1,9 @@
 Release run r6: functional ECO on release 1.1
 =============================================
 
+Run r6 is superseded by run r7 (``runs/r7.rst``), one uninterrupted ``make eco_release`` at
+commit ``13ba153`` that gave the same layout and the same sign-off figures.
+
 .. image:: r6.png
    :width: 350
 

@@ -29,22 +29,24 @@ list is empty.
 
 **Release 1.2: signed off.** Release 1.2 is release 1.1 with one functional ECO: tag bits
 [11:10] of the east output carry each data RE's modulation code (0 on a reference RE), made on
-release 1.1's routed database by script (`eco/README.rst`) and recorded as run `r6`
-(`runs/r6.rst`). Its layout came from `make eco_release` at commit `64f44a5`: 283 cells added
-(42 scan flops, 195 cone cells, 38 load buffers and 8 hold buffers), no cell of release 1.1
-moved or removed, and 757 nets routed again to 0 markers. Its sign-off ran on that layout at
-commit `6565f75` in the same build folder, with `--record`, and printed `SIGNOFF PASS rmm_eco:
-29 passed; not applicable: lock, antenna, rebuilt, levels, record`: setup +15.3 ps at SS and
-hold +4.2 ps at FF, in both modes at SS, TT and FF. Its [frozen] check against release 1.1's
-final database passed (ports, placement, clock tree, pins, pin order and outline kept, with the
-42 new registers named as new clock sinks). The own checks passed there too (clock schedule at
-SS and FF, four-state run, switch check, scan shift through 8 chains of 22,873 flops, layout
-figures), and `make eco_handoff` found the five models and their hold models equal to the
-layout on 996 values each (worst 0.000 ps), with the probe, pin order and clock schedule
-passing (`SHA256SUMS` in the record). Release 1.2 is not one uninterrupted run of the ECO
-target. The first attempt's sign-off failed on slew, which `64f44a5` mends, and the second
-attempt's make was stopped during its sign-off, which then ended with record failed for want
-of a recorded row (the record explains both). `make signoff` still builds release 1.1.
+release 1.1's routed database by script (`eco/README.rst`). Release 1.2 is commit `13ba153`,
+built by release run `r7` (record `runs/r7.rst`): one uninterrupted `make eco_release
+NUM_THREADS=8` from a clean checkout of that commit in the clone of run `r5`, after `make
+signoff` there, in 1 h 30 min. It added 283 cells (42 scan flops, 195 cone cells, 38 load buffers
+and 8 hold buffers), moved or removed no cell of release 1.1, and routed 757 nets again to 0
+markers. It printed `SIGNOFF PASS rmm_eco: 30 passed; not applicable: lock, antenna, rebuilt,
+levels`: setup +15.3 ps at SS and hold +4.2 ps at FF, in both modes at SS, TT and FF. Its
+[frozen] check against release 1.1's final database passed (ports, placement, clock tree,
+pins, pin order and outline kept, with the 42 new registers named as new clock sinks), and its
+record check found every figure equal to the `rmm_eco` row. The ECO's three mutants were
+caught; the own checks passed (clock schedule at SS and FF, four-state run, switch check, scan
+shift through 8 chains of 22,873 flops, layout figures); and `make eco_handoff` found the five
+models and their hold models equal to the layout on 996 values each (worst 0.000 ps), with the
+probe, pin order and clock schedule passing (`SHA256SUMS` in the record). The layout is byte
+for byte that of run `r6` (DEF and netlist; the GDS and SPEF differ only in their dates).
+Run `r6` made the first release 1.2 in several steps (its layout by `make eco_release` at
+`64f44a5`, its sign-off at `6565f75`) and is superseded by r7. `make signoff` still builds
+release 1.1.
 
 **Release 1.0** (commit `022fb22`, run `r3`, record `runs/r3.rst`) is not signed off: r3 ended
 SIGNOFF FAIL (hold at FF on port paths, scan-enable slew, the clock schedule). It is superseded
@@ -88,17 +90,17 @@ views.
 
 ### Release 1.2
 
-From run `r6` (`runs/r6.rst`), on the ECO's layout.
+From run `r7` (`runs/r7.rst`, commit `13ba153`), on the ECO's layout.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, [frozen] among them | `signoff/rmm_eco.toml`, `runs/r6.rst` |
+| Sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, [frozen] and record among them | `signoff/rmm_eco.toml`, `runs/r7.rst` |
 | Setup at SS, hold at SS, TT and FF | met | setup +15.3 ps at SS; hold +4.2 ps at FF, +13.2 ps at TT, +25.6 ps at SS, both modes | sign-off slack |
 | No cell of release 1.1 moved or removed | none | none; ports, placement, clock tree, pins, pin order and outline kept, 42 new clock sinks excepted | sign-off frozen, layout stage |
 | Cells added | a few tens of flops, a few hundred cells at most | 283: 42 scan flops, 195 cone cells, 38 load buffers, 8 hold buffers | layout stage |
-| Tag bits [11:10] | out of the constant-output allowance, checked on every RE | 4 constant outputs listed (bits [15:12]); bench 17 of 17 with the tag check on every data and reference RE; 3 mutants of the new logic caught | sign-off structure and bench, `make eco_mutants` |
+| Tag bits [11:10] | out of the constant-output allowance, checked on every RE | 4 constant outputs listed (bits [15:12]); bench 17 of 17 with the tag check on every data and reference RE; 3 mutants of the new logic caught; the sign-off command's mutants 29 of 30 | sign-off structure and bench, `make eco_mutants` |
 | Clock schedule at SS and FF | insertion 350 ps, skew 80 ps, SRAM offsets within 15 ps | `clk_core` 340.4 ps and 65.0 ps at SS, worst offset `u_cbuf_bank3` 14.5 ps at SS | `make eco_own_checks` |
-| Hold buffers, SLVT | under 10%, at most 28% | 0.62% (the ECO's 8 hold buffers not counted by name), 2.78% | `make eco_own_checks` |
+| Hold buffers, SLVT | under 10%, at most 28% | 0.63% (1,406 buffers, the ECO's 8 among them), 2.78% | `make eco_own_checks` |
 | Scan shift | every chain | 8 chains, 22,873 flops | `make eco_own_checks` |
 | Four-state run, switch check | no unknown output, within 10 cycles | 0 unknown samples; 9 cycles | `make eco_own_checks` |
 | Hand-off | models within 1 ps of the block | 996 values each, worst 0.000 ps; LEF unchanged | `make eco_handoff` |
@@ -107,7 +109,7 @@ From run `r6` (`runs/r6.rst`), on the ECO's layout.
 
 Closed:
 
-- Release 1.2 (run `r6`): the modulation code in tag bits [11:10] as a functional ECO on
+- Release 1.2 (run `r7`, one `make eco_release`): the modulation code in tag bits [11:10] as a functional ECO on
   release 1.1's routed database, signed off with SIGNOFF PASS in both modes at SS, TT and FF,
   [frozen] against release 1.1 passing, the own checks and the hand-off passing. The interface
   notes (East output) and the specification (Tag and output order) give the tag as release
@@ -175,24 +177,24 @@ Open:
 - The ECO stage's route gave the same markers in run r5 and in the second machine's clone but
   not in run r4 (`doc/flow.rst`, section Repeatability); the cause of r4's difference is not
   found, and the stage now writes its guides so that two runs can be compared.
-- Release 1.2 (run `r6`) is not one uninterrupted run of `make eco_release` from a clean
-  checkout. Its layout is one run of that target at `64f44a5`; its sign-off, own checks and
-  hand-off ran in the same build folder at `6565f75` with the ECO's final files marked old,
-  after the target's own sign-off had passed 29 checks and failed record for want of a row,
-  and after a fix to the abstract comparison for the two newly driven ports. A fresh
-  `make eco_release` on the current commit has not run. The ECO's own checks count its 8 hold
-  buffers out of the hold-buffer figure (their names), and 40 new registers lengthen one
-  `clk_core` chain to 3,792 flops.
+- Release 1.2 (run `r7`): 40 new registers lengthen one `clk_core` chain to 3,792 flops,
+  since each new register joined the nearest chain of its domain; the ECO's pre-route hold
+  buffers go only to the new cells' inputs, and hold at FF is 0.6 ps below release 1.1's on an
+  existing FIFO register beside them. `make signoff` for release 1.1 last ran at `f3b1cb1`
+  (run r5); the commits since change none of its stages' inputs.
+- The clock schedule's report on global routes adds run r3's routing shift to the insertion
+  and skew but not to the mean.
 
 Known weaknesses: the SRAM views are typical-only; the switch check binds to the reader's
 ports and counts offsets with 3 to 12 hits each; the E_min table rests on ingest latencies
 measured with the reader idle and is optimistic by up to about 60 cycles of turnaround; the
-hold models keep the late path's slope against load. In release runs r5 and r6 the sign-off
-command's mutant check passed its bars with four survivors (3, 22, 99 and 110). Mutants 3, 99
-and 110 cannot be seen at a port (`runs/mutants_baseline.rst`). Mutant 22 was caught by an
-earlier bench only through the timing of one STATUS read. Commit `1249cab`, after both
-releases' commits, adds a check to `test=qpsk_grid` that catches it at every seed, and `make
-bench` on that commit leaves survivors 3, 99 and 110; the releases' own benches lack it.
+hold models keep the late path's slope against load. In release run r5 (release 1.1) the
+sign-off command's mutant check passed its bars with four survivors (3, 22, 99 and 110).
+Mutants 3, 99 and 110 cannot be seen at a port (`runs/mutants_baseline.rst`). Mutant 22 was
+caught by an earlier bench only through the timing of one STATUS read. Commit `1249cab`, after
+release 1.1's commit, adds a check to `test=qpsk_grid` that catches it at every seed; `make
+bench` on that commit leaves survivors 3, 99 and 110, and so does run r7's sign-off on release
+1.2's patched copy. Release 1.1's own bench lacks it.
 
 ## Hand-off
 
@@ -205,8 +207,8 @@ abstract_check` compares each model and hold model with the routed block, `make 
 shows that comparison failing on a value moved by 2 ps, and `make pin_order_check` compares the
 pins with the committed order. Release 1.1's hand-off was built from run `r5`'s database, and
 its `SHA256SUMS` are in `runs/r5.rst`. Release 1.2's hand-off, the same files for the ECO's
-layout, is built by `make eco_handoff` in `build/eco/handoff` (run `r6`, `SHA256SUMS` in
-`runs/r6.rst`); `doc/integration.rst` gives the chip team the outline, pins, supplies,
+layout, is built by `make eco_handoff` in `build/eco/handoff` (run `r7`, `SHA256SUMS` in
+`runs/r7.rst`); `doc/integration.rst` gives the chip team the outline, pins, supplies,
 clocks, scan, constraints and what the hand-off leaves unchecked.
 
 ## Layout of the repository
@@ -242,7 +244,7 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | `make handoff` | the hand-off views from the final database, their comparison with the block, the pin order check and the clock schedule, collected in `build/rmm/handoff` |
 | `make abstract_probe` | the abstract comparison on a hold model with one value moved by 2 ps; passes only if the comparison fails |
 | `make shift_gate_demo` | OpenSTA on three cells: the register behind a clock gate whose SE is held at 1 has no clock, and is timed once the views' treatment frees the gate (in `make ci`) |
-| `make eco_release` | after `make signoff`: release 1.2 from release 1.1's final database, that is the ECO layout (`eco/functional.tcl`), the ECO's mutants, the sign-off command on `signoff/rmm_eco.toml`, the own checks and the hand-off, in `build/eco`; about 2 h with 8 threads, up to 42 GB in its route (`eco/README.rst` lists its parts) |
+| `make eco_release` | after `make signoff`: release 1.2 from release 1.1's final database, that is the ECO layout (`eco/functional.tcl`), the ECO's mutants, the sign-off command on `signoff/rmm_eco.toml`, the own checks and the hand-off, in `build/eco`; 1 h 30 min with 8 threads in run r7, up to 42 GB in its route (`eco/README.rst` lists its parts) |
 | `bash eco/make_src.sh build/eco/src` | the patched copy of release 1.2's design, bench and cases; `make eco_bench` runs its bench |
 | `make picture ODB=... PNG=...` | a layout picture (`VIEW=cells`, `routes`, `clock` or `congestion`) for a run record |
 | `make unit_size` | cells, flops and area by unit from a hierarchical synthesis |
