@@ -288,3 +288,88 @@ and ran none of the later stages.
      - The row states what is relied on: the repair skips a dont_touch tie, and no synthesis
        tie has a dont_touch load
      - ``make spare_check`` on the global-route database
+
+Release 1.4
+-----------
+
+Findings 17 and 18 come from the reading of the plans of releases 1.3 and 1.4 above. The
+metal-only change was then read by one reviewer who had the requirements, the specification,
+the plan of the change and its RTL patch, looking for a wrong value or an unknown on STATUS[4],
+a spare that cannot reach, and a timing or crossing fault. The reviewer ran only queries of the
+trial run's routed database. The reviewer found no wrong value or unknown on STATUS[4] in the
+plan's logic, and rows 30 to 35 hold its findings. The run named in the last column of rows
+31 to 34 is release 1.4's ECO run, which is not yet made (README, section Releases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 34 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - ``rst_core_n`` falls shortly before an ``hclk`` edge: STATUS[0]'s synchronizer takes the
+       pin while the framing flag clears only at the next ``clk_core`` edge, so a bare
+       synchronizer shows bits 0 and 4 set together in about a fifth of reset phases
+     - serious
+     - STATUS[4] is the synchronizer's output gated with the core's running state as ``hclk``
+       sees it, one more gate from the host cluster
+     - The ECO bench's live check (``test=reset_core``: the core reset at random phases with the
+       flag set, ``reset_race`` reads) and the mutant ``framing_running_gate_dropped``
+   * - 18
+     - The four-state run samples six control outputs and not ``ahb_rdata``, and the gate-level
+       run starts from random values, so nothing sees an unknown from resetless spare flops. A
+       synchronizer written with a reset fails equivalence against the resetless spares
+     - minor
+     - The patch writes the synchronizer without a reset, as the core-running synchronizer is,
+       and the four-state run of the patched copy reads STATUS after each reset
+     - The copy's four-state run (``STATUS after <reset>`` lines) and sign-off's equiv check on
+       the ECO's layout
+   * - 30
+     - The RTL patch alone leaves the bench expecting ID 0x524D4D20 and reading STATUS bits 0
+       to 3 only, so the new logic is untested and every ID check fails
+     - serious
+     - The bench patch expects 0x524D4D21 and judges STATUS[4] in every STATUS read against the
+       bench's own copy of the flag, and the four-state patch checks every STATUS read
+     - ``make metal_mutants``: five mutants of the new logic, each caught by its own error line
+   * - 31
+     - The spare cluster's low net and the revision ties are dont_touch, which ODB enforces on
+       each edit, and the spare check wants them dont_touch. The old wires of a net whose pins
+       change would still reach the moved pins
+     - major
+     - The stage takes dont_touch off each cell and net that it rewires for the edit and puts it
+       back on the low net and the revision pair. Every net whose pins change loses its wires
+       and is routed again, and the spares used are listed for the spare check
+     - ``scripts/spare_check.tcl`` with ``REVISION=0x21`` and the used spares, and sign-off's
+       routing, LVS and DRC checks
+   * - 32
+     - A detailed route on the routed database also moves neighbours and clock trunks, so the
+       [frozen] wires of V4 to M9 would change
+     - major
+     - The changed nets are routed in a scratch database in which every other net is held as
+       special wiring, and their wires are copied back
+     - Sign-off's frozen check (``layers``) and its ``nets_rerouted`` figure
+   * - 33
+     - The plan's cell and net names come from a trial run made before the last flow commits of
+       release 1.3
+     - major
+     - The stage checks every connection that it changes against the one that it expects on
+       the start database, prints what it found, and stops on any difference
+     - The ECO stage on release 1.3's final database, and sign-off's equiv check
+   * - 34
+     - The first spare flop holds the inverse of the RTL's first synchronizer stage, since its
+       data comes from the source flop's QN
+     - minor
+     - None in the layout, since no inverter can go ahead of the first stage without logic in
+       the crossing. Equivalence must match the flop with its inverse
+     - Sign-off's equiv check on the ECO's layout
+   * - 35
+     - ``hresetn`` alone leaves STATUS[4] set while it clears STATUS[3], STATUS[4] can fall one
+       ``hclk`` cycle before STATUS[0] rises, and cluster ``spare_00`` gives up its only OR2 and
+       OAI22
+     - minor
+     - The interface notes (sections Register map and Resets) say so, and the specification
+       names the spares used and the inverter left open
+     - The ECO bench (``test=reset_ahb``: the flag kept through ``hresetn``, ``kept`` reads)

@@ -386,15 +386,22 @@ Register map
      - The last completed command was a CONFIGURE that was refused (its RESULT0[0])
    * - [3]
      - Framing error, the sticky flag of the core as reported with the last completed command
-   * - [31:4]
+   * - [4]
+     - Framing error as the core's sticky flag stands now, seen on ``hclk`` through a two-flop
+       synchronizer and shown only while the core runs (release 1.4 on; 0 before)
+   * - [31:5]
      - 0
 
-STATUS[3] is refreshed only when a command completes. To read the current framing flag, issue
-any command (a STATUS command, for example) and read STATUS once it is no longer busy.
+STATUS[3] is refreshed only when a command completes. From release 1.4, STATUS[4] follows the
+core's flag within three ``hclk`` cycles without a command, so firmware that cannot issue one
+(a fault handler, for example) reads it there. It falls after a CLEAR command as the flag does,
+and reads 0 in every read in which STATUS[0] reads 1. Before release 1.4, issue any command (a
+STATUS command, for example) and read STATUS[3] once it is no longer busy.
 
 ID[31:8] reads 0x524D4D and ID[7:0] is the revision: bits [7:4] count the base-layer revisions
 and bits [3:0] the metal revisions of that base. Release 1.3 is base revision 2, metal revision
-0, and reads 0x524D4D20. Releases 1.1 and 1.2 read 0x524D4D01. Each revision bit comes from a
+0, and reads 0x524D4D20. Release 1.4, a metal-only change of release 1.3, reads 0x524D4D21.
+Releases 1.1 and 1.2 read 0x524D4D01. Each revision bit comes from a
 tie cell of its own with a tie of the other value beside it, so a metal-only release sets the
 byte without new base layers.
 
@@ -578,7 +585,8 @@ ports:
        stays until it is accepted. On the host port STATUS[0] reads 1
        within three ``hclk`` cycles, a command in flight is abandoned (STATUS[1] falls and the
        RESULT registers keep their values), a COMMAND write gets ERROR, and every other access
-       is served.
+       is served. From release 1.4, STATUS[4] reads 0 in every read in which STATUS[0] reads 1,
+       and can fall one ``hclk`` cycle before STATUS[0] rises.
      - Every carrier's configuration is 0, no carrier has saved scrambler state, the counters
        and the framing flag are 0, and all three regions are free. The host reconfigures each
        carrier while idle. Each carrier's first block starts a new codeword, even if its first
@@ -597,7 +605,10 @@ ports:
        twice. The tag's symbol-start bit lets the modulator realign.
      - ``m_axis_tvalid`` is low, and ``m_axis_tready`` has no effect.
    * - ``hresetn``
-     - All host registers return to their reset values and no transfer is taken.
+     - All host registers return to their reset values and no transfer is taken. From
+       release 1.4, STATUS[4] is the exception: its synchronizer has no reset and keeps
+       showing the core's framing flag, which ``hresetn`` does not clear, so a read just after
+       ``hresetn`` alone can give STATUS[4] at 1 with STATUS[3] at 0.
        ``ahb_readyout`` is high. The core side of the handshake is held in reset, so a command
        in flight is abandoned. It may have executed already, in which case its effect stays
        and its result is lost. The streams and the carrier configuration are not affected.

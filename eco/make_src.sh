@@ -29,7 +29,7 @@ case "$prefix" in
 esac
 cd "$root"
 
-sources=(design.json rtl tb model tests constraints)
+sources=(design.json rtl tb model tests constraints flow)
 
 # COPY
 # The copy is removed first, so it must not hold any file of the repository.
