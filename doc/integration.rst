@@ -822,6 +822,26 @@ What changes for the chip team:
   which had moved 48 east pins once tag bits [11:10] were driven. The pins are therefore
   release 1.1's, and the hand-off's pin order check compares them again.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with a metal-only change (``eco/README.rst``). Its base layers are
+release 1.3's, so the same wafers serve both, and only M2, M3, M4 and the vias V1 to V3 differ.
+Its release run has not been made (README, section Releases).
+
+What changes for the chip team:
+
+* STATUS[4] shows the core's framing flag as it stands, within three ``hclk`` cycles, with no
+  command needed, so a fault handler can read it. It reads 0 while STATUS[0] reads 1 and is
+  not cleared by ``hresetn`` (interface notes, sections Register map and Resets). STATUS[3]
+  keeps its meaning.
+* ID reads 0x524D4D21 (base revision 2, metal revision 1).
+* No port, pin, clock tree or cell moves, and the SDC is unchanged. The timing models are
+  written again from the changed layout. The path to ``ahb_rdata[4]`` now ends in a spare
+  OAI22 in place of an inverter.
+* Four spares of the host cluster ``spare_00`` are used, so a later fix at the host registers
+  has that cluster's remaining cells and the second host cluster.
+
 What the hand-off leaves unchecked
 ----------------------------------
 

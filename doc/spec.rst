@@ -173,7 +173,8 @@ interface specification. In summary:
   its next RE. The core keeps running and fills the grid segments until the slots stall.
 * ``hresetn`` clears the host registers and, through its synchronizer, the core side of the
   command handshake. A command in flight is abandoned. The carrier configuration and the data
-  path are not touched.
+  path are not touched. From release 1.4, STATUS[4] keeps showing the core's framing flag
+  through ``hresetn``, since its synchronizer has no reset and the flag lives in the core.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -1279,6 +1280,28 @@ database that every spare, tie and tie net is as the stage left it, at its recor
 each revision tie has its partner within 1 um, and that of each pair exactly one tie drives the
 bit, with the value of the expected revision byte. A metal revision names its byte and the
 spares that it used, which are then held only to their place.
+
+Release 1.4: live framing flag
+------------------------------
+
+Release 1.4 is release 1.3 changed in metal alone (``eco/README.rst``). STATUS[4] shows the
+core's sticky framing flag as it stands, and ID reads 0x524D4D21 (metal revision 1). In
+releases up to 1.3 STATUS[4] reads 0.
+
+The flag register ``u_carrier_table.framing_seen`` feeds a two-flop synchronizer on ``hclk``
+without a reset, like the core-running synchronizer, and STATUS[4] is its output ANDed with
+``~core_reset_hclk``. The core reset clears the flag only at the next ``clk_core`` edge, while
+STATUS[0] samples the reset pin itself, so a bare synchronizer could show bits 0 and 4 set
+together. The gate makes STATUS[4] read 0 in every read in which STATUS[0] reads 1. It follows
+the flag within three ``hclk`` cycles and falls after a CLEAR as the flag does. The bound of
+888 ps on every path from ``clk_core`` to ``hclk`` covers the new crossing.
+
+In the layout the synchronizer is the spare flops ``spare_00_flop_0`` and ``spare_00_flop_1``
+of the host cluster beside the read mux, on one ``hclk`` leaf. The cluster's OR2 and OAI22 make
+the gate and the read mux term, and the inverter that drove ``ahb_rdata[4]`` is left with its
+output open. Revision bit 0 moves to its high partner tie. The cluster keeps two flops, three
+NAND2, three NOR2, the AND2, two inverters, the AOI22, the XOR2, the AO22 and the buffer for a
+later fix at the host registers, and the second host cluster ``spare_01`` is untouched.
 
 Verification
 ------------
