@@ -288,3 +288,12 @@ that stage reads none.
      - 0
      - 0 router markers after eight passes
      - 26,623 (design area at global routing)
+   * - ``t14``
+     - ``a8e3a87`` ECO steps on a final stand-in from ``t2`` (release 1.4 trial)
+     - metal-only ECO layout, 10 nets routed on M2 to M4
+     - +6.85 (flow, after the ECO)
+     - none
+     - +7.8 (flow); +7.9 between the synchronizer's flops at FF
+     - 0
+     - 0 router markers
+     - unchanged (no cell added)

@@ -1,6 +1,6 @@
 # Draws a layout picture of a database for a run record.
 #   ODB=<database> PNG=<picture> [RES=um per pixel] [VIEW=cells|routes|clock|congestion]
-#   [AREA="x1 y1 x2 y2" in um] [HIGHLIGHT="instance name patterns"]
+#   [AREA="x1 y1 x2 y2" in um] [HIGHLIGHT="instance name patterns"] [NETS="net name patterns"]
 # cells: macros and cells, no wires; routes: every routed wire; clock: the clock nets' wires
 # alone; congestion: the estimated routing congestion (RUDY) over the cells. The database is
 # read without the GUI, which then opens only to draw and close: make picture.
@@ -10,12 +10,13 @@ set res [expr {[info exists ::env(RES)] ? $::env(RES) : 0.3}]
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "routes"}]
 set area [expr {[info exists ::env(AREA)] ? $::env(AREA) : ""}]
 set highlight [expr {[info exists ::env(HIGHLIGHT)] ? $::env(HIGHLIGHT) : ""}]
+set highlight_nets [expr {[info exists ::env(NETS)] ? $::env(NETS) : ""}]
 if {$view ni {cells routes clock congestion}} {
   error "VIEW must be cells, routes, clock or congestion, not $view"
 }
 
 proc draw_picture {} {
-  global png res view area highlight
+  global png res view area highlight highlight_nets
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
@@ -37,6 +38,9 @@ proc draw_picture {} {
   }
   foreach pattern $highlight {
     select -type Inst -name $pattern -highlight 0
+  }
+  foreach pattern $highlight_nets {
+    select -type Net -name $pattern -highlight 1
   }
   if {$area ne ""} {
     save_image -area $area -resolution $res $png
