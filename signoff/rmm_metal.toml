@@ -153,3 +153,28 @@ reason = "the sequencer frees a region's table entry when a slot takes its block
 
 [power]
 mode = "func"
+
+# FAULTS
+# The metal check compares the ECO's result with its start.
+[[fault]]
+name = "metal_filler_moved"
+build = "openroad -no_init -exit tests/faults/metal_filler_moved.tcl"
+command = "env METAL_START=build/metal/start.odb METAL_RESULT=build/metal/8_final.odb OUT_DIR=build/metal openroad -no_init -exit eco/metal_check.tcl"
+says = "METAL CHECK FAIL cell FILLER"
+needs = ["build/metal/start.odb", "build/metal/8_final.odb", "build/rmm/lib/*"]
+
+[[fault]]
+name = "metal_wire_on_m5"
+build = "openroad -no_init -exit tests/faults/metal_wire_on_m5.tcl"
+command = "env METAL_START=build/metal/start.odb METAL_RESULT=build/metal/8_final.odb OUT_DIR=build/metal openroad -no_init -exit eco/metal_check.tcl"
+says = "above the ECO's layers"
+needs = ["build/metal/start.odb", "build/metal/8_final.odb", "build/rmm/lib/*"]
+
+# The spare check reads the metal revision that the ECO sets.
+[[fault]]
+name = "metal_revision_unchanged"
+build = "cp build/metal/start.odb build/metal/8_final.odb"
+command = "env ODB=build/metal/8_final.odb REVISION=0x21 openroad -no_init -exit scripts/spare_check.tcl"
+says = "MISS revision bit 0"
+needs = ["build/metal/start.odb", "build/metal/8_final.odb", "build/rmm/lib/*"]
+
