@@ -112,7 +112,34 @@ The sign-off command with ``signoff/rmm_metal.toml``, groups run one at a time w
    PASS  crossings    12 of 12 items passed
    PASS  frozen       16 of 16 items passed
    PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
    figures: cells_added=1 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=10
+
+Its timing group, two checks at a time beside release 1.3's detailed route:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  clocks       20 of 22 items passed
+           fail slew/func/TT: 77.478 ps (at most 60), u_carrier_table.c_init[597]$_DFF_P_/CLK; 14 of 23089 pins over
+           fail slew/shift/TT: 77.478 ps (at most 60), u_carrier_table.c_init[597]$_DFF_P_/CLK; 14 of 23089 pins over
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          22 of 22 items passed
+   figures: setup_slack_ns=0.006852 hold_slack_ns=0.007778
+
+The worst setup is +6.9 ps at SS and the worst hold +7.8 ps at FF, both away from the change.
+Sign-off reads hold between the synchronizer's flops as +7.9 ps at FF, the crossing at +829.3 ps
+against its bound at FF, and ``ahb_rdata[4]`` at +1,400.3 ps setup and +63.6 ps hold at FF. The
+clock slew misses lie on the leaf ``clknet_2_3_0_u_carrier_table.g_carrier[19].common_clk``
+(13 sinks, a ``BUFx16f`` driver, x 115 to 142 um and y 150 to 172 um), a ``clk_core`` net behind
+a carrier's clock gate that the ECO did not touch and whose wires the frozen check finds
+unchanged. The clocks check did not run on the stand-in's start, so whether the start misses the
+same is not known. The stand-in's tree is ``t2``'s, built before commit ``3b74a6f`` changed the
+tree rule.
 
 Equivalence with the patched RTL's synthesis passed, the first spare flop's inverted state
 included (review row 34). The frozen check counts one cell added and one removed while its
@@ -122,7 +149,7 @@ What went unchecked
 -------------------
 
 * The start was not release 1.3. The ECO has not run on release 1.3's final database.
-* The sign-off command's timing, electrical, routing, antenna, DRC, LVS, power, IR, rtl and
-  gate-level checks, the own checks and the hand-off did not run on this layout.
-* The flow's timing loads both corners in one session. Hold between the synchronizer's flops
-  (+7.9 ps at FF) is the thinnest figure here and waits for sign-off's own reading.
+* The sign-off command's routing, antenna, DRC, LVS, power, IR and gate-level checks, the own
+  checks and the hand-off did not run on this layout.
+* Hold between the synchronizer's flops, +7.9 ps at FF in sign-off's reading, is the
+  thinnest figure of the change.
