@@ -79,6 +79,65 @@ foreach {layer adjustment} $routing_layer_adjustments {
 }
 global_route -start_incremental
 
+# CLOCK LEAF SLEW
+# Sign-off limits register clock slew to 60 ps at TT, which the flow does not time. One gated leaf
+# of the carrier table ran 91 um of mostly M2 and M3 wire from a driver at its east end, and its
+# west sinks read 74 ps at TT (release run r8). Such slew is set by the wire, and the slow corner
+# here reads it within 3% of sign-off's TT. A leaf with a register clock pin over 57 ps at the
+# slow corner therefore gets a copy of its driver on the same input net, placed among the sinks
+# over that figure, which it then drives.
+set eco_clock_slew_ps 57.0
+set split_leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $eco_clock_slew_ps} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    puts "clock leaf: [get_full_name $pin] reads [format %.1f [get_property $pin slew_max]] ps behind no tree buffer"
+    continue
+  }
+  dict lappend split_leaves [$net getName] $iterm
+}
+set split_index 0
+set split_nets {}
+dict for {name sinks} $split_leaves {
+  set net [$block findNet $name]
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+  }
+  set loads [llength [lmap candidate [$net getITerms] {expr {[$candidate isInputSignal] ? 1 : [continue]}}]]
+  if {[llength $sinks] >= $loads} {
+    puts "clock leaf: every sink of $name is over $eco_clock_slew_ps ps, and it is left as it is"
+    continue
+  }
+  incr split_index
+  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_index]
+  set copy_net [odb::dbNet_create $block clknet_split_$split_index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set sx 0
+  set sy 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
+  $copy setPlacementStatus PLACED
+  lappend split_nets $net $copy_net
+  puts "clock leaf: $name gave [llength $sinks] of its $loads sinks to clkbuf_split_$split_index"
+}
+puts "clock leaf: $split_index leaves split"
+
 # The scan-enable and test-mode trees are constant in both modes, and a repair skips constant
 # nets, so their case analysis is lifted here.
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -178,6 +237,10 @@ if {[llength $changed]} {
       if {$pins < 2} { dict set touched [$net getName] $net }
     }
   }
+}
+# A split leaf's own net loses the sinks that its copy took.
+foreach net $split_nets {
+  dict set touched [$net getName] $net
 }
 set cell_nets [dict size $touched]
 

@@ -7,6 +7,8 @@ set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+  # ODB refuses a new master on the dont_touch spares and revision ties.
+  if {[$inst isDoNotTouch]} continue
   if {[incr count] % 3} continue
   if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} twin]} continue
   set slvt [$db findMaster $twin]
