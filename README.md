@@ -12,22 +12,24 @@ AHB-Lite. The block is implemented flat on ASAP7 at 1.125 GHz, in a 3:2 die of
 
 ![Routed block, release run r5](runs/r5.png)
 
-**Release 1.3: in progress, not signed off.** Release 1.3 is a new base build made ready for
-metal-only fixes. Its design change is commit `2baf80e`: tag bits [11:10] carry the modulation
-code in the RTL (release 1.2's change, now at the head), and the ID register's low byte is a
-revision byte whose bits come from tie cells of their own, so ID reads 0x524D4D20. The flow
-adds a spare stage after global placement, which places 53 clusters of 21 spare cells (0.93% of
-the standard-cell area in trial run `t2`) with a partner tie beside each revision tie
-(specification, section Spare cells), puts the pins at their committed places, joins the M1 and
-M2 rails by a cut every 0.54 um, and raises the ECO stage's hold margin to 8 ps. The release
-run, one uninterrupted `make signoff` and `make handoff` from a clean checkout, has not been
-made, so release 1.3 has no verdict yet. Trial runs `t1` and `t2` (record `runs/t13.rst`) took
-the new flow to global routing and detailed routing. Their figures are listed there and below,
-and none of them is a sign-off figure. `t2` ran on the inputs of commit `c9c9558`. The commits
-after it keep the tree rule's double spacing on M4 to M7 only, take the SRAM taps from the
-register tree alone and let the ECO stage repair slew before setup, each for a fault or a cost
-that `t2` showed. Releases 1.1 and 1.2 stay signed off and buildable from their commits
-(section Releases).
+**Release 1.3: not signed off.** Release 1.3 is a new base build made ready for metal-only
+fixes: tag bits [11:10] in the RTL, a revision byte from tie cells (ID 0x524D4D20), 53 spare
+clusters placed after global placement (specification, section Spare cells), pins at their
+committed places and sparser M1-M2 rail cuts. Its first release run, `r8` at commit `185839a`
+(record `runs/r8.rst`), ended `SIGNOFF FAIL rmm: 26 passed; failed: clocks, faults`: 7 clock
+pins of one carrier-table leaf read 74.1 ps of slew at TT against 60, and the fault
+`slvt_swap` could not be planted on the dont_touch revision ties. Commit `1248cfc` fixes both
+(the ECO stage splits such leaves; the fault skips dont_touch cells) and has not yet been run
+through a release. In `r8`, detailed routing took 1 h 56 min at 30.7 GB, and hold at FF
+(+6.6 ps), `clk_core` insertion (326.6 ps at SS) and every SRAM offset (worst 11.6 ps at FF) met
+release 1.3's own targets; setup at SS ended +1.3 ps.
+
+**Release 1.4: in progress.** Release 1.4 is release 1.3 with a metal-only ECO: STATUS[4] shows
+the core's framing flag live, and ID reads 0x524D4D21 (`eco/README.rst`). Its patches, bench,
+mutants, layout steps and sign-off configuration (`signoff/rmm_metal.toml`) are in; trial run
+`t14` (`runs/t14.rst`) ran it on a stand-in from trial `t2`, with 10 nets rerouted on M2 to M4,
+no cell added or moved, and sign-off's frozen, equiv, rtl, crossings and slack checks passing.
+It waits for release 1.3, since it starts from that release's final database.
 
 **Release 1.2: signed off.** Release 1.2 is release 1.1 with one functional ECO: tag bits
 [11:10] of the east output carry each data RE's modulation code (0 on a reference RE), made on
@@ -62,7 +64,7 @@ release 1.3.
 | 1.0 | `022fb22` | `r3` | SIGNOFF FAIL, superseded | `make signoff NUM_THREADS=8` |
 | 1.1 | `f3b1cb1` | `r5` | SIGNOFF PASS `rmm`, 28 passed | `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record && make handoff NUM_THREADS=8` |
 | 1.2 | `13ba153` | `r7` | SIGNOFF PASS `rmm_eco`, 30 passed | `make signoff NUM_THREADS=8 && make eco_release NUM_THREADS=8` |
-| 1.3 | not yet made | none | open | `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record && make handoff NUM_THREADS=8` |
+| 1.3 | `185839a` (run), fix `1248cfc` | `r8` | SIGNOFF FAIL (clocks, faults); fix not yet run | `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record && make handoff NUM_THREADS=8` |
 
 At commit `13ba153`, `make signoff` builds release 1.1 and `make eco_release` then builds
 release 1.2 beside it in `build/eco`. The thread count is pinned at 8, at which every stage up
