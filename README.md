@@ -118,9 +118,10 @@ are those of that commit.
 
 ### Release 1.3
 
-Release 1.3 has no release run yet. Its own targets stand below with release 1.1's figures and
-the estimates of trial run `t2` on its global routes (`runs/t13.rst`), which are not sign-off
-figures.
+Release run `r8` (commit `185839a`, `runs/r8.rst`) ended SIGNOFF FAIL, so no figure below is
+a signed-off one. In `r8`: hold +6.6 ps at FF, `clk_core` insertion 326.6 ps at SS, worst SRAM
+offset 11.6 ps (FF), detailed route 1 h 56 min at 30.7 GB, setup +1.3 ps at SS. The table
+gives release 1.1's figures and trial `t2`'s (`runs/t13.rst`).
 
 | Target | Goal | Release 1.1 (run `r5`) | Trial `t2` | Status |
 |---|---|---|---|---|
