@@ -76,10 +76,12 @@ $(eval $(call stage,7_2_detail_route.odb,$(BUILD)/7_1_global_route.odb,detail_ro
 $(eval $(call stage,7_3_eco.odb,$(BUILD)/7_2_detail_route.odb,eco,$(SDC) $(BUILD)/eco.params))
 $(eval $(call stage,8_final.odb,$(BUILD)/7_3_eco.odb,final,$(SDC)))
 
-# The DEF, netlist, SDC and SPEF come out of the final stage beside its database.
+# The DEF, netlist, SDC and SPEF come out of the final stage beside its database. A rule with no
+# recipe leaves make with the files' dates from before the stage ran, so every rule that reads one
+# of them names the database too: otherwise a rebuild from a later stage keeps the old GDS.
 $(BUILD)/8_final.def $(BUILD)/8_final.v $(BUILD)/8_final.sdc $(BUILD)/8_final.spef: $(BUILD)/8_final.odb
 
-$(BUILD)/8_final.gds: $(BUILD)/8_final.def flow/stream_gds.py
+$(BUILD)/8_final.gds: $(BUILD)/8_final.odb $(BUILD)/8_final.def flow/stream_gds.py
 	$(PYTHON) flow/stream_gds.py $(BUILD)/8_final.def $@ $(DESIGN) > $(BUILD)/logs/8_gds.log 2>&1 || \
 	  { tail -n 20 $(BUILD)/logs/8_gds.log; exit 1; }
 
@@ -320,8 +322,8 @@ HANDOFF_FILES := $(HANDOFF)/rmm.gds $(HANDOFF)/rmm.lef $(HANDOFF)/rmm.v $(HANDOF
   $(HANDOFF)/rmm_func.sdc $(HANDOFF)/rmm_shift.sdc $(VIEW_LIBS:$(VIEW_DIR)/%=$(HANDOFF)/%) $(HANDOFF)/pin_order.csv
 
 $(HANDOFF)/rmm.gds: $(BUILD)/8_final.gds
-$(HANDOFF)/rmm.v: $(BUILD)/8_final.v
-$(HANDOFF)/rmm.spef: $(BUILD)/8_final.spef
+$(HANDOFF)/rmm.v: $(BUILD)/8_final.v $(BUILD)/8_final.odb
+$(HANDOFF)/rmm.spef: $(BUILD)/8_final.spef $(BUILD)/8_final.odb
 $(HANDOFF)/rmm.lef: $(VIEW_DIR)/rmm.lef
 $(HANDOFF)/rmm_func.sdc: constraints/rmm_func.sdc
 $(HANDOFF)/rmm_shift.sdc: constraints/rmm_shift.sdc

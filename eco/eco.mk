@@ -74,7 +74,7 @@ $(METAL_BUILD)/reports/metal_timing_start.txt: $(METAL_BUILD)/start.odb $(BUILD)
 
 $(METAL_BUILD)/8_final.def $(METAL_BUILD)/8_final.v $(METAL_BUILD)/8_final.sdc $(METAL_BUILD)/8_final.spef: $(METAL_BUILD)/8_final.odb
 
-$(METAL_BUILD)/8_final.gds: $(METAL_BUILD)/8_final.def flow/stream_gds.py
+$(METAL_BUILD)/8_final.gds: $(METAL_BUILD)/8_final.odb $(METAL_BUILD)/8_final.def flow/stream_gds.py
 	$(PYTHON) flow/stream_gds.py $(METAL_BUILD)/8_final.def $@ $(DESIGN) > $(METAL_BUILD)/logs/8_gds.log 2>&1 || \
 	  { tail -n 20 $(METAL_BUILD)/logs/8_gds.log; exit 1; }
 
