@@ -170,11 +170,13 @@ command = "env METAL_START=build/metal/start.odb METAL_RESULT=build/metal/8_fina
 says = "above the ECO's layers"
 needs = ["build/metal/start.odb", "build/metal/8_final.odb", "build/rmm/lib/*"]
 
-# The spare check reads the metal revision that the ECO sets.
+# The spare check reads the metal revision that the ECO sets, with the spares that the ECO used
+# and the spare stage's record, as the own checks call it: without the used spares, the clean
+# run itself fails on their new connections.
 [[fault]]
 name = "metal_revision_unchanged"
 build = "cp build/metal/start.odb build/metal/8_final.odb"
-command = "env ODB=build/metal/8_final.odb REVISION=0x21 openroad -no_init -exit scripts/spare_check.tcl"
+command = "env ODB=build/metal/8_final.odb REVISION=0x21 USED=build/metal/spares_used.txt RECORD=build/rmm/spares.tsv openroad -no_init -exit scripts/spare_check.tcl"
 says = "MISS revision bit 0"
-needs = ["build/metal/start.odb", "build/metal/8_final.odb", "build/rmm/lib/*"]
+needs = ["build/metal/start.odb", "build/metal/8_final.odb", "build/metal/spares_used.txt", "build/rmm/spares.tsv", "build/rmm/lib/*"]
 
