@@ -6,19 +6,19 @@ rmm,bench_data_re_per_cycle_start_ns,1199
 rmm,bench_switch_data_re_per_cycle,0.1235
 rmm,bench_switch_data_re_per_cycle_end_ns,950.3
 rmm,bench_switch_data_re_per_cycle_start_ns,742.3
-rmm,cell_area_um2,16311
+rmm,cell_area_um2,16449.5
 rmm,core_area_um2,47728.4
 rmm,die_area_um2,49675.1
-rmm,excepted_endpoints,23348
+rmm,excepted_endpoints,23356
 rmm,exceptions,26
-rmm,hold_slack_ns,0.00478
+rmm,hold_slack_ns,0.006558
 rmm,max_delays_ns,4.276
 rmm,period_ns,0.888889
-rmm,power_mw,82.3964
-rmm,setup_slack_ns,0.015314
-rmm,synth_cells,87481
-rmm,timed_endpoints,93475
-rmm,wire_length_um,826899
+rmm,power_mw,82.9899
+rmm,setup_slack_ns,0.001323
+rmm,synth_cells,87696
+rmm,timed_endpoints,93647
+rmm,wire_length_um,826970
 rmm_eco,bench_cycles,23524
 rmm_eco,bench_data_re_per_cycle,1
 rmm_eco,bench_data_re_per_cycle_end_ns,6586.3
