@@ -231,8 +231,9 @@ and ran none of the later stages.
      - The value of a bit is taken from whichever tie of its pair drives it, against a byte
        that a metal revision names (``REVISION``), and the spares that a fix uses are named
        (``USED``) and held only to their place
-     - ``make spare_check`` and the fault ``revision_tie_replaced``. A metal revision's own
-       run is not yet made (listed)
+     - ``make spare_check`` and the fault ``revision_tie_replaced``; on a metal revision,
+       release 1.4's own checks (run ``r10``, ``REVISION=0x21`` with its four used spares) and
+       the fault ``metal_revision_unchanged``
    * - 22
      - A metal-only release needs a rebuild of release 1.3 whose base layers match the made
        ones exactly, and net names follow from placement
@@ -240,7 +241,9 @@ and ran none of the later stages.
      - Releases are built at the pinned 8 threads, every stage up to detailed routing has
        repeated to the last digit there (``doc/flow.rst``, Repeatability), and the release
        record keeps the hashes of the final DEF and of ``spares.tsv``
-     - The release run's record. A metal-only release compares them before it starts (listed)
+     - Run ``r9``'s record and ``eco/base.sha256``, which ``make metal_release`` checks before
+       it copies its start (run ``r10``); release 1.3's final DEF came out byte for byte the
+       same in ``r9`` and in r8's folder
    * - 23
      - The tree builder hung a cluster's flops on up to three leaves, about 19 ps apart at
        hold, which a metal-only fix cannot buffer
@@ -261,7 +264,8 @@ and ran none of the later stages.
      - Release 1.4's ECO takes dont_touch off the cells and nets it rewires, routes those nets
        alone with the other wires held, and its [frozen] table keeps the layers it did not
        change
-     - Release 1.4's ECO run (not yet made)
+     - Release 1.4's ECO run ``r10``: sign-off's frozen check (``layers``) and its
+       ``nets_rerouted`` figure
    * - 26
      - The spare stage enforced none of its targets, seeded from a cell's corner but reported
        from its centre, and the spare check compared no place
@@ -276,12 +280,12 @@ and ran none of the later stages.
      - minor
      - For release 1.4: the patch writes the synchronizer without a reset, as the existing
        core-running synchronizer is, and the four-state run reads STATUS after each reset
-     - Release 1.4's four-state run and sign-off (not yet made)
+     - Release 1.4's four-state run and sign-off's equiv check (run ``r10``)
    * - 28
      - The grid comment named the wrong pitch and gave an unmeasured drop
      - minor
      - The comment gives the 0.54 um rail pitch and leaves the drop to sign-off's IR check
-     - Sign-off's ir, grid and drc checks on the release run of 1.3
+     - Sign-off's ir, grid and drc checks on release 1.3's run ``r9`` (IR 1.46% on VDD)
    * - 29
      - This table's row 15 claimed that the tie repair skips a tie with a dont_touch load
      - minor
@@ -298,7 +302,7 @@ the plan of the change and its RTL patch, looking for a wrong value or an unknow
 a spare that cannot reach, and a timing or crossing fault. The reviewer ran only queries of the
 trial run's routed database. The reviewer found no wrong value or unknown on STATUS[4] in the
 plan's logic, and rows 30 to 35 hold its findings. The run named in the last column of rows
-31 to 34 is release 1.4's ECO run, which is not yet made (README, section Releases).
+31 to 34 is release 1.4's ECO run ``r10`` (``runs/r10.rst``).
 
 .. list-table::
    :header-rows: 1

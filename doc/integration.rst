@@ -802,8 +802,11 @@ Release 1.3
 
 Release 1.3 is a new base build. It carries release 1.2's tag in the RTL, a revision byte that a
 metal-only release can set, and spare cells for such a release. Its layout is built anew, so
-every view changes, and the figures of these notes do not yet describe it: its release run
-has not been made (README, section Releases).
+every view changes. Its hand-off comes from release run ``r9`` (``runs/r9.rst``, with its
+``SHA256SUMS``); the figures of the sections above are release 1.1's. In ``r9``: setup +1.3 ps
+at SS and hold +6.6 ps at FF, ``clk_core`` insertion 326.6 ps and skew 60.3 ps at SS, every SRAM
+within 11.6 ps of its planned offset, and the five models and their hold models within 0.000 ps
+of the block on 996 values each.
 
 What changes for the chip team:
 
@@ -817,6 +820,7 @@ What changes for the chip team:
   as before.
 * The M1 and M2 rails are joined by one cut every 0.54 um along each row, in place of the
   densest array. The supply pins, straps and their pitches are unchanged.
+* Setup at SS has +1.3 ps of margin, against release 1.1's +15.3 ps.
 * The outline, keep-out and SDC stay release 1.2's. The floorplan stage now puts every pin at
   its place in the committed order (``doc/pin_order.csv``) instead of running the pin placer,
   which had moved 48 east pins once tag bits [11:10] were driven. The pins are therefore
@@ -827,7 +831,9 @@ Release 1.4
 
 Release 1.4 is release 1.3 with a metal-only change (``eco/README.rst``). Its base layers are
 release 1.3's, so the same wafers serve both, and only M2, M3, M4 and the vias V1 to V3 differ.
-Its release run has not been made (README, section Releases).
+Its hand-off comes from release run ``r10`` (``runs/r10.rst``, with its ``SHA256SUMS``): the
+abstract LEF is release 1.3's byte for byte, and the timing models, netlist, SPEF and GDS are
+written again from the changed layout.
 
 What changes for the chip team:
 

@@ -3,9 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is generated:
 the sign-off command writes it with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
-the ``rmm`` rows here come from the sign-off run of ``r5`` (byte for byte ``r4``'s) and the
-``rmm_eco`` rows from that of ``r6`` (run ``r7`` compared its figures with them and found each
-equal); later sign-off runs compare their
+the ``rmm`` rows here come from the sign-off run of ``r9`` (release 1.3), the ``rmm_metal``
+rows from that of ``r10`` (release 1.4), and the ``rmm_eco`` rows from that of ``r6`` (release
+1.2; run ``r7`` compared its figures with them and found each equal); later sign-off runs compare their
 main figures with it. Slack is setup at the slow
 corner in ps. Placement figures use ideal clocks and placement parasitics. A figure that does not exist at
 that stage reads none.
@@ -297,3 +297,32 @@ that stage reads none.
      - 0
      - 0 router markers
      - unchanged (no cell added)
+   * - ``r8``
+     - ``185839a`` (release 1.3, first release run)
+     - clean checkout to GDS, sign-off run: SIGNOFF FAIL (clocks, faults)
+     - +1.3 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off, both modes)
+     - 0
+     - 0 router markers; sign-off DRC passes
+     - 16,448 (sign-off cell_area_um2)
+   * - ``r9``
+     - ``5937356`` (release 1.3)
+     - clean checkout to GDS, sign-off run: SIGNOFF PASS, ``make handoff`` complete; routed
+       database byte for byte r8's
+     - +1.3 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off, both modes)
+     - 0
+     - 0 router markers; sign-off DRC passes
+     - 16,449 (sign-off cell_area_um2)
+   * - ``r10``
+     - ``0dc6627`` and ``6552a9d`` (release 1.4)
+     - metal-only ECO on release 1.3's final database: SIGNOFF PASS with
+       [frozen], own checks and ``make metal_handoff`` pass; 10 nets on M2 to M4
+     - +1.3 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off, both modes)
+     - 0
+     - 0 router markers after the ECO's route; sign-off DRC passes
+     - 16,449 (sign-off cell_area_um2; no cell added)

@@ -10,26 +10,34 @@ share the block, and a 64x256 SRAM holds their running state. The host reaches i
 AHB-Lite. The block is implemented flat on ASAP7 at 1.125 GHz, in a 3:2 die of
 272.970 x 181.980 um.
 
-![Routed block, release run r5](runs/r5.png)
+![Routed block of release 1.3 with its spare clusters in green, release run r9](runs/r9.png)
 
-**Release 1.3: not signed off.** Release 1.3 is a new base build made ready for metal-only
-fixes: tag bits [11:10] in the RTL, a revision byte from tie cells (ID 0x524D4D20), 53 spare
-clusters placed after global placement (specification, section Spare cells), pins at their
-committed places and sparser M1-M2 rail cuts. Its first release run, `r8` at commit `185839a`
-(record `runs/r8.rst`), ended `SIGNOFF FAIL rmm: 26 passed; failed: clocks, faults`: 7 clock
-pins of one carrier-table leaf read 74.1 ps of slew at TT against 60, and the fault
-`slvt_swap` could not be planted on the dont_touch revision ties. Commit `1248cfc` fixes both
-(the ECO stage splits such leaves; the fault skips dont_touch cells) and has not yet been run
-through a release. In `r8`, detailed routing took 1 h 56 min at 30.7 GB, and hold at FF
-(+6.6 ps), `clk_core` insertion (326.6 ps at SS) and every SRAM offset (worst 11.6 ps at FF) met
-release 1.3's own targets; setup at SS ended +1.3 ps.
+**Release 1.3: signed off.** Release 1.3 is a new base build made ready for metal-only fixes:
+tag bits [11:10] in the RTL, a revision byte from tie cells (ID 0x524D4D20), 53 spare clusters
+placed after global placement (specification, section Spare cells), pins at their committed
+places and sparser M1-M2 rail cuts. Release 1.3 is commit `5937356`, built by release run `r9`
+(record `runs/r9.rst`): one `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` and `make
+handoff NUM_THREADS=8` in a clean clone. It printed `SIGNOFF PASS rmm: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, record`: setup +1.3 ps at SS and hold +6.6 ps
+at FF, in both modes at SS, TT and FF. Its own targets were met: hold at FF +6.6 ps (release
+1.1: +4.8), `clk_core` insertion 326.6 ps at SS (340.4), worst SRAM offset 11.6 ps (14.6),
+detailed routing 2 h 9 min at 30.9 GB (4 h 30 min, 41.1 GB) and `make signoff` 4 h 8 min (7 h
+40 min). Setup at SS, +1.3 ps against release 1.1's +15.3 ps, is the thinnest margin of any
+release. The first release run, `r8` at `185839a`, failed on clock slew at TT and on a fault's
+build (`runs/r8.rst`). `runs/signoff.csv` comes from `r9`.
 
-**Release 1.4: in progress.** Release 1.4 is release 1.3 with a metal-only ECO: STATUS[4] shows
-the core's framing flag live, and ID reads 0x524D4D21 (`eco/README.rst`). Its patches, bench,
-mutants, layout steps and sign-off configuration (`signoff/rmm_metal.toml`) are in; trial run
-`t14` (`runs/t14.rst`) ran it on a stand-in from trial `t2`, with 10 nets rerouted on M2 to M4,
-no cell added or moved, and sign-off's frozen, equiv, rtl, crossings and slack checks passing.
-It waits for release 1.3, since it starts from that release's final database.
+**Release 1.4: signed off, with one open item.** Release 1.4 is release 1.3 with a metal-only
+ECO (`eco/README.rst`): STATUS[4] shows the core's framing flag live, and ID reads 0x524D4D21.
+Four spares of the host cluster `spare_00` and one revision tie make it, with 10 nets changed
+on V1, M2, V2, M3, V3 and M4 and no cell added, moved, resized or removed. Release run `r10`
+(record `runs/r10.rst`) ran `make metal_release` on release 1.3's final database, whose DEF
+and spare record match `eco/base.sha256`, and printed `SIGNOFF PASS rmm_metal: 29 passed; not
+applicable: lock, antenna, rebuilt, levels, record`, its [frozen] table included, in both modes
+at SS, TT and FF, with setup +1.3 ps at SS and hold +6.6 ps at FF; the own checks and the hand-off (models within 0.000 ps of the block) passed, and the abstract LEF is release 1.3's. Open: the
+layout steps ran at commit `0dc6627` and the checks again at `6552a9d`, after a fault of the
+ECO's own sign-off configuration was corrected, so the target has not yet run uninterrupted
+from a clean checkout; and `r10` ran in run r8's folder, rebuilt to release 1.3 from its ECO
+stage, not in `r9`'s clean clone.
 
 **Release 1.2: signed off.** Release 1.2 is release 1.1 with one functional ECO: tag bits
 [11:10] of the east output carry each data RE's modulation code (0 on a reference RE), made on
@@ -48,7 +56,6 @@ current in the second. It printed `SIGNOFF PASS rmm: 28 passed; not applicable: 
 antenna, rebuilt, levels, record`: setup +15.3 ps at SS and hold +4.8 ps at FF, in both modes
 at SS, TT and FF. The clock schedule checks, the own checks and the hand-off's checks passed
 (five models and their hold models, 988 values each, worst difference 0.000 ps).
-`runs/signoff.csv` comes from this run.
 
 **Release 1.0** (commit `022fb22`, run `r3`) ended SIGNOFF FAIL and is superseded by release
 1.1.
@@ -64,11 +71,18 @@ release 1.3.
 | 1.0 | `022fb22` | `r3` | SIGNOFF FAIL, superseded | `make signoff NUM_THREADS=8` |
 | 1.1 | `f3b1cb1` | `r5` | SIGNOFF PASS `rmm`, 28 passed | `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record && make handoff NUM_THREADS=8` |
 | 1.2 | `13ba153` | `r7` | SIGNOFF PASS `rmm_eco`, 30 passed | `make signoff NUM_THREADS=8 && make eco_release NUM_THREADS=8` |
-| 1.3 | `185839a` (run), fix `1248cfc` | `r8` | SIGNOFF FAIL (clocks, faults); fix not yet run | `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record && make handoff NUM_THREADS=8` |
+| 1.3 | `5937356` | `r9` | SIGNOFF PASS `rmm`, 28 passed (first run `r8` at `185839a` failed) | `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record && make handoff NUM_THREADS=8` |
+| 1.4 | `6552a9d` (layout at `0dc6627`) | `r10` | SIGNOFF PASS `rmm_metal`, 29 passed; not yet one uninterrupted run | `make signoff NUM_THREADS=8 && make metal_release NUM_THREADS=8 SIGNOFF_ARGS=--record` |
 
 At commit `13ba153`, `make signoff` builds release 1.1 and `make eco_release` then builds
-release 1.2 beside it in `build/eco`. The thread count is pinned at 8, at which every stage up
-to detailed routing has repeated to the last digit (`doc/flow.rst`, section Repeatability).
+release 1.2 beside it in `build/eco`. At the head, `make signoff` builds release 1.3 and `make
+metal_release` then builds release 1.4 beside it in `build/metal`, after checking the base
+layers against `eco/base.sha256`. The thread count is pinned at 8, at which every stage up
+to detailed routing has repeated to the last digit (`doc/flow.rst`, section Repeatability);
+release 1.3's final DEF came out byte for byte the same in run `r9` and in r8's folder. The
+commits after `5937356` change no input of release 1.3's stages: `ad7ee35` adds the final
+database as a prerequisite of the GDS and of the hand-off's netlist and SPEF, and the rest
+touch release 1.4's files and the records.
 
 ## Targets and results
 
@@ -118,34 +132,66 @@ are those of that commit.
 
 ### Release 1.3
 
-Release run `r8` (commit `185839a`, `runs/r8.rst`) ended SIGNOFF FAIL, so no figure below is
-a signed-off one. In `r8`: hold +6.6 ps at FF, `clk_core` insertion 326.6 ps at SS, worst SRAM
-offset 11.6 ps (FF), detailed route 1 h 56 min at 30.7 GB, setup +1.3 ps at SS. The table
-gives release 1.1's figures and trial `t2`'s (`runs/t13.rst`).
+From run `r9` (`runs/r9.rst`, commit `5937356`), with release 1.1's figures (run `r5`) beside
+them. Every figure of the table above was measured again in `r9` and met its requirement; the
+ones that moved are here.
 
-| Target | Goal | Release 1.1 (run `r5`) | Trial `t2` | Status |
+| Target | Goal | Release 1.1 (`r5`) | Release 1.3 (`r9`) | Status |
 |---|---|---|---|---|
-| Hold at FF | at least +5 ps | +4.8 ps | +7.8 ps after the ECO stage (154 hold buffers), in the flow's own extraction | open |
-| `clk_core` insertion at SS | at most 330 ps | 340.4 ps | 330.0 ps on the routed wires before the ECO stage (316.2 ps estimated on the global routes) | open |
-| SRAM offsets from plan | within 12 ps at SS and FF | 14.6 ps (`u_cbuf_bank3`, SS) | 15.1 ps (`u_cbuf_bank3`, SS, tapped on a net above the clock gates) and 10.8 ps at FF on the routed wires; the tap stage now taps the register tree only | open |
-| Detailed routing, 8 threads | within 3 h, under 36 GB | 4 h 30 min, 41.1 GB | 2 h 24 min, 31.8 GB, 0 markers after eight passes | met on the trial; the release run measures it again |
-| `make signoff` | about 6 h | 7 h 40 min | not run | open |
-| Spares | about 1% of the standard-cell area, every register within about 30 um of a cluster on its clock | none | 53 clusters of 21 cells, 143.0 um2 (0.93%), farthest register 26.7 um | reported by the spare stage |
-| Revision ties | kept through the flow, each beside its partner | none | byte 0x20, partners within 0.31 um after global routing | `make spare_check` |
+| Sign-off in both modes at SS, TT and FF | SIGNOFF PASS | 28 passed | SIGNOFF PASS, 28 passed | met |
+| Setup at SS | met | +15.3 ps | +1.3 ps, on a carrier's clock-gate enable | met, thin |
+| Hold at FF | at least +5 ps | +4.8 ps | +6.6 ps (+13.8 at TT, +26.6 at SS) | met |
+| `clk_core` insertion at SS | at most 330 ps | 340.4 ps | 326.6 ps, skew 60.3 ps | met |
+| SRAM offsets from plan | within 12 ps at SS and FF | 14.6 ps (`u_cbuf_bank3`, SS) | 11.6 ps (`u_cbuf_bank1`, FF), 5.2 ps at SS | met |
+| Clock slew at TT | at most 60 ps | under 60 ps (check passed) | 53.7 ps | met |
+| Detailed routing, 8 threads | within 3 h, under 36 GB | 4 h 30 min, 41.1 GB | 2 h 9 min with a 6 min pause, 30.9 GB | met |
+| `make signoff` | about 6 h | 7 h 40 min | 4 h 8 min | met |
+| Spares | about 1% of the standard-cell area, every register within about 30 um of a cluster on its clock | none | 53 clusters of 21 cells, 143.0 um2 (0.93%), farthest register 26.7 um | met |
+| Revision ties | kept through the flow, each beside its partner | none | byte 0x20, partners within 0.31 um on the global-route and final databases | met |
+| Static IR drop | 3% per rail | 1.10% VDD, 1.15% VSS | 1.46% VDD, 1.21% VSS | met |
+| Power | estimate | 82.4 mW | 83.0 mW | |
+| Hold buffers, SLVT | under 10%, at most 28% | 0.62%, 2.79% | 0.68% (1,512), 2.65% | met |
+| Synthesized cells | at most 100,000 | 87,481 | 87,696 | met |
+| Hand-off | models within 1 ps of the block | 988 values, 0.000 ps | 996 values each, worst 0.000 ps; probe fails by 2.000 ps; pins match | met |
+
+### Release 1.4
+
+From run `r10` (`runs/r10.rst`), on the metal-only ECO's layout of release 1.3.
+
+| Target | Goal | Release 1.4 (`r10`) | Status |
+|---|---|---|---|
+| Sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS `rmm_metal`, 29 passed | met |
+| [frozen] against release 1.3's final database | ports, base layers, clock tree, pins, pin order, outline and V4 to M9 kept | 16 of 16 items, 0 changes each; `nets_rerouted` 10 | met |
+| Cells | none added, moved, resized or removed, fill included | none (the ECO's own check on 740,432 cells); the command's figure counts 1 added and 1 removed, not explained | met, figure listed |
+| Layers | M1 to M4 and their vias | V1, M2, V2, M3, V3, M4: six mask layers, M4 double-patterned | met |
+| Crossing into the synchronizer | within the 888 ps bound | +772.5 ps at SS, +830.9 ps at FF (flow) | met |
+| Hold between the synchronizer's flops | met without a new cell | +7.7 ps at FF (flow) | met |
+| Setup at SS, hold at FF (block) | met | +1.3 ps, +6.6 ps (release 1.3's) | met |
+| Own checks | clock schedule, hold buffers, SLVT, scan shift, four-state run, switch check, spare check | all pass; STATUS reads 0 after each reset in the four-state run | met |
+| ECO mutants | each caught | 5 of 5 | met |
+| One run of the target from a clean checkout | uninterrupted | layout at `0dc6627`, checks again at `6552a9d`, in r8's folder | open |
+| Hand-off | models within 1 ps of the block | 996 values each, worst 0.000 ps; probe fails by 2.000 ps; pins match; LEF unchanged | met |
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.3's design and flow, short of its release run: the tag and revision byte in the RTL
-  with the bench's tag check on every RE, its ID check after every reset and the mutant check
-  (`make mutant_check`, four mutants caught, in CI); the spare stage, the revision ties and
+- Release 1.4's change on release 1.3's layout (run `r10`): the patches, the copy's bench with
+  the live check and its five mutants caught (`make metal_mutants`), the layout steps from
+  spares and metal alone, SIGNOFF PASS of `signoff/rmm_metal.toml` with its [frozen] table,
+  its crossing and its three faults, and the own checks on the new layout. The interface notes,
+  the specification, the integration notes (section Release 1.4) and review rows 17, 18 and 30
+  to 35 describe it.
+- Release 1.3 (run `r9`, commit `5937356`): one `make signoff` and `make handoff` from a clean
+  clone, SIGNOFF PASS in both modes at SS, TT and FF, the clock schedule and own checks passing,
+  and every own target of the release met (section Release 1.3 above). It carries the tag and
+  revision byte in the RTL with the bench's tag check on every RE, its ID check after every
+  reset and the mutant check (`make mutant_check`, in CI); the spare stage, the revision ties and
   their partners, `make spare_check` with its fault; pins at their committed places; the
   sparser rail cuts and the tree rule kept at double spacing on M4 to M7 only
-  (`runs/route_trunks.rst`); and the review of the plan and of the built stage (review table,
-  rows 15, 16 and 19 to 29). On trial run `t2` the sign-off command's size, structure, equiv,
-  crossings and rtl checks passed on the layout netlist with the spares in it, and the spare
-  check passed after the flow's tie repair (`runs/t13.rst`).
+  (`runs/route_trunks.rst`); the ECO stage's split of clock leaves over 57 ps; and the review
+  of the plan and of the built stage (review table, rows 15, 16 and 19 to 29). The hashes of
+  its final DEF and spare record are in `eco/base.sha256`.
 - Release 1.2 (run `r7`, one `make eco_release`): the modulation code in tag bits [11:10] as a functional ECO on
   release 1.1's routed database, signed off with SIGNOFF PASS in both modes at SS, TT and FF,
   [frozen] against release 1.1 passing, the own checks and the hand-off passing. The interface
@@ -192,34 +238,27 @@ Closed:
 
 Open:
 
-- Release 1.3 has no release run, so it has no verdict, no hand-off and none of its own
-  targets measured on a routed layout (section Release 1.3 above). One uninterrupted `make
-  signoff` and `make handoff` from a clean checkout of the head makes it. Its record must keep
-  the hashes of the final DEF and of the spare stage's `spares.tsv`, which a metal-only release
-  compares before it starts (review row 22).
+- Release 1.4 has not yet run as one uninterrupted `make metal_release` from a clean checkout
+  after `make signoff`: in run `r10` the layout steps ran at `0dc6627` and the checks again at
+  `6552a9d`, after the fault `metal_revision_unchanged` was corrected, in run r8's folder
+  rebuilt to release 1.3 rather than in `r9`'s clone. A clean clone of the head with `make
+  signoff` and `make metal_release` makes it.
+- Sign-off's frozen check counts one cell added and one removed on release 1.4's layout while
+  its `base_layers` item finds no change and the two DEFs and netlists hold the same cells by
+  name and master; which cells the figure counts was not found.
 - The rule nets' spans on M4 in the carrier table's gate band hold most of what the tree rule
   still costs the router. Moving them to M6 was prepared and not routed
   (`runs/route_trunks.rst`).
 - The `clk_mod` reset synchronizer on the north edge is 133.5 um from the nearest `clk_mod`
-  spare cluster (run `t2`), since the reset synchronizers seed no cluster.
-- A metal-only release must name its revision byte and the spares it used for `make
-  spare_check` (`REVISION`, `USED`); the procedure that takes dont_touch off only the rewired
-  cells and nets is not written yet (review rows 21 and 25).
-
-- Margins are thin in three places on release 1.1's layout (run r5): hold +4.8 ps at FF, the
-  `clk_core` insertion 340.4 ps against 350, and `u_cbuf_bank1` and `u_cbuf_bank3` 14.5 and
-  14.6 ps off plan at SS against 15. Release 1.3 aims at each (section Release 1.3 above): an
-  ECO hold margin of 8 ps, taps aimed with each group's routed shift from run r5 and taken from
-  the register tree alone. On trial run `t2` the routed insertion came to 330.0 ps, with the
-  carrier table's segment gates, whose 41 registers each spread over up to 80 um of the north
-  band, as the latest branches. A shallower tree for them was tried on trial run `t1` and gained
-  2 ps, so the insertion target rests on no margin.
-- Release 1.1's detailed routing took 4 h 30 min and 41.1 GB with 8 threads (run r5). Release
-  1.3's flow joins the rails by fewer V1 cuts and keeps the tree rule's double spacing on M4 to
-  M7 only (`runs/route_trunks.rst`). Trial run `t2`, with the fewer cuts but the rule as
-  before, routed in 2 h 24 min at 31.8 GB with no marker left (`runs/t13.rst`).
-- The block holds 97,969 placed standard cells in release 1.1 and 98,252 in release 1.2
-  (16,311 and 16,348 um2, taps and fill aside) against the planned 50,000; the size table by
+  spare cluster (runs `t2` and `r9`), since the reset synchronizers seed no cluster.
+- Release 1.3's setup at SS is +1.3 ps (run `r9`), on a carrier's clock-gate enable, against
+  release 1.1's +15.3 ps; the ECO stage repaired it from -11.7 ps on the routed wires. It meets
+  the limit, with less margin than any release before.
+- Release 1.3's detailed routing in `r9` ran beside other jobs and was stopped for 6 min while
+  memory was short, so its 2 h 9 min is not a clean measure of the router alone.
+- The block holds 97,969 placed standard cells in release 1.1, 98,252 in release 1.2 and
+  97,801 in release 1.3 (16,311, 16,348 and 16,306 um2, taps, fill and spares aside) against
+  the planned 50,000; the size table by
   unit is in the specification.
 - The ECO stage's route gave the same markers in run r5 and in the second machine's clone but
   not in run r4 (`doc/flow.rst`, section Repeatability); the cause of r4's difference is not
@@ -252,8 +291,8 @@ extraction corner, the kit has one RC set), the SDC of both modes, the timing mo
 `*_min.lib`, the pin order (`doc/pin_order.csv`) and the clock schedule reports. `make
 abstract_check` compares each model and hold model with the routed block, `make abstract_probe`
 shows that comparison failing on a value moved by 2 ps, and `make pin_order_check` compares the
-pins with the committed order. Release 1.1's hand-off was built from run `r5`'s database, and
-its `SHA256SUMS` are in `runs/r5.rst`. Release 1.2's hand-off, the same files for the ECO's
+pins with the committed order. Release 1.3's hand-off was built from run `r9`'s database, and
+its `SHA256SUMS` are in `runs/r9.rst` (release 1.1's, from run `r5`, in `runs/r5.rst`). Release 1.2's hand-off, the same files for the ECO's
 layout, was built by `make eco_handoff` at commit `13ba153` in `build/eco/handoff` (run `r7`,
 `SHA256SUMS` in `runs/r7.rst`). `doc/integration.rst` gives the chip team the outline, pins,
 supplies, clocks, scan, constraints and what the hand-off leaves unchecked.
@@ -287,8 +326,9 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | `make place` | synthesis to detailed placement and timing repair, `build/rmm/5_3_place.odb`, with the spare stage (`make spares`) after global placement |
 | `make global_route`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the later stages; `eco` repairs the last misses on the routed wires, and passes the database on unchanged with `ECO=off` |
 | `make clock_schedule_global_route` | the clock schedule check on the global-route database, with the shift that routing brought in run `r3` added |
-| `make signoff` | everything to GDS, then the sign-off command, the clock schedule checks on the global routes and on the routed wires, and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; 7 h 40 min with 8 threads in run `r5` (4 h 30 min of it detailed routing, up to 43 GB); release 1.3's flow routed trial run `t2` in 2 h 24 min at 31.8 GB, so a whole run should take about 6 h, with nothing else heavy beside it |
+| `make signoff` | everything to GDS, then the sign-off command, the clock schedule checks on the global routes and on the routed wires, and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; 4 h 8 min with 8 threads in run `r9` (release 1.3; 2 h 9 min of it detailed routing, up to 31.8 GB), with nothing else above 32 GB beside it |
 | `make handoff` | the hand-off views from the final database, their comparison with the block, the pin order check and the clock schedule, collected in `build/rmm/handoff` |
+| `make metal_release` | release 1.4 from release 1.3's final database in `build/rmm`: checks it against `eco/base.sha256`, applies `eco/patches` to a copy in `build/metal/src`, draws the metal-only change (`make metal_layout`), then `make metal_mutants`, `metal_signoff` (`signoff/rmm_metal.toml`), `metal_own_checks` and `metal_handoff`; `eco/README.rst` |
 | `make abstract_probe` | the abstract comparison on a hold model with one value moved by 2 ps; passes only if the comparison fails |
 | `make shift_gate_demo` | OpenSTA on three cells: the register behind a clock gate whose SE is held at 1 has no clock, and is timed once the views' treatment frees the gate (in `make ci`) |
 | `make spare_check ODB=...` | every spare cell and revision tie as the spare stage left it, at its recorded place, and the revision byte that the ties give (in `make own_checks`, on the global-route and final databases) |
