@@ -46,7 +46,8 @@ uninterrupted run of the target from a clean checkout.
      - Result
    * - edits and held layout (``metal_hold``)
      - 0.6 min
-     - 14 pin edits as planned, every other net held as special wiring
+     - the planned edits (the check counts 14 pins moved), 99,049 other nets held as
+       special wiring
    * - route (``metal_route``)
      - 3.7 min
      - 6 nets routed again and 4 branches, 0 markers at the end, peak 7.7 GB
