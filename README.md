@@ -133,8 +133,8 @@ are those of that commit.
 ### Release 1.3
 
 From run `r9` (`runs/r9.rst`, commit `5937356`), with release 1.1's figures (run `r5`) beside
-them. Every figure of the table above was measured again in `r9` and met its requirement; the
-ones that moved are here.
+them. Every figure of the first table of this section (release 1.1's) was measured again in
+`r9` and met its requirement; the ones that moved are here.
 
 | Target | Goal | Release 1.1 (`r5`) | Release 1.3 (`r9`) | Status |
 |---|---|---|---|---|
@@ -163,7 +163,7 @@ From run `r10` (`runs/r10.rst`), on the metal-only ECO's layout of release 1.3.
 | Sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS `rmm_metal`, 29 passed | met |
 | [frozen] against release 1.3's final database | ports, base layers, clock tree, pins, pin order, outline and V4 to M9 kept | 16 of 16 items, 0 changes each; `nets_rerouted` 10 | met |
 | Cells | none added, moved, resized or removed, fill included | none (the ECO's own check on 740,432 cells); the command's figure counts 1 added and 1 removed, not explained | met, figure listed |
-| Layers | M1 to M4 and their vias | V1, M2, V2, M3, V3, M4: six mask layers, M4 double-patterned | met |
+| Layers | M1 to M4 and their vias | V1, M2, V2, M3, V3, M4: six layers; M4 is drawn by self-aligned double patterning (ASAP7 design rule manual, Table 2.3.1), so it may cost more than one mask | met |
 | Crossing into the synchronizer | within the 888 ps bound | +772.5 ps at SS, +830.9 ps at FF (flow) | met |
 | Hold between the synchronizer's flops | met without a new cell | +7.7 ps at FF (flow) | met |
 | Setup at SS, hold at FF (block) | met | +1.3 ps, +6.6 ps (release 1.3's) | met |
