@@ -339,10 +339,3 @@ handoff: $(HANDOFF_FILES) abstract_check abstract_probe pin_order_check clock_sc
 	cp -p $(BUILD)/reports/abstract_*.txt $(BUILD)/reports/clock_schedule_*.txt $(HANDOFF)/reports/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off in $(HANDOFF):"; cd $(HANDOFF) && ls -l $$(find . -type f | sort)
-
-# METAL-ONLY ECO
-# Release 1.4, made on release 1.3's final database (eco/README.rst). Its sub-makes run the targets
-# above on the ECO's own folder, and leave its rules out.
-ifeq ($(BUILD),build/$(DESIGN))
-include eco/eco.mk
-endif

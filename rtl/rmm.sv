@@ -227,6 +227,7 @@ module rmm #(
   logic        loading_valid;
   logic [5:0]  loading_carrier;
   logic        framing_error;
+  logic        framing_flag;
 
   rmm_ingest u_ingest (
     .clk               (clk_core),
@@ -503,7 +504,8 @@ module rmm #(
     .loading_carrier      (loading_carrier),
     .perf_cycles          (perf_cycles),
     .perf_data_res        (perf_data_res),
-    .framing_error        (framing_error)
+    .framing_error        (framing_error),
+    .framing_flag         (framing_flag)
   );
 
   // GRID WRITER
@@ -609,6 +611,7 @@ module rmm #(
     .ahb_rdata       (ahb_rdata),
     .ahb_resp        (ahb_resp),
     .core_reset_hclk (~core_run_hclk),
+    .framing_flag    (framing_flag),
     .cmd_req         (cmd_req),
     .cmd_opcode      (cmd_opcode),
     .cmd_carrier     (cmd_carrier),

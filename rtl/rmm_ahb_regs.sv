@@ -19,6 +19,7 @@ module rmm_ahb_regs (
 
   // COMMAND HANDSHAKE
   input  logic         core_reset_hclk,  // core reset as seen on hclk
+  input  logic         framing_flag,     // the core's sticky framing flag, on clk_core
   output logic         cmd_req,
   output logic [3:0]   cmd_opcode,
   output logic [5:0]   cmd_carrier,
@@ -179,11 +180,30 @@ module rmm_ahb_regs (
     end
   end
 
+  // LIVE FRAMING FLAG
+  // STATUS[4] shows the core's sticky framing flag as it stands, through a two-flop synchronizer
+  // without a reset of its own, like the core-running synchronizer. The core reset clears the flag
+  // only at the next clk_core edge, so the synchronizer's output is shown only while the core runs
+  // as hclk sees it.
+  logic framing_flag_hclk;
+  logic framing_live;
+
+  rmm_sync #(
+    .WIDTH (1)
+  ) u_framing_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (framing_flag),
+    .q     (framing_flag_hclk)
+  );
+
+  assign framing_live = framing_flag_hclk & ~core_reset_hclk;
+
   // READ DATA
   always_comb begin
     case (index_q)
       INDEX_ID:      ahb_rdata = {24'h524D4D, revision};
-      INDEX_STATUS:  ahb_rdata = {28'd0, framing_error_q, refused_q, busy, core_reset_hclk};
+      INDEX_STATUS:  ahb_rdata = {27'd0, framing_live, framing_error_q, refused_q, busy, core_reset_hclk};
       INDEX_SCRATCH: ahb_rdata = scratch_q;
       INDEX_COMMAND: ahb_rdata = {18'd0, command_q[9:4], 4'd0, command_q[3:0]};
       INDEX_DATA0:   ahb_rdata = data_q[0];

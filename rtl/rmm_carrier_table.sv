@@ -41,7 +41,8 @@ module rmm_carrier_table (
   // COUNTERS AND ERRORS
   input  logic [31:0]  perf_cycles,
   input  logic [31:0]  perf_data_res,
-  input  logic         framing_error
+  input  logic         framing_error,
+  output logic         framing_flag       // the sticky framing flag as it stands
 );
 
   localparam logic [3:0] OPCODE_CONFIGURE = 4'd1;
@@ -219,6 +220,8 @@ module rmm_carrier_table (
       framing_seen <= framing_next;
     end
   end
+
+  assign framing_flag = framing_seen;
 
   // RESULTS
   // RESULT3 bit 31 carries the framing flag and bit 30 the refusal for every opcode.

@@ -3,7 +3,7 @@ module rmm_revision (
   output logic [7:0] revision
 );
 
-  localparam logic [3:0] BASE_LAYERS = 4'd2;
+  localparam logic [3:0] BASE_LAYERS = 4'd3;
   localparam logic [3:0] METAL       = 4'd0;
 
   assign revision = {BASE_LAYERS, METAL};
