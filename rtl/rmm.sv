@@ -224,8 +224,8 @@ module rmm #(
   logic [1:0]  desc_rv;
   logic        desc_first;
   logic        desc_last;
-  logic        loading_valid;
-  logic [5:0]  loading_carrier;
+  logic [2:0]       loading_valid;
+  logic [2:0][5:0]  loading_carrier;
   logic        framing_error;
   logic        framing_flag;
 

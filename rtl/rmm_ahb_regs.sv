@@ -109,17 +109,21 @@ module rmm_ahb_regs (
       scratch_q <= ahb_wdata;
   end
 
+  // COMMAND and the operands are read by the core without a synchronizer, so hresetn, which may
+  // fall at any time, does not reach them: at the edge that ends a COMMAND write, cmd_req alone
+  // decides between the written command and none, and the fields it carries are loaded whatever
+  // hresetn does. They are cleared while the core is in reset, when the handshake is held in reset
+  // on both sides. Operands are held while a command is busy.
   always_ff @(posedge hclk) begin
-    if (!rst_n)
+    if (core_reset_hclk)
       command_q <= '0;
     else if (write_strobe & index_q == INDEX_COMMAND)
       command_q <= {ahb_wdata[13:8], ahb_wdata[3:0]};
   end
 
-  // Operands are held while a command is busy, since the core reads them without a synchronizer
   for (genvar word = 0; word < 4; word++) begin : g_data
     always_ff @(posedge hclk) begin
-      if (!rst_n)
+      if (core_reset_hclk)
         data_q[word] <= '0;
       else if (write_strobe & ~busy & index_q == INDEX_DATA0 + 10'(word))
         data_q[word] <= ahb_wdata;

@@ -35,8 +35,8 @@ module rmm_carrier_table (
   // CARRIER STATE
   input  logic [63:0]  carrier_active,
   input  logic [63:0]  carrier_has_data,
-  input  logic         loading_valid,
-  input  logic [5:0]   loading_carrier,
+  input  logic [2:0]        loading_valid,    // the ingest's block and its input buffer's two beats
+  input  logic [2:0][5:0]   loading_carrier,
 
   // COUNTERS AND ERRORS
   input  logic [31:0]  perf_cycles,
@@ -80,7 +80,9 @@ module rmm_carrier_table (
   logic carrier_loading;
   logic carrier_busy;
 
-  assign carrier_loading = loading_valid && loading_carrier == cmd_carrier;
+  assign carrier_loading = (loading_valid[0] && loading_carrier[0] == cmd_carrier)
+                         | (loading_valid[1] && loading_carrier[1] == cmd_carrier)
+                         | (loading_valid[2] && loading_carrier[2] == cmd_carrier);
   assign carrier_busy    = carrier_active[cmd_carrier] | carrier_has_data[cmd_carrier] | carrier_loading;
 
   // CONFIGURATION

@@ -38,8 +38,10 @@ module rmm_ingest (
   output logic         desc_last,
 
   // STATUS
-  output logic         loading_valid,
-  output logic [5:0]   loading_carrier,
+  // A carrier is loading while a beat of it waits in the input buffer or its block is in the
+  // state machine: entry 0 is the state machine's block, entries 1 and 2 the buffer's two beats.
+  output logic [2:0]        loading_valid,
+  output logic [2:0][5:0]   loading_carrier,
   output logic         framing_error
 );
 
@@ -838,7 +840,14 @@ module rmm_ingest (
   assign desc_rv         = block_rv;
   assign desc_first      = block_first;
   assign desc_last       = block_last;
-  assign loading_valid   = state != IDLE;
-  assign loading_carrier = block_carrier;
+  // A beat counts from the edge that accepts it. It leaves the buffer on the edge that loads its
+  // block into the state machine, and the block leaves the state machine on the edge that hands
+  // its descriptor on, so no accepted beat goes uncounted for a cycle.
+  assign loading_valid[0]   = state != IDLE;
+  assign loading_carrier[0] = block_carrier;
+  assign loading_valid[1]   = skid_count != 2'd0;
+  assign loading_carrier[1] = skid_entry[0][53:48];
+  assign loading_valid[2]   = skid_count == 2'd2;
+  assign loading_carrier[2] = skid_entry[1][53:48];
 
 endmodule
