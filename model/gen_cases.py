@@ -262,7 +262,28 @@ def drift():
     return case
 
 
-CASES = (workload, short, long, switch, unequal, qpsk_grid, host, traffic, drift)
+def loading():
+    case = Case("loading", 10)
+    case.configure(1, config(0x1A5, QAM64, 2100, 0, 500, symbol=1200))
+    case.configure(2, config(0x2B6, QAM16, 2300, 500, 200, symbol=50, spacing=3, rs_offset=1))
+    case.configure(3, config(0x3C7, QPSK, 2500, 700, 16, symbol=1200))
+
+    # A short block right behind a long one waits in the ingest's input buffer while the long
+    # one is written out
+    for _ in range(2):
+        case.block(1, 6144, 0, 2400, 0)
+        case.block(2, 40, 0, 240, 0)
+
+    # With the east port held, the first block stalls on its 16-word segment and the next two
+    # wait in the other regions, so the last block waits with no region free
+    case.block(3, 40, 0, 800, 0)
+    case.block(3, 40, 0, 64, 1)
+    case.block(3, 40, 0, 64, 2)
+    case.block(2, 40, 0, 240, 0)
+    return case
+
+
+CASES = (workload, short, long, switch, unequal, qpsk_grid, host, traffic, drift, loading)
 
 
 def main():

@@ -35,6 +35,7 @@ declare -A expected_line=(
   [tag]='^ERROR at [0-9.]+ ns: carrier [0-9]+ RE [0-9]+: tag bits \[1[15]:1[02]\]'
   [id]='^ERROR at [0-9.]+ ns: ID \(000\) reads [0-9a-f]{8} with response'
   [live]='^ERROR at [0-9.]+ ns: STATUS \(004\) reads [0-9a-f]{8} at the hclk edge of [0-9.]+ ns: bit 4 is [01], expected [01] '
+  [loading]='^ERROR at [0-9.]+ ns: carrier [0-9]+ with beats in the ingest: '
 )
 word_line='^ERROR at [0-9.]+ ns: carrier [0-9]+ RE [0-9]+: got '
 

@@ -2256,6 +2256,168 @@ module rmm_tb;
     finish_traffic();
   endtask
 
+  // CARRIER LOADING IN THE INGEST
+  // Carrier 2's blocks wait with two beats taken and the last one held at the west port, first behind a
+  // long block that the ingest still writes out, then with every region taken by blocks stalled
+  // behind the held east port. STATUS must read loading and CONFIGURE must be refused meanwhile. A
+  // probe counts as one in the window only when the block's first beat was taken before its COMMAND
+  // write and its last beat was still held once the command had completed, so the command ran with
+  // the block in the ingest alone. A window that no probe reached would leave the check vacuous (Q&A:
+  // Vacuity & Correctness, "What is a vacuous pass, and why is it dangerous?"), so each kind of probe
+  // is counted as a cover.
+  localparam int LOADING_CARRIER = 2;
+  localparam int LOADING_POLLS = 12;     // STATUS probes with the east port held, longer than any flush
+  localparam logic [63:0] LOADING_LAYOUT = {5'd0, 11'd100, 6'd0, 10'd800, 12'd0, 4'd2, 4'd4, 12'd60};  // words 800 to 899
+  bit loading_start = 1'b0;
+  bit loading_end = 1'b0;
+
+  // REs of a carrier up to the end of its given number of blocks
+  function automatic int loading_res(input int carrier, input int blocks);
+    int ends;
+    ends = 0;
+    for (int i = 0; i < int'(case_sizes[4 + carrier]); i++)
+      if (case_expect[int'(case_sizes[68 + carrier]) + i][48]) begin
+        ends++;
+        if (ends == blocks)
+          return i + 1;
+      end
+    return int'(case_sizes[4 + carrier]);
+  endfunction
+
+  // The CONFIGURE carries the case's c_init, modulation and scale, which a refusal still stores, with
+  // a new segment, symbol length and comb.
+  task automatic loading_operands();
+    logic [127:0] operands;
+    operands = '0;
+    for (int i = 0; i < setup_commands; i++)
+      if (int'(case_commands[i][133:128]) == LOADING_CARRIER)
+        operands = case_commands[i][127:0];
+    operands[63:0] = LOADING_LAYOUT;
+    for (int i = 0; i < 4; i++)
+      write_register(REG_DATA0 + 12'(4 * i), operands[127 - 32 * i -: 32]);
+  endtask
+
+  task automatic loading_probe(input logic [3:0] opcode, input int block, input int last, inout int in_window);
+    logic [31:0] result;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit error;
+    bit held;
+    int outstanding;
+    while (command_taken)
+      @(negedge hclk);
+    command_taken = 1'b1;
+    ahb_access(1'b1, REG_COMMAND, {18'h0, 6'(LOADING_CARRIER), 4'h0, opcode}, unused, error);
+    if (error)
+      report_error($sformatf("command %0d for carrier %0d refused with ERROR", opcode, LOADING_CARRIER));
+    wait_core_running();
+    held = beat_index <= last;
+    outstanding = loading_res(LOADING_CARRIER, block) - int'(received[LOADING_CARRIER]);
+    read_register(REG_RESULT0, result);
+    status = '0;
+    if (opcode == OP_CONFIGURE)
+      read_register(REG_STATUS, status);
+    command_taken = 1'b0;
+
+    if (opcode == OP_CONFIGURE && (result !== 32'h1 || status[2] !== 1'b1))
+      report_error($sformatf("carrier %0d with %s: CONFIGURE gave RESULT0 %08h and STATUS %08h, expected refused",
+                             LOADING_CARRIER, held ? "beats in the ingest" : "its block in flight", result, status));
+    else if (opcode == OP_STATUS && held && result !== 32'h8)
+      report_error($sformatf("carrier %0d with beats in the ingest: STATUS gave RESULT0 %08h, expected 00000008 (loading)",
+                             LOADING_CARRIER, result));
+    else if (opcode == OP_STATUS && outstanding > LOSS_MAX && (result[4] !== 1'b0 || result[3:1] == 3'b000))
+      report_error($sformatf("carrier %0d with its block in flight: STATUS gave RESULT0 %08h", LOADING_CARRIER, result));
+    if (held)
+      in_window++;
+  endtask
+
+  task automatic loading_round_end(input int blocks);
+    while (received[1] < loading_res(1, blocks) || received[LOADING_CARRIER] < loading_res(LOADING_CARRIER, blocks))
+      @(posedge clk_mod);
+    check_idle(LOADING_CARRIER);
+  endtask
+
+  task automatic run_loading();
+    int first [3];
+    int last [3];
+    int found;
+    int status_flush;
+    int configure_flush;
+    int status_full;
+    int configure_full;
+    if (case_name != "loading") begin
+      case_name = "loading";
+      load_case(case_name);
+    end
+    found = 0;
+    for (int i = 0, start = 0; i < beat_count; i++)
+      if (case_beats[i][48]) begin
+        if (int'(case_beats[start][54:49]) == LOADING_CARRIER && found < 3) begin
+          first[found] = start;
+          last[found] = i;
+          found++;
+        end
+        start = i + 1;
+      end
+    if (found < 3) begin
+      report_error($sformatf("case %s holds %0d blocks of carrier %0d, 3 expected", case_name, found, LOADING_CARRIER));
+      return;
+    end
+    status_flush = 0;
+    configure_flush = 0;
+    status_full = 0;
+    configure_full = 0;
+
+    // behind a long block, STATUS first
+    beat_limit = last[0] + 1;
+    start_traffic(1'b0);
+    check_idle(LOADING_CARRIER);
+    while (beat_index <= first[0])
+      @(posedge clk_core);
+    while (beat_index <= last[0])
+      loading_probe(OP_STATUS, 1, last[0], status_flush);
+    loading_round_end(1);
+
+    // behind a long block, CONFIGURE first
+    beat_limit = last[1] + 1;
+    loading_operands();
+    while (beat_index <= first[1])
+      @(posedge clk_core);
+    loading_probe(OP_CONFIGURE, 2, last[1], configure_flush);
+    while (beat_index <= last[1])
+      loading_probe(OP_STATUS, 2, last[1], status_flush);
+    loading_round_end(2);
+
+    // no region free
+    ready_low = 1'b1;
+    beat_limit = BEATS_MAX;
+    while (beat_index <= first[2])
+      @(posedge clk_core);
+    for (int poll = 0; poll < LOADING_POLLS; poll++)
+      loading_probe(OP_STATUS, 3, last[2], status_full);
+    if (status_full != LOADING_POLLS)
+      report_error($sformatf("carrier %0d: last beat taken within %0d STATUS probes with the east port held, %s",
+                             LOADING_CARRIER, LOADING_POLLS, "so no wait for a region was probed"));
+    loading_operands();
+    loading_probe(OP_CONFIGURE, 3, last[2], configure_full);
+    ready_low = 1'b0;
+    while (beat_index <= last[2])
+      loading_probe(OP_STATUS, 3, last[2], status_full);
+    finish_traffic();
+    check_idle(LOADING_CARRIER);
+    beat_limit = BEATS_MAX;
+
+    count_cover("loading_status_flush", status_flush);
+    count_cover("loading_configure_flush", configure_flush);
+    count_cover("loading_status_full", status_full);
+    count_cover("loading_configure_full", configure_full);
+  endtask
+
+  task automatic follow_loading();
+    loading_start = 1'b1;
+    wait (loading_end);
+  endtask
+
   // MAIN
   // The runs are spread over three processes to keep each one small enough to compile quickly.
   bit set_up = 1'b0;
@@ -2272,7 +2434,7 @@ module rmm_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     case (test_name)
-      "workload", "short", "long", "switch", "host", "qpsk_grid", "drift": case_name = test_name;
+      "workload", "short", "long", "switch", "host", "qpsk_grid", "drift", "loading": case_name = test_name;
       "backpressure": case_name = "unequal";
       "reset_core", "reset_mod", "reset_ahb", "reset_all": case_name = "traffic";
       default: begin
@@ -2299,6 +2461,8 @@ module rmm_tb;
         "backpressure": run_backpressure();
         default: run_plain();
       endcase
+      if (test_name == "host")
+        follow_loading();
       close_run();
     end
   end
@@ -2340,6 +2504,20 @@ module rmm_tb;
       else
         run_reset_all();
       close_run();
+    end
+  end
+
+  // The host run goes on with the loading steps, since the bench already has as many runs as the
+  // sign-off command allows.
+  initial begin
+    wait (set_up);
+    if (test_name inside {"loading", "host"}) begin
+      if (test_name == "host")
+        wait (loading_start);
+      run_loading();
+      loading_end = 1'b1;
+      if (test_name == "loading")
+        close_run();
     end
   end
 

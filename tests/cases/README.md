@@ -15,6 +15,7 @@ The files here are written by the reference model with `python3 model/gen_cases.
 | host | 0 and 1 | an update of a busy carrier and one of an idle carrier |
 | traffic | 0, 5 and 63 | a small mix for the reset and backpressure runs |
 | drift | 0 to 3, 256QAM | 200 blocks at K = 40 with E of 240 to 360, then 24 blocks of carriers 0 and 1 at K = 40, 512 and 1024 with E of 680 to 1,592 |
+| loading | 1 (64QAM), 2 (16QAM), 3 (QPSK) | twice a K = 6144 block of carrier 1 followed by a K = 40 block of carrier 2, then three K = 40 blocks of carrier 3 against a 16-word segment and a last K = 40 block of carrier 2 |
 
 Every case starts each carrier with a first block, so it can be replayed after a reset once the carriers have been configured again while idle. Every case holds at least one RE with the filler flag and one with the wrap flag.
 
