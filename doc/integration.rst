@@ -6,7 +6,7 @@ notes give the chip team what it needs to place, connect and time the block. The
 the ports is in the interface specification, and the design and its margins are in the
 specification.
 
-These notes describe release 1.1 and, in sections Release 1.2 and Release 1.3, what those releases change.
+These notes describe release 1.1 and, in sections Release 1.2 to Release 1.5, what those releases change.
 Release 1.1 is commit ``f3b1cb1``. Every measured figure here comes from its release run
 ``r5``, unless section Release 1.2 says otherwise, in which a clean clone of that commit ran ``make signoff`` and then ``make handoff`` in
 one build folder, and from the hand-off views written from that run's final database.
@@ -281,12 +281,13 @@ Resets:
 * ``rst_core_n`` and ``rst_mod_n`` may be asserted and released at any time, with no relation
   to a clock.
 * ``hresetn`` may be asserted at any time and must be released on an ``hclk`` edge. It is timed
-  as an ``hclk`` input with the bus's 2.0 ns budget.
+  as an ``hclk`` input with the bus's 2.0 ns budget. After any assertion the core has executed
+  a command exactly as written or not at all (interface notes, section Resets).
 * Each reset must be held for at least 16 ns. No order between the three is needed.
 * The first reset after power-up must include ``rst_mod_n``, since only that reset clears the
   FIFO write pointer.
-* After ``rst_core_n`` the host must configure every carrier again before the encoder sends its
-  blocks, and the encoder must restart at a block's first beat.
+* After ``rst_core_n`` the host must configure every carrier again, once STATUS[0] reads 0,
+  before the encoder sends its blocks, and the encoder must restart at a block's first beat.
 
 Skew schedule
 -------------
@@ -847,6 +848,21 @@ What changes for the chip team:
   OAI22 in place of an inverter.
 * Four spares of the host cluster ``spare_00`` are used, so a later fix at the host registers
   has that cluster's remaining cells and the second host cluster.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new base build whose RTL carries release 1.4's live framing flag. No layout
+of it has been run yet, so every figure in these notes is an earlier release's.
+
+What changes for the chip team:
+
+* ID reads 0x524D4D30 (base revision 3, metal revision 0).
+* STATUS[4] behaves as in release 1.4, from ordinary logic instead of spares.
+* ``hresetn`` no longer clears COMMAND and DATA0 to DATA3. The core reset clears them, and a
+  DATA write is ignored while STATUS[0] reads 1.
+* A carrier counts as loading from the edge at which the west port accepts a beat of it, so
+  STATUS and CONFIGURE's idle test see the beats that wait in the ingest's input buffer.
 
 What the hand-off leaves unchecked
 ----------------------------------

@@ -247,11 +247,15 @@ d0 and d1, which are the filler bits.
 TUSER must be constant over a block. The ingest samples it on the block's first beat. The
 ingest counts the block's beats from K. An ``s_axis_tlast`` on any other beat, or a missing one,
 sets the sticky framing error and changes nothing else, so the block still ends on its counted
-beat.
+beat. The flag is set as the ingest takes the beat out of its input buffer, so for a block's
+first two beats, which can wait there, it can be set microseconds after they were accepted.
 
-``s_axis_tready`` is low while no region of the circular buffer is free, while the ingest
-still writes out the previous block, while one of its bank write queues is full, and while the
-core is in reset.
+The port takes up to two beats into an input buffer, and ``s_axis_tready`` is then low while no
+region of the circular buffer is free, while the ingest still writes out the previous block, and
+while one of its bank write queues is full. In the first two cases the buffer holds the first
+two beats of the next block. ``s_axis_tready`` is also low while the core is in reset. Every
+beat that the port has accepted counts for its carrier as loading (STATUS RESULT0[3] and
+CONFIGURE's idle test) from the edge that accepts it.
 
 The modulation of a block is the carrier's configured modulation for a block with first = 1,
 and the running codeword's modulation otherwise. E must be a multiple of its Qm (2, 4, 6 or 8).
@@ -342,13 +346,14 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x524D4D20
+     - 0x524D4D30
      - Block identity, below
    * - 0x004
      - STATUS
      - RO
-     - 0x00000001
-     - Below. Bit 0 falls within two ``hclk`` cycles of release when the core is running.
+     - 0 in bits 3:1
+     - Below. Bit 0 follows the core reset and is not reset by ``hresetn``. It falls within three
+       ``hclk`` cycles of the release of ``rst_core_n``. Bit 4 has no reset of its own.
    * - 0x008
      - SCRATCH
      - RW
@@ -357,20 +362,24 @@ Register map
    * - 0x010
      - COMMAND
      - RW
-     - 0
-     - [3:0] opcode, [13:8] carrier. A write starts a command. A read returns the last
-       accepted value.
+     - 0 (core reset)
+     - [3:0] opcode, [13:8] carrier. A write starts a command. A read returns the opcode and
+       carrier of the last accepted write, other bits 0.
    * - 0x014 to 0x020
      - DATA0 to DATA3
      - RW
-     - 0
-     - Operands. A write while a command is busy is ignored (OKAY), because the core reads the
-       operands without a synchronizer.
+     - 0 (core reset)
+     - Operands. A write is ignored (OKAY) while a command is busy, because the core reads the
+       operands without a synchronizer, and while STATUS[0] reads 1.
    * - 0x024 to 0x030
      - RESULT0 to RESULT3
      - RO
      - 0
      - Results, loaded when a command completes
+
+COMMAND and DATA0 to DATA3 are reset by ``rst_core_n``, through its synchronizer on ``hclk``,
+not by ``hresetn``, because the core reads them without a synchronizer. The other registers are
+reset by ``hresetn``, except STATUS bits 0 and 4.
 
 .. list-table::
    :header-rows: 1
@@ -383,25 +392,26 @@ Register map
    * - [1]
      - Command busy, from the COMMAND write until the handshake has returned to idle
    * - [2]
-     - The last completed command was a CONFIGURE that was refused (its RESULT0[0])
+     - The last completed command was refused (its RESULT3[30]), a CONFIGURE refused or an
+       unknown opcode
    * - [3]
      - Framing error, the sticky flag of the core as reported with the last completed command
    * - [4]
      - Framing error as the core's sticky flag stands now, seen on ``hclk`` through a two-flop
-       synchronizer and shown only while the core runs (release 1.4 on; 0 before)
+       synchronizer and shown only while the core runs. Reads 0 in releases before 1.4
    * - [31:5]
      - 0
 
-STATUS[3] is refreshed only when a command completes. From release 1.4, STATUS[4] follows the
-core's flag within three ``hclk`` cycles without a command, so firmware that cannot issue one
-(a fault handler, for example) reads it there. It falls after a CLEAR command as the flag does,
-and reads 0 in every read in which STATUS[0] reads 1. Before release 1.4, issue any command (a
-STATUS command, for example) and read STATUS[3] once it is no longer busy.
+STATUS[3] is refreshed only when a command completes. STATUS[4] follows the core's flag within
+three ``hclk`` cycles without a command, so firmware that cannot issue one (a fault handler, for
+example) reads it there. It falls after a CLEAR command as the flag does, and reads 0 in every
+read in which STATUS[0] reads 1. On releases before 1.4, issue any command (a STATUS command,
+for example) and read STATUS[3] once it is no longer busy.
 
 ID[31:8] reads 0x524D4D and ID[7:0] is the revision: bits [7:4] count the base-layer revisions
-and bits [3:0] the metal revisions of that base. Release 1.3 is base revision 2, metal revision
-0, and reads 0x524D4D20. Release 1.4, a metal-only change of release 1.3, reads 0x524D4D21.
-Releases 1.1 and 1.2 read 0x524D4D01. Each revision bit comes from a
+and bits [3:0] the metal revisions of that base. Release 1.5 is base revision 3, metal revision
+0, and reads 0x524D4D30. Earlier releases read 0x524D4D01 (1.1 and 1.2), 0x524D4D20 (1.3) and
+0x524D4D21 (1.4, a metal-only change of 1.3). Each revision bit comes from a
 tie cell of its own with a tie of the other value beside it, so a metal-only release sets the
 byte without new base layers.
 
@@ -494,7 +504,8 @@ Results (words and bits not listed are 0):
      - Data: labels of the carrier are in the grid writer, the grid segment or the readout
    * - STATUS
      - RESULT0[3]
-     - Loading: the ingest is loading a block of the carrier
+     - Loading: the ingest holds an accepted beat of the carrier or is writing its block
+       (section West input)
    * - STATUS
      - RESULT0[4]
      - Idle: none of bits 1 to 3
@@ -562,6 +573,7 @@ Host rules
   10 words of its carrier's segment are free, so such a segment would stall its slot for good.
 * A rs spacing of 1 is not allowed, since it would leave no room for data REs, and the rs
   offset must be below the spacing.
+* A comb on a symbol length of 1 needs a rs offset other than 0.
 * Only one command can be busy at a time. Poll STATUS[1] before writing DATA or COMMAND.
 
 Resets
@@ -584,17 +596,19 @@ ports:
        in it and in the output register still leave, at most 17, and a beat already offered
        stays until it is accepted. On the host port STATUS[0] reads 1
        within three ``hclk`` cycles, a command in flight is abandoned (STATUS[1] falls and the
-       RESULT registers keep their values), a COMMAND write gets ERROR, and every other access
-       is served. From release 1.4, STATUS[4] reads 0 in every read in which STATUS[0] reads 1,
-       and can fall one ``hclk`` cycle before STATUS[0] rises.
+       RESULT registers keep their values), COMMAND and DATA0 to DATA3 are cleared, a COMMAND
+       write gets ERROR, a DATA write is ignored, and every other access is served. STATUS[4]
+       reads 0 in every read in which STATUS[0] reads 1, and can fall one ``hclk`` cycle before
+       STATUS[0] rises.
      - Every carrier's configuration is 0, no carrier has saved scrambler state, the counters
        and the framing flag are 0, and all three regions are free. The host reconfigures each
-       carrier while idle. Each carrier's first block starts a new codeword, even if its first
-       flag is 0. The encoder restarts at a block's first beat.
+       carrier while idle. Each carrier's first block starts a new codeword with the
+       configured ``c_init`` and modulation, even if its first flag is 0. The encoder restarts
+       at a block's first beat.
      - ``s_axis_tready`` is still low for the two ``clk_core`` cycles of the reset
-       synchronizer, and a beat offered then waits and is taken afterwards. STATUS[0] reads 1
-       and a COMMAND write gets ERROR until the release has passed the ``hclk`` synchronizer,
-       within three ``hclk`` cycles.
+       synchronizer, and a beat offered then waits and is taken afterwards. STATUS[0] reads 1,
+       a COMMAND write gets ERROR and a DATA write is ignored until the release has passed the
+       ``hclk`` synchronizer, within three ``hclk`` cycles.
    * - ``rst_mod_n``
      - ``m_axis_tvalid`` falls with ``rst_mod_n``. The beats in the FIFO and the output
        register are lost, at most 17. The readout holds its next RE because the FIFO reports
@@ -605,13 +619,18 @@ ports:
        twice. The tag's symbol-start bit lets the modulator realign.
      - ``m_axis_tvalid`` is low, and ``m_axis_tready`` has no effect.
    * - ``hresetn``
-     - All host registers return to their reset values and no transfer is taken. From
-       release 1.4, STATUS[4] is the exception: its synchronizer has no reset and keeps
-       showing the core's framing flag, which ``hresetn`` does not clear, so a read just after
-       ``hresetn`` alone can give STATUS[4] at 1 with STATUS[3] at 0.
-       ``ahb_readyout`` is high. The core side of the handshake is held in reset, so a command
-       in flight is abandoned. It may have executed already, in which case its effect stays
-       and its result is lost. The streams and the carrier configuration are not affected.
+     - SCRATCH, the RESULT registers and STATUS bits 1 to 3 return to 0, and no transfer is
+       taken. COMMAND and DATA0 to DATA3 keep their values and STATUS[0] keeps following the
+       core reset. STATUS[4] keeps showing the core's framing flag, which ``hresetn`` does not
+       clear, so a read just after ``hresetn`` alone can give STATUS[4] at 1 with STATUS[3]
+       at 0. ``ahb_readyout`` is high. The core side of the handshake is held in reset, so a
+       command in flight is abandoned. It may have executed already, in which case it ran
+       exactly as written and its result is lost. Whatever the phase of the assertion, a
+       written command runs exactly as written or not at all. An assertion inside the setup
+       window of an ``hclk`` edge can still let a transfer be taken at that edge (one flop
+       decides). Its data phase then ends in reset: a write to COMMAND or DATA0 to DATA3
+       stores its value as it would outside reset but starts no command, and a write to
+       SCRATCH is lost. The streams and the carrier configuration are not affected.
      - Transfers are served at once, since ``hresetn`` has no synchronizer.
      - A transfer in the first ``hclk`` cycle is accepted and gets OKAY, a write to COMMAND
        included, because the core-reset synchronizer on ``hclk`` is not reset by ``hresetn``.
@@ -675,7 +694,8 @@ Where requests meet
    * - Output FIFO empty
      - ``m_axis_tvalid`` falls after the last beat is accepted.
    * - AHB access while the core is in reset
-     - A COMMAND write gets ERROR. Every other access is served with OKAY.
+     - A COMMAND write gets ERROR. Every other access gets OKAY, and a DATA write is ignored.
    * - A reset in mid-transfer
      - See the reset table. No port accepts or offers a transfer while the logic behind it is
-       in reset, including the first edge of the reset.
+       in reset. The stream ports hold this from the first edge of the reset, and the host
+       port from the first ``hclk`` edge whose setup time the ``hresetn`` assertion meets.

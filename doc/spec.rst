@@ -145,10 +145,19 @@ Reset structure
   releases in that domain.
 * ``rst_mod_n`` enters ``u_mod_reset_sync`` in the same way and resets the FIFO read side and
   the east output register. Its level is synchronized into ``clk_core``.
-* ``hresetn`` is the AHB-Lite reset. The fabric releases it synchronously to ``hclk``, so it is
+* ``hresetn`` is the AHB-Lite reset. It may be asserted at any time (AMBA 3 AHB-Lite Protocol
+  Specification, section Reset), and the fabric releases it synchronously to ``hclk``, so it is
   used directly in the ``hclk`` domain and timed as an ``hclk`` input. A synchronizer there
   would lose the first transfer after release. Its level is synchronized into ``clk_core`` to
   reset the core side of the command handshake.
+* ``hresetn`` does not reach COMMAND and DATA0 to DATA3, which the core reads without a
+  synchronizer. They are cleared by the core reset as ``hclk`` sees it (``core_reset_hclk``),
+  while the handshake is held in reset on both sides. At the edge that ends a COMMAND write,
+  ``cmd_req`` alone then decides between the written command and none, so after any assertion
+  of ``hresetn`` the core has executed a command exactly as written or not at all. An
+  assertion inside the setup window of an ``hclk`` edge can still let the transfer at that
+  edge be taken, because one flop (``active_q``) decides. Its data phase then ends in reset,
+  with the outcome given in the interface specification (section Resets).
 * ``s_axis_tready`` is the ANDed output of a flop and the core reset synchronizer output, and
   ``m_axis_tvalid`` is ANDed with the ``clk_mod`` one. Both synchronizer outputs fall
   asynchronously with the pin, so no handshake can complete on the first edge of a reset.
@@ -164,17 +173,20 @@ interface specification. In summary:
   read again before they are rewritten. The output FIFO is not touched, because an
   asynchronously asserted reset on its push enable could split a pointer update. The REs
   already queued still leave, and a beat already offered stays until it is accepted. On the
-  host side the handshake flops are held in reset, a command in flight is abandoned, and a
-  write to COMMAND gets an ERROR response until the core is out of reset.
+  host side the handshake flops are held in reset, COMMAND and DATA0 to DATA3 are cleared, a
+  command in flight is abandoned, and a write to COMMAND gets an ERROR response until the core
+  is out of reset.
 * ``rst_mod_n`` clears the FIFO read side and the east output register. The write side is held
   in reset through the ``clk_mod`` reset seen on ``clk_core``, so it is released only after
   the read side, and only this reset clears the write pointer. The first reset after power-up
   must therefore include ``rst_mod_n``. While the write side is in reset the FIFO reports full and the readout holds
   its next RE. The core keeps running and fills the grid segments until the slots stall.
-* ``hresetn`` clears the host registers and, through its synchronizer, the core side of the
-  command handshake. A command in flight is abandoned. The carrier configuration and the data
-  path are not touched. From release 1.4, STATUS[4] keeps showing the core's framing flag
-  through ``hresetn``, since its synchronizer has no reset and the flag lives in the core.
+* ``hresetn`` clears the AHB transfer state, SCRATCH, the RESULT registers and STATUS bits 1
+  to 3 and, through its synchronizer, the core side of the command handshake. COMMAND and
+  DATA0 to DATA3 keep their values. A command in flight is abandoned. It may have executed
+  already, in which case it ran exactly as written and its result is lost. The carrier
+  configuration and the data path are not touched. STATUS[0] and STATUS[4] keep following the
+  core, since their synchronizers have no reset.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -466,7 +478,8 @@ state. It is the only writer of the context memory.
   when a new final state arrives while it is still full, in which case the write takes the port
   so that no state is lost.
 * **No saved state.** After a core reset no carrier has saved state. A carrier's first block is
-  then started as a new codeword, even if its first flag is 0.
+  then started as a new codeword with the configured ``c_init`` and modulation, even if its
+  first flag is 0.
 * **Host updates.** The configuration lives in the carrier table, not in the context memory, so
   a host command never meets a write-back on one SRAM word. ``c_init`` and the modulation are
   looked up for each waiting block, refreshed every three cycles, and apply when the carrier's
@@ -557,7 +570,8 @@ Every RE, data or reference, advances j, and j returns to 0 after the symbol's l
 With a comb spacing s (1 to 15, 0 for none) and offset o, a reference RE is sent in front of a
 data RE whenever s is not 0 and j mod s = o. The test repeats after each reference RE, so a
 comb position at the end of a symbol followed by one at j = 0 gives two reference REs in a row.
-The comb needs o < s, and spacing 1 is not allowed since no data RE could ever leave.
+The comb needs o < s, and spacing 1 is not allowed since no data RE could ever leave. A comb
+on a symbol length of 1 needs a rs offset other than 0, since every RE then has j = 0.
 
 Mapping and scaling
 ~~~~~~~~~~~~~~~~~~~
@@ -584,7 +598,8 @@ With the sign and magnitude of the level and the carrier's 12-bit unsigned scale
 I = sign x ((magnitude x scale) >> 1) as a 16-bit two's complement value, and Q alike. The
 largest magnitude is (15 x 4095) >> 1 = 30,712, so no output saturates. The common
 normalization factor of each modulation is left to the scale. A reference RE has
-I = Q = scale >> 1 (level 1, positive).
+I = Q = scale >> 1 (level 1, positive). A reference RE takes the scale of the word of the data
+RE that follows it.
 
 Tag and output order
 ~~~~~~~~~~~~~~~~~~~~
@@ -1281,27 +1296,22 @@ each revision tie has its partner within 1 um, and that of each pair exactly one
 bit, with the value of the expected revision byte. A metal revision names its byte and the
 spares that it used, which are then held only to their place.
 
-Release 1.4: live framing flag
-------------------------------
+Live framing flag
+-----------------
 
-Release 1.4 is release 1.3 changed in metal alone (``eco/README.rst``). STATUS[4] shows the
-core's sticky framing flag as it stands, and ID reads 0x524D4D21 (metal revision 1). In
-releases up to 1.3 STATUS[4] reads 0.
-
-The flag register ``u_carrier_table.framing_seen`` feeds a two-flop synchronizer on ``hclk``
-without a reset, like the core-running synchronizer, and STATUS[4] is its output ANDed with
+STATUS[4] shows the core's sticky framing flag as it stands. The flag register
+``u_carrier_table.framing_seen`` feeds a two-flop synchronizer on ``hclk`` without a reset,
+like the core-running synchronizer, and STATUS[4] is its output ANDed with
 ``~core_reset_hclk``. The core reset clears the flag only at the next ``clk_core`` edge, while
 STATUS[0] samples the reset pin itself, so a bare synchronizer could show bits 0 and 4 set
 together. The gate makes STATUS[4] read 0 in every read in which STATUS[0] reads 1. It follows
 the flag within three ``hclk`` cycles and falls after a CLEAR as the flag does. The bound of
-888 ps on every path from ``clk_core`` to ``hclk`` covers the new crossing.
+888 ps on every path from ``clk_core`` to ``hclk`` covers the crossing.
 
-In the layout the synchronizer is the spare flops ``spare_00_flop_0`` and ``spare_00_flop_1``
-of the host cluster beside the read mux, on one ``hclk`` leaf. The cluster's OR2 and OAI22 make
-the gate and the read mux term, and the inverter that drove ``ahb_rdata[4]`` is left with its
-output open. Revision bit 0 moves to its high partner tie. The cluster keeps two flops, three
-NAND2, three NOR2, the AND2, two inverters, the AOI22, the XOR2, the AO22 and the buffer for a
-later fix at the host registers, and the second host cluster ``spare_01`` is untouched.
+Release 1.4 made this change in metal alone on release 1.3's layout, from four spares of the
+host cluster ``spare_00`` and metal revision 1 (ID 0x524D4D21), as ``eco/README.rst`` describes.
+Release 1.5 carries it in the RTL on new base layers, base revision 3 and metal revision 0
+(ID 0x524D4D30). Releases up to 1.3 read STATUS[4] as 0.
 
 Verification
 ------------
@@ -1410,7 +1420,7 @@ RTL freeze
 The RTL is frozen at commit ``29367c5``: ``rtl/`` there has the tree hash
 ``331bb3f2bcf59555bf13b16059effc7f75761791`` (``git rev-parse 29367c5:rtl``), and
 ``design.json`` names the same files. A later RTL change needs a reason from a report, a
-review or a failing test, and is recorded with it. Three have been made:
+review or a failing test, and is recorded with it. Five have been made:
 
 .. list-table::
    :header-rows: 1
@@ -1433,6 +1443,18 @@ review or a failing test, and is recorded with it. Three have been made:
      - Release 1.2's change request, until then a patch on release 1.1 (its run record
        ``r7``), and the metal revision, which lets a metal-only release set the ID without
        new base layers (section Spare cells).
+   * - ``7f14531``
+     - STATUS[4] shows the live framing flag (section Live framing flag). The revision byte is
+       0x30.
+     - Release 1.4's change, until then a metal-only patch on release 1.3, carried into the RTL
+       for release 1.5's new base layers.
+   * - ``153f2e8``
+     - A beat waiting in the ingest's input buffer counts its carrier as loading. COMMAND and
+       DATA0 to DATA3 are cleared by the core reset on ``hclk`` instead of ``hresetn``.
+     - STATUS reported a carrier idle, and CONFIGURE changed its segment, after the port had
+       accepted the first beats of its next block. An ``hresetn`` assertion inside the setup
+       window of the edge that ends a COMMAND write could set ``cmd_req`` and clear the opcode
+       or operands, so the core ran a command other than the one written.
 
 The RTL that release run ``r5`` built, at commit ``f3b1cb1``, has the tree hash
 ``aedb5609c824dbf4ddcfa893cd7b7b63d52f9fc8`` (``git rev-parse f3b1cb1:rtl``), which is the tree

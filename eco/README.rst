@@ -1,6 +1,10 @@
 Metal-only ECO: live framing flag and metal revision
 ====================================================
 
+These files build release 1.4 and run at commit ``60dbcfe``, where the Makefile includes
+``eco/eco.mk`` and ``make metal_release`` starts them. From release 1.5 the change is part of
+the RTL, the Makefile leaves them out and neither the build nor CI runs them.
+
 Release 1.4 is release 1.3 with one change, made in metal alone on release 1.3's final
 database from the spare cells that its base layers carry. STATUS[4] shows the core's sticky
 framing flag as it stands, seen on ``hclk`` through a two-flop synchronizer without a reset
