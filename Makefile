@@ -113,7 +113,7 @@ early: $(BUILD)/5_2_stitch.odb
 check_floorplan: $(BUILD)/5_2_stitch.odb
 	ODB=$(BUILD)/5_2_stitch.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-ci: bench mutant_check switch_check shift_gate_demo stitch early check_floorplan
+ci: bench mutant_check switch_check split_check shift_gate_demo stitch early check_floorplan
 
 clock_schedule: $(BUILD)/8_final.odb $(BUILD)/8_final.spef
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -159,10 +159,15 @@ FORCE:
 PLACED_DBS = $(wildcard $(BUILD)/5_3_place.odb $(BUILD)/6_*.odb $(BUILD)/7_*.odb)
 OWN_ODB = $(or $(wildcard $(BUILD)/8_final.odb),$(if $(PLACED_DBS),$(firstword $(shell ls -t $(PLACED_DBS)))))
 
-.PHONY: xcheck switch_check scan_shift layout_figures spare_check own_checks picture
+.PHONY: xcheck split_check switch_check scan_shift layout_figures spare_check own_checks picture
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py
+
+# COMMAND writes that an hresetn assertion splits, on a bench of its own that sets the flops
+# in the assertion's window, so it stays out of the sign-off bench.
+split_check:
+	$(PYTHON) scripts/split_check.py
 
 # Switch latency and lost turns at the reader's ports, on the bench's drifting runs.
 switch_check:
@@ -194,6 +199,7 @@ own_checks:
 	@echo "own checks on $(OWN_ODB)"
 	@status=0; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
+	  $(MAKE) --no-print-directory split_check || status=1; \
 	  $(MAKE) --no-print-directory switch_check || status=1; \
 	  $(MAKE) --no-print-directory scan_shift ODB=$(OWN_ODB) || status=1; \
 	  $(MAKE) --no-print-directory layout_figures ODB=$(OWN_ODB) || status=1; \

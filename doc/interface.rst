@@ -627,10 +627,11 @@ ports:
        command in flight is abandoned. It may have executed already, in which case it ran
        exactly as written and its result is lost. Whatever the phase of the assertion, a
        written command runs exactly as written or not at all. An assertion inside the setup
-       window of an ``hclk`` edge can still let a transfer be taken at that edge (one flop
-       decides). Its data phase then ends in reset: a write to COMMAND or DATA0 to DATA3
-       stores its value as it would outside reset but starts no command, and a write to
-       SCRATCH is lost. The streams and the carrier configuration are not affected.
+       window of an ``hclk`` edge can still let a transfer be taken at that edge. Its data
+       phase then ends in reset: a write to COMMAND or DATA0 to DATA3 stores its value as it
+       would outside reset but starts no command, a write to SCRATCH is lost, and a transfer
+       that the port refuses holds ``ahb_readyout`` low for that cycle and loses the second
+       cycle of its ERROR response. The streams and the carrier configuration are not affected.
      - Transfers are served at once, since ``hresetn`` has no synchronizer.
      - A transfer in the first ``hclk`` cycle is accepted and gets OKAY, a write to COMMAND
        included, because the core-reset synchronizer on ``hclk`` is not reset by ``hresetn``.

@@ -176,6 +176,12 @@ patch = "tests/faults/skid_count_unreset.patch"
 command = "make xcheck"
 says = "MISS s_axis_tready unknown"
 
+[[fault]]
+name = "command_hresetn_reset"
+patch = "tests/faults/command_hresetn_reset.patch"
+command = "make split_check"
+says = "split by hresetn: carrier"
+
 # A plan 50 ps later than the context SRAM's tap gives must fail the clock-schedule check.
 [[fault]]
 name = "context_sram_off_plan"
