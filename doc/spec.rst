@@ -363,8 +363,10 @@ One RE per cycle then holds for
 
    E >= E_min = 8 L_load
 
-With equal E in both slots, two slots whose blocks end close together settle after one idle period into ends spaced
-L_load and E / 4 - L_load apart, and neither slot idles again when both spacings are at least
+With equal E in both slots the two slots' block ends keep their spacing, except that a
+turnaround longer than the spacing idles the waiting slot for the difference and widens the
+spacing by as much. The spacing therefore settles at the longest turnaround seen so far, and
+neither slot idles again once both spacings, L_load and E / 4 - L_load, are at least the longest
 L_load, which is the same condition. L_load is the sum of three parts:
 
 .. list-table::
@@ -381,52 +383,108 @@ L_load, which is the same condition. L_load is the sum of three parts:
    * - L_ingest(K)
      - Region returned to the descriptor posted, with the encoder waiting at full rate
      - ceil((K + 4) / 16) beats plus the flush of the column registers through the per-bank
-       queues (``rmm_ingest``), measured in its unit bench with no reader interference: see
-       the table below
+       queues (``rmm_ingest``), longer when both slots read: see the table below
    * - L_offer
      - Descriptor accepted to the block in a slot offer
      - 2 cycles for a block with first = 1, a continuation or a carrier with no saved state,
        4 cycles from the write-back register, 7 cycles with a context read
        (``rmm_sequencer``)
    * - E_min(K)
-     - 8 (L_release + L_ingest(K) + L_offer)
+     - 8 (L_release + L_ingest(K) + L_offer), with the longest L_ingest(K) seen with both
+       slots reading
      - see the table below, with L_offer = 2
+
+The table gives L_ingest with the reader idle and the longest seen with both slots reading, the
+E_min that follows from the latter, and what two carriers at 256QAM with equal E in both slots
+read at ``COMPACT_WIDTH`` = 16. A figure is data REs per core cycle over 24,000 core cycles after
+4,000 cycles of warm-up, measured as ``test=workload`` measures it, for four seeds of random rv
+and F. E was stepped by 64 bits (128 at K = 4096, 256 at K = 6144) from 8 (L_release + L_ingest
+with the reader idle + L_offer) up to about 3 K, and at K = 40 and 512 up to 2,400 and 2,584.
 
 .. list-table::
    :header-rows: 1
 
    * - K
      - R
-     - L_ingest (cycles)
+     - L_ingest, reader idle (cycles)
+     - L_ingest, both slots reading (cycles)
      - E_min (bits)
+     - Figure from E_min up
+     - Least E with 1.0000 on every seed
    * - 40
      - 2
      - 78
-     - 672
+     - 91
+     - 776
+     - 0.9996 to 1.0000
+     - 800
    * - 512
      - 17
      - 109
-     - 920
+     - 125
+     - 1048
+     - 0.9996 to 1.0000
+     - 1176
    * - 1024
      - 33
      - 143
-     - 1192
+     - 207
+     - 1704
+     - 0.9988 to 1.0000
+     - never
    * - 2016
      - 64
      - 230
-     - 1888
+     - 333
+     - 2712
+     - 0.9985 to 1.0000
+     - 2208
    * - 2048
      - 65
      - 224
-     - 1840
+     - 407
+     - 3304
+     - 0.9968 to 1.0000
+     - never
    * - 4096
      - 129
      - 412
-     - 3344
+     - 643
+     - 5192
+     - 0.9963 to 1.0000
+     - never
    * - 6144
      - 193
      - 480
-     - 3888
+     - 797
+     - 6424
+     - 0.9943 to 1.0000
+     - never
+
+The reader-idle latencies come from the ingest's unit bench, and the first load of every run
+here repeats them. The both-slots latencies are the
+longest from a block's first beat to its descriptor, plus the cycle before it, seen in 130 to
+2,900 loads per row at two values of E near or above E_min, and a rarer bank pattern can still
+give a longer one. Where a row reaches 1.0000 on every seed, a few E above it still read less on
+one seed. The cases of this table were written by the reference model for each row and are not
+committed. ``test=workload`` repeats the rows of K = 40 and 6144 at E_min.
+
+Above E_min the figure stops rising with E. The turnaround varies because the reader comes first
+at every bank (``rmm``, ``g_cbuf``). With equal E both slots advance at the same rate, so while
+their current words lie in the same bank, that bank is read in every cycle for a whole word of
+turns, about 14 cycles. The ingest's writes and merge reads to that bank wait, and because its
+write stage is in order behind bank queues of two entries, the whole load stops with them, back
+to ``s_axis_tready``. At K = 6144 a load takes 486 cycles while the slots read different banks
+and up to 797 cycles while they share one. Each load longer than any before it costs a slot a
+few turns until the spacing of the block ends has reached the longest, so a window that starts
+4,000 cycles after the traffic still loses up to 140 REs (K = 6144), however large E is.
+
+At ``COMPACT_WIDTH`` = 48 the reader also requests the window's second word whenever
+p mod 64 + 47 >= 64, in 47 of 64 positions instead of 15, although the compactor never takes a
+bit beyond p + 15, so both slots hold two banks in most turns. The longest turnaround with both
+slots reading grows to 97, 149, 295, 456, 469, 881 and 1,183 cycles for the rows above, E_min to
+824, 1,240, 2,408, 3,696, 3,800, 7,096 and 9,512 bits, and no row reaches 1.0000 on every seed.
+From E_min to 3 K the figure is 0.9994 to 1.0000 at K = 40 and 0.9885 to 1.0000 at K = 6144.
 
 The flush costs 73 to 154 cycles whatever the block size, because the column registers are
 read out one unit at a time. Short blocks therefore need an E far above their N_cb, and
@@ -434,16 +492,13 @@ read out one unit at a time. Short blocks therefore need an E far above their N_
 systematic and parity packers side by side would take about 32 cycles off the flush; it is not
 built.
 
-The condition E >= E_min keeps one block loaded ahead of each slot on average. It does not
-cover two slots whose blocks end within L_load of each other: the second slot then waits for
-the region that the first one freed. The latencies above were measured with the reader idle.
-With both slots reading, the reader's bank requests slow the flush, and in ``test=workload`` a
-region took 151 to 307 cycles from release to its next block, which cost one slot 15 turns
-(0.9975 data RE per cycle). The reader therefore requests the window's second word only in a
-turn whose window reaches it, which leaves the banks free to the ingest more often. The
-turnaround is then 149 to 211 cycles and ``test=workload`` reads 1.0000 (run record
-``throughput_attempts``). The E_min table above rests on the idle-reader latencies, so it is
-optimistic by up to about 60 cycles of turnaround when both slots read.
+The condition E >= E_min keeps one block loaded ahead of each slot. It does not cover two slots
+whose blocks end within L_load of each other: the second slot then waits for the region that
+the first one freed, and with two carriers it can also find that the waiting block belongs to
+the other slot's carrier. With E not all equal the block ends drift through each other again
+and again, at the cost given in section Throughput. The reader requests the window's second
+word only in a turn whose window reaches it, which leaves the banks to the ingest more often
+(run record ``throughput_attempts``).
 
 The short blocks are the hard case, since their beat count is small but the fixed latencies
 are not.
@@ -631,18 +686,53 @@ drives that load enable directly. A registered ``m_axis_tready`` would either dr
 Throughput
 ----------
 
-The block sustains one data RE per core cycle at 256QAM when at least two carriers are active,
-every E is at least E_min, the segments have room and the encoder sends at full rate. Two
-carriers are needed because a carrier is held by one slot at most. At 1.125 GHz this is
-1.125 G data REs per second into the grid. The east port carries one RE per ``clk_mod`` cycle,
-983.04 M REs per second including the reference REs, which is above the 0.9 G per second that
-the carriers can need.
+The block is built to sustain one data RE per core cycle at 256QAM when at least two carriers are
+active, both slots read blocks of equal E of at least E_min, the segments have room and the
+encoder sends at full rate. Two carriers are needed because a carrier is held by one slot at
+most. At 1.125 GHz this is 1.125 G data REs per second into the grid. The east port carries one
+RE per ``clk_mod`` cycle, 983.04 M REs per second including the reference REs, which is above
+the 0.9 G per second that the carriers can need.
+
+Measured, the block falls short of this. With equal E it reads 1.0000 on every seed only at
+some E of K = 40, 512 and 2016 (first at E = 800, 1,176 and 2,208), and otherwise between 0.9943
+and 1.0000 at E from E_min up to 3 K (table in section Ingest load latency and the least E).
+With E not all equal it reads 0.97 to 0.985 (K = 40 and 512 mixed, E of 1,152 and 1,400, eight
+seeds). Both miss the requirements' one data RE per core cycle.
 
 The bench measures the figure from two free-running core counters, core cycles and data REs
-written to the grid. One SNAPSHOT command captures both in the same cycle. The bench takes two
-snapshots inside the sustained window of ``test=workload``, which ends before any segment can
-fill, and prints the ratio of the differences as ``FIGURE data_re_per_cycle``. The target is
-at least 1.0.
+written to the grid. One SNAPSHOT command captures both in the same cycle. ``test=workload``
+runs four phases of two carriers at 256QAM with the encoder at full rate, each starting with
+idle slots and an empty grid. In each phase the bench takes two snapshots 24,000 core cycles
+apart after 4,000 cycles of warm-up, before any segment can fill, and prints the ratio of the
+differences with the phase's condition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - K
+     - E (bits)
+     - ``test=workload`` reads
+   * - 0
+     - 40
+     - 776 (E_min)
+     - 1.0000
+   * - 1
+     - 6144
+     - 6,424 (E_min)
+     - 0.9970
+   * - 2
+     - 6144
+     - 6,144 (E = K, below E_min)
+     - 0.9978
+   * - 3
+     - 40 and 512 mixed, comb every 12 REs
+     - 1,152 and 1,400
+     - 0.9832
+
+``FIGURE data_re_per_cycle`` is the least over the phases with equal E, 0.9970, against the
+target of at least 1.0. The mixed phase is printed as ``FIGURE unequal_data_re_per_cycle``
+against 0.97.
 
 Memories
 --------

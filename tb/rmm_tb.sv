@@ -1816,16 +1816,11 @@ module rmm_tb;
     finish_traffic();
   endtask
 
-  task automatic measure(input string figure, input int start_beats, input int start_outputs, input int window,
-                         output real ratio, output longint cycles, output longint data_res);
+  task automatic measure_window(input int window, output real ratio, output longint cycles, output longint data_res);
     longint cycles_first;
     longint cycles_last;
     longint res_first;
     longint res_last;
-    real start_ns;
-    while (beats_accepted < start_beats || outputs_epoch < start_outputs)
-      @(posedge clk_mod);
-    start_ns = $realtime;
     snapshot(cycles_first, res_first);
     repeat (window) @(posedge clk_core);
     snapshot(cycles_last, res_last);
@@ -1833,18 +1828,130 @@ module rmm_tb;
     data_res = 32'(res_last - res_first);
     ratio = real'(data_res) / real'(cycles);
     $display("window %0d to %0d core cycles, %0d data REs", cycles_first, cycles_last, data_res);
+  endtask
+
+  task automatic measure(input string figure, input int start_beats, input int start_outputs, input int window,
+                         output real ratio, output longint cycles, output longint data_res);
+    real start_ns;
+    while (beats_accepted < start_beats || outputs_epoch < start_outputs)
+      @(posedge clk_mod);
+    start_ns = $realtime;
+    measure_window(window, ratio, cycles, data_res);
     $display("FIGURE %s %0.4f", figure, ratio);
     $display("FIGURE %s_start_ns %0.1f", figure, start_ns);
     $display("FIGURE %s_end_ns %0.1f", figure, $realtime);
   endtask
 
+  // WORKLOAD PHASES
+  // Every phase after the first waits behind idle updates of its carriers, so it starts with idle
+  // slots and an empty grid. Its condition is read from the first beat of each of its blocks.
+  localparam int PHASES_MAX = 8;
+  localparam int WARM_UP_CYCLES = 4000;
+  localparam int WINDOW_CYCLES = 24000;
+  localparam real UNEQUAL_RATE = 0.97;   // specification, section Throughput, E not all equal
+
+  int phase_count = 0;
+  int phase_start [PHASES_MAX + 1];
+  int phase_k_low [PHASES_MAX];
+  int phase_k_high [PHASES_MAX];
+  int phase_e_low [PHASES_MAX];
+  int phase_e_high [PHASES_MAX];
+  logic [CARRIERS-1:0] phase_carriers [PHASES_MAX];
+
+  function automatic void find_phases();
+    int phase;
+    int k;
+    int e;
+    bit block_start;
+    phase_count = 1;
+    phase_start[0] = 0;
+    for (int i = setup_commands; i < command_count; i++)
+      if (int'(case_commands[i][223:192]) != phase_start[phase_count - 1]) begin
+        if (phase_count == PHASES_MAX)
+          report_error($sformatf("case %s has more than %0d phases", case_name, PHASES_MAX));
+        else begin
+          phase_start[phase_count] = int'(case_commands[i][223:192]);
+          phase_count++;
+        end
+      end
+    phase_start[phase_count] = beat_count;
+
+    phase = -1;
+    block_start = 1'b1;
+    for (int i = 0; i < beat_count; i++) begin
+      if (i == phase_start[phase + 1]) begin
+        phase++;
+        phase_k_low[phase] = 1 << 13;
+        phase_k_high[phase] = 0;
+        phase_e_low[phase] = 1 << 17;
+        phase_e_high[phase] = 0;
+        phase_carriers[phase] = '0;
+      end
+      if (block_start) begin
+        k = int'(case_beats[i][67:55]);
+        e = int'(case_beats[i][90:74]);
+        phase_k_low[phase] = k < phase_k_low[phase] ? k : phase_k_low[phase];
+        phase_k_high[phase] = k > phase_k_high[phase] ? k : phase_k_high[phase];
+        phase_e_low[phase] = e < phase_e_low[phase] ? e : phase_e_low[phase];
+        phase_e_high[phase] = e > phase_e_high[phase] ? e : phase_e_high[phase];
+        phase_carriers[phase][case_beats[i][54:49]] = 1'b1;
+      end
+      block_start = case_beats[i][48];
+    end
+  endfunction
+
+  function automatic string phase_text(input int phase);
+    string sizes;
+    string lengths;
+    sizes = phase_k_low[phase] == phase_k_high[phase] ? $sformatf("K %0d", phase_k_low[phase])
+            : $sformatf("K %0d to %0d", phase_k_low[phase], phase_k_high[phase]);
+    lengths = phase_e_low[phase] == phase_e_high[phase] ? $sformatf("E %0d in every block", phase_e_low[phase])
+              : $sformatf("E %0d to %0d", phase_e_low[phase], phase_e_high[phase]);
+    return $sformatf("%s, %s, %0d carriers at 256QAM", sizes, lengths, $countones(phase_carriers[phase]));
+  endfunction
+
+  // The figure is the least over the phases with equal E. A phase with E not all equal is printed
+  // against the rate that the specification gives for it.
   task automatic run_workload();
     real ratio;
+    real least;
+    real least_start_ns;
+    real least_end_ns;
+    real start_ns;
     longint cycles;
     longint data_res;
+    least = 2.0;
+    find_phases();
     start_traffic(1'b0);
-    stall_when(16);
-    measure("data_re_per_cycle", 0, 256, expect_data / 3, ratio, cycles, data_res);
+    fork
+      stall_when(16);
+    join_none
+    for (int phase = 0; phase < phase_count; phase++) begin
+      while (beat_index <= phase_start[phase])
+        @(posedge clk_core);
+      repeat (WARM_UP_CYCLES) @(posedge clk_core);
+      start_ns = $realtime;
+      measure_window(WINDOW_CYCLES, ratio, cycles, data_res);
+      if (beat_index >= phase_start[phase + 1])
+        report_error($sformatf("workload phase %0d ran out of blocks before its window ended", phase));
+      if (phase_e_low[phase] == phase_e_high[phase]) begin
+        $display("workload phase %0d (%s): %0.4f data REs per core cycle", phase, phase_text(phase), ratio);
+        if (ratio < least) begin
+          least = ratio;
+          least_start_ns = start_ns;
+          least_end_ns = $realtime;
+        end
+      end else begin
+        $display("workload phase %0d (%s): %0.4f data REs per core cycle, %0.2f in the specification", phase,
+                 phase_text(phase), ratio, UNEQUAL_RATE);
+        $display("FIGURE unequal_data_re_per_cycle %0.4f", ratio);
+      end
+    end
+    if (least > 1.0)
+      report_error("the workload case has no phase with equal E");
+    $display("FIGURE data_re_per_cycle %0.4f", least);
+    $display("FIGURE data_re_per_cycle_start_ns %0.1f", least_start_ns);
+    $display("FIGURE data_re_per_cycle_end_ns %0.1f", least_end_ns);
     finish_traffic();
   endtask
 

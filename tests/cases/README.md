@@ -6,7 +6,7 @@ The files here are written by the reference model with `python3 model/gen_cases.
 
 | case | carriers | content |
 |---|---|---|
-| workload | 0 to 3, 256QAM | five blocks each at K = 1024, E from 6,800 to 7,400, comb every 12 REs |
+| workload | 0 and 1, 256QAM | four phases, each after both carriers have drained: K = 40 at E = 776, K = 6144 at E = 6,424, K = 6144 at E = 6,144, and K = 40 and 512 mixed at E = 1,152 and 1,400 with the comb every 12 REs; each block first and last, rv and F random |
 | short | 0 (256QAM), 1 (16QAM), 2 (QPSK) | K = 40 with F from 1 to 7 at every rv, E from 2 to 600 (N_cb = 192) |
 | long | 0 (256QAM), 1 (64QAM) | K = 6144 with F from 5 to 63, each rv once, E from 18,536 to 37,200 (N_cb = 18,528) |
 | switch | 0 and 1, 256QAM | 16 blocks each at K = 40 with E = 64 and 72, sent alternately |
