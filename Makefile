@@ -113,7 +113,7 @@ early: $(BUILD)/5_2_stitch.odb
 check_floorplan: $(BUILD)/5_2_stitch.odb
 	ODB=$(BUILD)/5_2_stitch.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-ci: bench mutant_check switch_check split_check shift_gate_demo stitch early check_floorplan
+ci: bench mutant_check switch_check loading_check split_check shift_gate_demo stitch early check_floorplan
 
 clock_schedule: $(BUILD)/8_final.odb $(BUILD)/8_final.spef
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -159,7 +159,7 @@ FORCE:
 PLACED_DBS = $(wildcard $(BUILD)/5_3_place.odb $(BUILD)/6_*.odb $(BUILD)/7_*.odb)
 OWN_ODB = $(or $(wildcard $(BUILD)/8_final.odb),$(if $(PLACED_DBS),$(firstword $(shell ls -t $(PLACED_DBS)))))
 
-.PHONY: xcheck split_check switch_check scan_shift layout_figures spare_check own_checks picture
+.PHONY: xcheck split_check switch_check loading_check scan_shift layout_figures spare_check own_checks picture
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py
@@ -172,6 +172,10 @@ split_check:
 # Switch latency and lost turns at the reader's ports, on the bench's drifting runs.
 switch_check:
 	$(PYTHON) tb/switch_check.py
+
+# Every accepted beat keeps its carrier loading, active or holding data, on every bench run.
+loading_check:
+	$(PYTHON) tb/loading_check.py
 
 scan_shift:
 	@test -n "$(ODB)" || { echo "scan_shift: give the database as ODB=..."; exit 1; }
@@ -201,6 +205,7 @@ own_checks:
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory split_check || status=1; \
 	  $(MAKE) --no-print-directory switch_check || status=1; \
+	  $(MAKE) --no-print-directory loading_check || status=1; \
 	  $(MAKE) --no-print-directory scan_shift ODB=$(OWN_ODB) || status=1; \
 	  $(MAKE) --no-print-directory layout_figures ODB=$(OWN_ODB) || status=1; \
 	  if [ -f $(BUILD)/7_1_global_route.odb ]; then \

@@ -182,6 +182,12 @@ patch = "tests/faults/command_hresetn_reset.patch"
 command = "make split_check"
 says = "split by hresetn: carrier"
 
+[[fault]]
+name = "loading_block_rise_late"
+patch = "tests/faults/loading_block_rise_late.patch"
+command = "make loading_check"
+says = "carrier 1 held but not busy"
+
 # A plan 50 ps later than the context SRAM's tap gives must fail the clock-schedule check.
 [[fault]]
 name = "context_sram_off_plan"

@@ -2374,6 +2374,7 @@ module rmm_tb;
   // is counted as a cover.
   localparam int LOADING_CARRIER = 2;
   localparam int LOADING_POLLS = 12;     // STATUS probes with the east port held, longer than any flush
+  localparam int LOADING_GAP = 4;        // core cycles between carrier 1's first two beats
   localparam logic [63:0] LOADING_LAYOUT = {5'd0, 11'd100, 6'd0, 10'd800, 12'd0, 4'd2, 4'd4, 12'd60};  // words 800 to 899
   bit loading_start = 1'b0;
   bit loading_end = 1'b0;
@@ -2475,9 +2476,18 @@ module rmm_tb;
     status_full = 0;
     configure_full = 0;
 
+    // first beat alone
+    // Carrier 1's second beat is held back after the idle ingest has taken its first, so that for
+    // a cycle the state machine's block is the carrier's only loading beat.
+    beat_limit = 1;
+    start_traffic(1'b0);
+    while (beat_index < 1)
+      @(posedge clk_core);
+    repeat (LOADING_GAP)
+      @(posedge clk_core);
+
     // behind a long block, STATUS first
     beat_limit = last[0] + 1;
-    start_traffic(1'b0);
     check_idle(LOADING_CARRIER);
     while (beat_index <= first[0])
       @(posedge clk_core);
