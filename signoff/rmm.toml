@@ -127,6 +127,11 @@ scheme = "qualified"
 from = ["u_fifo.entries"]
 reason = "FIFO words are read only behind the synchronized write pointer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["framing_flag"]
+reason = "the core's sticky framing flag is seen on hclk through the two-flop synchronizer u_ahb.u_framing_sync and shown in STATUS[4] only while the core runs"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "rmm_ingest"
