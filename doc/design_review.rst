@@ -87,9 +87,9 @@ First review
      - Throughput figure counted over busy cycles only
      - major
      - Two free-running counters captured by one snapshot command
-     - ``test=workload`` prints ``FIGURE data_re_per_cycle``, 1.0000 against the goal of 1.0
-       since the reader requests the window's second word only when it reaches it (run record
-       ``throughput_attempts``)
+     - ``test=workload`` prints ``FIGURE data_re_per_cycle``, the least over its phases with
+       equal E. It reads 0.9970 against the goal of 1.0 at commit ``938abd3`` (K = 6144,
+       E = 6,424), a miss that stands in the pending list (run record ``throughput_claim``)
    * - 12
      - Host update and slot write-back overwrite each other in the context SRAM
      - major

@@ -168,9 +168,12 @@ of the top's grid down to those pins adds to it, so the chip's limit must be sha
 the top and the block. In the sign-off of run ``r5`` the analysis took the block's power as
 82.4 mW (``test=workload`` at TT), held the supplies ideal at the 12 VDD and 13 VSS pin shapes
 on M9, and found a worst drop of 7.72 mV (1.10%) on VDD and 8.05 mV (1.15%) on VSS, both at the
-clock buffer ``clkbuf_6_1__f_clk_core_regs`` near x 52, y 21 um. The SRAMs' power is only what
-their Liberty and the sign-off configuration state, and the activity comes from a simulation
-without cell delays, so the power and the drop are estimates.
+clock buffer ``clkbuf_6_1__f_clk_core_regs`` near x 52, y 21 um. That ``test=workload`` had four
+carriers at K = 1024. Since commit ``de1e761`` it runs two carriers in four phases
+(specification, section Throughput), and no recorded run has analysed power or IR drop with its
+activity yet. The SRAMs' power is only what their Liberty and the sign-off configuration state,
+and the activity comes from a simulation without cell delays, so the power and the drop are
+estimates.
 
 Clocks and resets
 -----------------

@@ -466,8 +466,11 @@ here repeats them. The both-slots latencies are the
 longest from a block's first beat to its descriptor, plus the cycle before it, seen in 130 to
 2,900 loads per row at two values of E near or above E_min, and a rarer bank pattern can still
 give a longer one. Where a row reaches 1.0000 on every seed, a few E above it still read less on
-one seed. The cases of this table were written by the reference model for each row and are not
-committed. ``test=workload`` repeats the rows of K = 40 and 6144 at E_min.
+one seed. ``scripts/throughput_sweep.py`` writes the case of each point with the reference model
+and measures it in the sign-off bench, and it gives every figure of the table again exactly (run
+record ``throughput_claim``, with the command lines). It also prints the longest load of each run,
+and some are longer than the table's (809 cycles at K = 6144 and E = 6,424, seed 4), so the E_min
+column is a low estimate. ``test=workload`` repeats the rows of K = 40 and 6144 at E_min.
 
 Above E_min the figure stops rising with E. The turnaround varies because the reader comes first
 at every bank (``rmm``, ``g_cbuf``). With equal E both slots advance at the same rate, so while
@@ -697,7 +700,8 @@ Measured, the block falls short of this. With equal E it reads 1.0000 on every s
 some E of K = 40, 512 and 2016 (first at E = 800, 1,176 and 2,208), and otherwise between 0.9943
 and 1.0000 at E from E_min up to 3 K (table in section Ingest load latency and the least E).
 With E not all equal it reads 0.97 to 0.985 (K = 40 and 512 mixed, E of 1,152 and 1,400, eight
-seeds). Both miss the requirements' one data RE per core cycle.
+seeds). Both miss the requirements' one data RE per core cycle. Run record ``throughput_claim``
+gives these runs with their command lines (``scripts/throughput_sweep.py``).
 
 The bench measures the figure from two free-running core counters, core cycles and data REs
 written to the grid. One SNAPSHOT command captures both in the same cycle. ``test=workload``
@@ -732,7 +736,8 @@ differences with the phase's condition.
 
 ``FIGURE data_re_per_cycle`` is the least over the phases with equal E, 0.9970, against the
 target of at least 1.0. The mixed phase is printed as ``FIGURE unequal_data_re_per_cycle``
-against 0.97.
+against 0.97. The figures of the table are from the sign-off command's bench run at commit
+``938abd3`` (run record ``throughput_claim``).
 
 Memories
 --------
@@ -1421,9 +1426,11 @@ RTL's author.
      - What it checks
    * - ``workload``
      - workload
-     - Four carriers at 256QAM, K = 1024, E of 6,800 to 7,400, comb every 12 REs, encoder at
-       full rate, ``m_axis_tready`` high. Prints ``FIGURE data_re_per_cycle`` and gives the
-       activity for power.
+     - Four phases of two carriers at 256QAM, encoder at full rate, ``m_axis_tready`` high:
+       K = 40 at E = 776, K = 6144 at E = 6,424 and at E = 6,144, and K = 40 and 512 mixed at
+       E = 1,152 and 1,400 with the comb every 12 REs. Prints ``FIGURE data_re_per_cycle``
+       and ``FIGURE unequal_data_re_per_cycle`` (section Throughput) and gives the activity
+       for power.
    * - ``short``
      - short
      - K = 40 with F of 1 to 7 at every rv, E of 2 to 600 (N_cb = 192), three modulations,
@@ -1453,9 +1460,12 @@ RTL's author.
        other slot, and STATUS of each such carrier must read idle (covers ``drained_first`` and
        ``drained_second``)
    * - ``host``
-     - host
+     - host, then loading
      - An update of a busy carrier (refused, new ``c_init`` from its next first block) and of
-       an idle one (applied, RE position restarted)
+       an idle one (applied, RE position restarted). Then the loading steps. Carrier 1's second
+       beat is held back for 4 core cycles after the idle ingest has taken its first, and
+       carrier 2's blocks wait in the input buffer behind a long block and with no region free,
+       while STATUS must read loading and CONFIGURE must be refused
    * - ``backpressure``
      - unequal
      - Random ``s_axis_tvalid`` gaps and ``m_axis_tready``, every beat exactly once, unequal
@@ -1499,9 +1509,26 @@ bound into ``rmm_reader`` and runs ``test=drift``, ``test=workload`` and
 ``test=switch`` is not part of the check, because its slots never have a ready offer at a
 last turn.
 
+Whether every beat that the west port has accepted counts for its carrier is also seen only
+inside the design. ``tb/loading_check.py`` builds the bench with ``tb/rmm_loading_monitor.sv``
+bound into ``rmm`` and runs every run of the bench. From the edge after a beat is accepted
+until the sequencer shows the carrier active or holding data after its block's descriptor was
+taken, the carrier must in every cycle be active, hold data, or match the ingest's block or one
+of the input buffer's two beats (the carrier table's loading test). Three covers
+must fire in every run with traffic: a carrier covered by the buffer alone (``buffer_only``),
+its block moving from the buffer to the state machine (``load_handoff``) and its descriptor
+moving to the sequencer (``desc_handoff``). ``test=host`` must also cover a carrier by the
+state machine's block alone (``load_alone``), which catches a block counted a cycle late.
+
+The buffer's second beat is never a carrier's only cover, so the count ``second_only`` is
+printed but not required. That would need a block's last beat waiting at the buffer's head
+with the next block's first beat behind it. The beat before a last beat never completes a row
+for any K of the table, so it never stalls in the funnel, and the last beat leaves the buffer
+in the cycle after it reaches the head.
+
 Beyond the sign-off command, the project's own scripts cover a scan shift simulation through
 every chain, a four-state Icarus run in which no control output is unknown after reset,
-the switch check above, insertion delay, skew outside the schedule, achieved against planned offsets at SS and FF,
+the switch and loading checks above, insertion delay, skew outside the schedule, achieved against planned offsets at SS and FF,
 hold-buffer area, SLVT share and utilization.
 
 RTL freeze
@@ -1563,11 +1590,13 @@ Status of the figures
   ``tests/cases`` matches the model.
 * The core size and macro positions come from run ``place_w16`` (commit ``8a433ae``). The
   timing budgets rest on the typical-only SRAM views and are estimates.
-* The ingest's load latencies were measured in its unit bench with no reader interference.
-  The reader and sequencer latencies are read from their RTL and checked by their unit
-  benches, not by the top-level bench.
-* The switch latency comes from ``python3 tb/switch_check.py`` on the reader and sequencer of
-  the frozen RTL: at most 9 core cycles over 224 switches of ``test=drift``, 20 of
-  ``test=workload`` and 13 of ``test=backpressure``. A switch at a last turn takes 8 cycles,
-  one from an offer to an idle slot 8 or 9. Counted from the pick itself, one cycle before the
-  offer register loads, the longest is 10. ``switch_turn_check`` checked 39 ready switches.
+* The ingest's load latencies with the reader idle come from its unit bench. Those with both
+  slots reading, and the figures of the E_min table, come from the sweep of run record
+  ``throughput_claim``. The reader and sequencer latencies are read from their RTL and
+  checked by their unit benches, not by the top-level bench.
+* The switch latency comes from ``python3 tb/switch_check.py`` at commit ``938abd3``: at most
+  9 core cycles over 224 switches of ``test=drift``, 578 of ``test=workload`` and 13 of
+  ``test=backpressure``. A switch at a last turn takes 8 cycles, one from an offer to an idle
+  slot 8 or 9. Counted from the pick itself, one cycle before the offer register loads, the
+  longest is 10. ``switch_turn_check`` checked 556 ready switches (20, 531 and 5 in the three
+  runs).

@@ -78,8 +78,9 @@ class Case:
         assert any(r.filler for r in resources), f"{self.name}: no RE from a turn that skipped NULLs"
         assert any(r.wrap for r in resources), f"{self.name}: no RE from a turn across the wrap"
 
-    def write(self, folder):
-        self.check()
+    def write(self, folder, check=True):
+        if check:
+            self.check()
         counts = [0] * CARRIERS
         offsets = [0] * CARRIERS
         expected = []
@@ -300,6 +301,23 @@ def loading():
     case.block(3, 40, 0, 64, 1)
     case.block(3, 40, 0, 64, 2)
     case.block(2, 40, 0, 240, 0)
+    return case
+
+
+# Two carriers at 256QAM whose blocks each take one of the (K, E) choices at random, for
+# scripts/throughput_sweep.py. The case has the workload's name, so that the bench's workload run
+# measures it as one phase.
+def throughput(sizes, seed, bits=148000):
+    case = Case("workload", 1000 + seed)
+    for carrier in range(2):
+        case.configure(carrier, config(0x1000 + 77 * carrier + seed, QAM256, 1448 + carrier, 512 * carrier, 512))
+    sent = [0, 0]
+    while min(sent) < bits:
+        for carrier in range(2):
+            k, e = sizes[int(case.rng.integers(len(sizes)))]
+            fillers = int(case.rng.integers(min(size_step(k), k)))
+            case.block(carrier, k, fillers, e, int(case.rng.integers(4)))
+            sent[carrier] += e
     return case
 
 

@@ -326,3 +326,13 @@ that stage reads none.
      - 0
      - 0 router markers after the ECO's route; sign-off DRC passes
      - 16,449 (sign-off cell_area_um2; no cell added)
+   * - ``throughput_claim``
+     - ``de1e761`` (``rtl/`` as ``153f2e8``), widths 16 and 48, and three mends in copies
+     - bench on RTL: sign-off bench and switch check at ``938abd3``, 2,568 sweep runs of two
+       carriers at 256QAM (``FIGURE data_re_per_cycle`` 0.9970)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
