@@ -478,7 +478,7 @@ their current words lie in the same bank, that bank is read in every cycle for a
 turns, about 14 cycles. The ingest's writes and merge reads to that bank wait, and because its
 write stage is in order behind bank queues of two entries, the whole load stops with them, back
 to ``s_axis_tready``. At K = 6144 a load takes 486 cycles while the slots read different banks
-and up to 797 cycles while they share one. Each load longer than any before it costs a slot a
+and up to 797 cycles while they share one (809 in the sweep's longest). Each load longer than any before it costs a slot a
 few turns until the spacing of the block ends has reached the longest, so a window that starts
 4,000 cycles after the traffic still loses up to 140 REs (K = 6144), however large E is.
 
@@ -487,6 +487,8 @@ p mod 64 + 47 >= 64, in 47 of 64 positions instead of 15, although the compactor
 bit beyond p + 15, so both slots hold two banks in most turns. The longest turnaround with both
 slots reading grows to 97, 149, 295, 456, 469, 881 and 1,183 cycles for the rows above, E_min to
 824, 1,240, 2,408, 3,696, 3,800, 7,096 and 9,512 bits, and no row reaches 1.0000 on every seed.
+The sweep's longest loads at this width are longer again (97, 154, 296, 506, 672, 954 and 1,418
+cycles; 91, 129, 208, 335, 439, 650 and 809 at width 16), so these E_min are low estimates too.
 From E_min to 3 K the figure is 0.9994 to 1.0000 at K = 40 and 0.9885 to 1.0000 at K = 6144.
 
 The flush costs 73 to 154 cycles whatever the block size, because the column registers are

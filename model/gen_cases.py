@@ -304,16 +304,21 @@ def loading():
     return case
 
 
-# Two carriers at 256QAM whose blocks each take one of the (K, E) choices at random, for
-# scripts/throughput_sweep.py. The case has the workload's name, so that the bench's workload run
-# measures it as one phase.
-def throughput(sizes, seed, bits=148000):
+# Carriers at 256QAM (two unless told) whose blocks each take one of the (K, E) choices at random,
+# for scripts/throughput_sweep.py. The carriers share 1024 grid words equally. With a comb, carrier
+# c has a reference RE every spacing + c REs. The case has the workload's name, so that the bench's
+# workload run measures it as one phase.
+def throughput(sizes, seed, bits=None, carriers=2, spacing=0):
     case = Case("workload", 1000 + seed)
-    for carrier in range(2):
-        case.configure(carrier, config(0x1000 + 77 * carrier + seed, QAM256, 1448 + carrier, 512 * carrier, 512))
-    sent = [0, 0]
+    length = 1024 // carriers
+    for carrier in range(carriers):
+        comb = {"spacing": spacing + carrier, "rs_offset": 3 * carrier % (spacing + carrier)} if spacing else {}
+        case.configure(carrier, config(0x1000 + 77 * carrier + seed, QAM256, 1448 + carrier, length * carrier,
+                                       length, **comb))
+    bits = bits or 296000 // carriers
+    sent = [0] * carriers
     while min(sent) < bits:
-        for carrier in range(2):
+        for carrier in range(carriers):
             k, e = sizes[int(case.rng.integers(len(sizes)))]
             fillers = int(case.rng.integers(min(size_step(k), k)))
             case.block(carrier, k, fillers, e, int(case.rng.integers(4)))
