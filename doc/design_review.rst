@@ -64,7 +64,7 @@ First review
        its last turn has the new block's first bits at the reader output 8 cycles later) with
        its counted cover ``switch_turn_cover``, and the figure ``switch_latency_cycles``
        (9 core cycles against 10). The review's case at K = 40, E = 64 and 72 lies far below
-       the least E of 672 bits, so ``test=switch`` only prints its rate (0.12 data RE per
+       the least E of 776 bits, so ``test=switch`` only prints its rate (0.12 data RE per
        cycle) with no goal
    * - 8
      - Stale context when one carrier's next block is prefetched before its write-back
@@ -204,10 +204,10 @@ Findings 17 and 18 concern release 1.4 and are listed with it.
        channel's rows
      - The spare stage's report of the farthest register of each domain from a cluster
 
-The built spare stage and the release 1.3 flow were then read by one reviewer who had the
-requirements, the specification and the plan of the change, looking for what a later
-metal-only fix would trip on. The reviewer read the trial run's spare, tree and grid databases
-and ran none of the later stages.
+The built spare stage and the release 1.3 flow were then read again with only the
+requirements, the specification and the plan of the change as input, looking for what a later
+metal-only fix would trip on. That reading took in the trial run's spare, tree and grid
+databases and ran none of the later stages.
 
 .. list-table::
    :header-rows: 1
@@ -297,11 +297,11 @@ Release 1.4
 -----------
 
 Findings 17 and 18 come from the reading of the plans of releases 1.3 and 1.4 above. The
-metal-only change was then read by one reviewer who had the requirements, the specification,
-the plan of the change and its RTL patch, looking for a wrong value or an unknown on STATUS[4],
-a spare that cannot reach, and a timing or crossing fault. The reviewer ran only queries of the
-trial run's routed database. The reviewer found no wrong value or unknown on STATUS[4] in the
-plan's logic, and rows 30 to 35 hold its findings. The run named in the last column of rows
+metal-only change was then read again with only the requirements, the specification, the plan
+of the change and its RTL patch as input, looking for a wrong value or an unknown on STATUS[4],
+a spare that cannot reach, and a timing or crossing fault. That reading ran only queries of the
+trial run's routed database. It found no wrong value or unknown on STATUS[4] in the plan's
+logic, and rows 30 to 35 hold its findings. The run named in the last column of rows
 31 to 34 is release 1.4's ECO run ``r10`` (``runs/r10.rst``).
 
 .. list-table::

@@ -170,8 +170,10 @@ the top and the block. In the sign-off of run ``r5`` the analysis took the block
 on M9, and found a worst drop of 7.72 mV (1.10%) on VDD and 8.05 mV (1.15%) on VSS, both at the
 clock buffer ``clkbuf_6_1__f_clk_core_regs`` near x 52, y 21 um. That ``test=workload`` had four
 carriers at K = 1024. Since commit ``de1e761`` it runs two carriers in four phases
-(specification, section Throughput), and no recorded run has analysed power or IR drop with its
-activity yet. The SRAMs' power is only what their Liberty and the sign-off configuration state,
+(specification, section Throughput). With that activity, release run ``r11`` (release 1.5) took
+the block's power as 85.9 mW and found a worst drop of 10.8 mV (1.54%) on VDD at
+``clkbuf_6_32__f_clk_core_regs`` near x 158, y 49 um and 8.45 mV (1.21%) on VSS at
+``clkbuf_6_0__f_clk_core_regs`` near x 52, y 22 um. The SRAMs' power is only what their Liberty and the sign-off configuration state,
 and the activity comes from a simulation without cell delays, so the power and the drop are
 estimates.
 
@@ -855,8 +857,13 @@ What changes for the chip team:
 Release 1.5
 -----------
 
-Release 1.5 is a new base build whose RTL carries release 1.4's live framing flag. No layout
-of it has been run yet, so every figure in these notes is an earlier release's.
+Release 1.5 is a new base build whose RTL carries release 1.4's live framing flag and two
+repairs. Release run ``r11`` (``runs/r11.rst``) laid it out at commit ``153f2e8`` and ran its
+checks at ``92a9da9``; the sign-off command ended SIGNOFF OPEN, every check passing and the
+throughput goal open on the pending list, so release 1.5 is not signed off. Its hand-off comes
+from that run's final database, with its ``SHA256SUMS`` in the record. The figures of the other
+sections are release 1.1's unless they say otherwise; release 1.5's are in the run record and
+the README.
 
 What changes for the chip team:
 
@@ -866,6 +873,14 @@ What changes for the chip team:
   DATA write is ignored while STATUS[0] reads 1.
 * A carrier counts as loading from the edge at which the west port accepts a beat of it, so
   STATUS and CONFIGURE's idle test see the beats that wait in the ingest's input buffer.
+* The pins, outline, keep-out and SDC are release 1.3's. Setup at SS is +5.0 ps and hold at FF
+  +6.5 ps; ``clk_core`` reaches its sinks at up to 342.7 ps at SS (release 1.3: 326.6) and the
+  worst SRAM offset from plan is 14.4 ps (11.6), both within the schedule's limits of 350 and
+  15 ps. The timing models are written again from this layout.
+* The block sustains less than one data RE per core cycle at 256QAM: with two carriers and
+  equal E from E_min up, at least the bound of the specification's E_min table (0.992 to 0.997
+  by K at ``COMPACT_WIDTH`` 16), and less with E not all equal (specification, section
+  Throughput). A chip that needs the full rate must plan for that shortfall.
 
 What the hand-off leaves unchecked
 ----------------------------------

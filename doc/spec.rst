@@ -397,9 +397,16 @@ L_load, which is the same condition. L_load is the sum of three parts:
 The table gives L_ingest with the reader idle and the longest seen with both slots reading, the
 E_min that follows from the latter, and what two carriers at 256QAM with equal E in both slots
 read at ``COMPACT_WIDTH`` = 16. A figure is data REs per core cycle over 24,000 core cycles after
-4,000 cycles of warm-up, measured as ``test=workload`` measures it, for four seeds of random rv
-and F. E was stepped by 64 bits (128 at K = 4096, 256 at K = 6144) from 8 (L_release + L_ingest
-with the reader idle + L_offer) up to about 3 K, and at K = 40 and 512 up to 2,400 and 2,584.
+4,000 cycles of warm-up, measured as ``test=workload`` measures it, on a case of random rv and F
+drawn from a seed. Each row ran at E_min with 64 seeds, at seven E spread evenly from E_min to
+about 3 K (2,400 and 2,584 at K = 40 and 512) with 32 seeds each, and with 4 seeds at every step
+of 64 bits (128 at K = 4096, 256 at K = 6144) from 8 (L_release + L_ingest with the reader idle
++ L_offer) up, 344 to 504 runs a row from E_min up. The figure varies with the seed, since it
+depends on which long loads fall in the window. The bound is the least figure seen from E_min up
+less a margin of 0.002, rounded down to three places. The margin is twice the most that the 60
+seeds added at E_min and the 32 at each spread E lowered the least of the four-seed steps in any
+row (0.0006, at K = 40), rounded up. It is judged from these runs, not proven: a seed or an E
+that was not run can still read less.
 
 .. list-table::
    :header-rows: 1
@@ -409,68 +416,68 @@ with the reader idle + L_offer) up to about 3 K, and at K = 40 and 512 up to 2,4
      - L_ingest, reader idle (cycles)
      - L_ingest, both slots reading (cycles)
      - E_min (bits)
-     - Figure from E_min up
-     - Least E with 1.0000 on every seed
+     - Least seen from E_min up
+     - Bound from E_min up
    * - 40
      - 2
      - 78
      - 91
      - 776
-     - 0.9996 to 1.0000
-     - 800
+     - 0.9990
+     - 0.997
    * - 512
      - 17
      - 109
      - 125
      - 1048
-     - 0.9996 to 1.0000
-     - 1176
+     - 0.9992
+     - 0.997
    * - 1024
      - 33
      - 143
      - 207
      - 1704
-     - 0.9988 to 1.0000
-     - never
+     - 0.9988
+     - 0.996
    * - 2016
      - 64
      - 230
      - 333
      - 2712
-     - 0.9985 to 1.0000
-     - 2208
+     - 0.9980
+     - 0.996
    * - 2048
      - 65
      - 224
      - 407
      - 3304
-     - 0.9968 to 1.0000
-     - never
+     - 0.9964
+     - 0.994
    * - 4096
      - 129
      - 412
      - 643
      - 5192
-     - 0.9963 to 1.0000
-     - never
+     - 0.9962
+     - 0.994
    * - 6144
      - 193
      - 480
      - 797
      - 6424
-     - 0.9943 to 1.0000
-     - never
+     - 0.9943
+     - 0.992
 
 The reader-idle latencies come from the ingest's unit bench, and the first load of every run
-here repeats them. The both-slots latencies are the
-longest from a block's first beat to its descriptor, plus the cycle before it, seen in 130 to
-2,900 loads per row at two values of E near or above E_min, and a rarer bank pattern can still
-give a longer one. Where a row reaches 1.0000 on every seed, a few E above it still read less on
-one seed. ``scripts/throughput_sweep.py`` writes the case of each point with the reference model
-and measures it in the sign-off bench, and it gives every figure of the table again exactly (run
-record ``throughput_claim``, with the command lines). It also prints the longest load of each run,
-and some are longer than the table's (809 cycles at K = 6144 and E = 6,424, seed 4), so the E_min
-column is a low estimate. ``test=workload`` repeats the rows of K = 40 and 6144 at E_min.
+here repeats them. The both-slots latencies are the longest from a block's first beat to its
+descriptor, plus the cycle before it, seen in 130 to 2,900 loads per row at two values of E near
+or above E_min. No row read 1.0000 on every seed at any E that ran with 32 seeds or more.
+``scripts/throughput_sweep.py`` writes the case of each point with the reference model and
+measures it in the sign-off bench, and ``scripts/throughput_bound.py`` gives the least and the
+bound of each row from its tables (run record ``throughput_claim``, with the command lines and
+the tables in ``runs/throughput``). The sweep also prints the longest load of each run, and some
+are longer than the table's (823 cycles at K = 6144 and E = 8,112, seed 6), so the E_min column
+is a low estimate. ``test=workload`` repeats the rows of K = 40 and 6144 at E_min.
 
 Above E_min the figure stops rising with E. The turnaround varies because the reader comes first
 at every bank (``rmm``, ``g_cbuf``). With equal E both slots advance at the same rate, so while
@@ -478,18 +485,22 @@ their current words lie in the same bank, that bank is read in every cycle for a
 turns, about 14 cycles. The ingest's writes and merge reads to that bank wait, and because its
 write stage is in order behind bank queues of two entries, the whole load stops with them, back
 to ``s_axis_tready``. At K = 6144 a load takes 486 cycles while the slots read different banks
-and up to 797 cycles while they share one (809 in the sweep's longest). Each load longer than any before it costs a slot a
-few turns until the spacing of the block ends has reached the longest, so a window that starts
-4,000 cycles after the traffic still loses up to 140 REs (K = 6144), however large E is.
+and up to 797 cycles while they share one (823 in the sweep's longest). Each load longer than
+any before it costs a slot a few turns until the spacing of the block ends has reached the
+longest, so a window that starts 4,000 cycles after the traffic still loses up to 140 REs
+(K = 6144), however large E is.
 
 At ``COMPACT_WIDTH`` = 48 the reader also requests the window's second word whenever
 p mod 64 + 47 >= 64, in 47 of 64 positions instead of 15, although the compactor never takes a
 bit beyond p + 15, so both slots hold two banks in most turns. The longest turnaround with both
 slots reading grows to 97, 149, 295, 456, 469, 881 and 1,183 cycles for the rows above, E_min to
 824, 1,240, 2,408, 3,696, 3,800, 7,096 and 9,512 bits, and no row reaches 1.0000 on every seed.
-The sweep's longest loads at this width are longer again (97, 154, 296, 506, 672, 954 and 1,418
-cycles; 91, 129, 208, 335, 439, 650 and 809 at width 16), so these E_min are low estimates too.
-From E_min to 3 K the figure is 0.9994 to 1.0000 at K = 40 and 0.9885 to 1.0000 at K = 6144.
+The sweep's longest loads at this width are longer again (97, 155, 297, 517, 673, 963 and 1,418
+cycles; 91, 130, 208, 335, 439, 650 and 823 at width 16), so these E_min are low estimates too.
+Run as at width 16 (64 seeds at E_min, 32 at seven spread E, 308 to 424 runs a row), the least
+seen from E_min to about 3 K is 0.9992 at K = 40 and 0.9863 at K = 6144 (0.9887 to 0.9983 for the
+rows between). More seeds lowered the least of the four-seed steps by up to 0.0044 (K = 2048) at
+this width, so its margin is 0.009 and the bounds are 0.990 at K = 40 and 0.977 at K = 6144.
 
 The flush costs 73 to 154 cycles whatever the block size, because the column registers are
 read out one unit at a time. Short blocks therefore need an E far above their N_cb, and
@@ -698,12 +709,58 @@ most. At 1.125 GHz this is 1.125 G data REs per second into the grid. The east p
 RE per ``clk_mod`` cycle, 983.04 M REs per second including the reference REs, which is above
 the 0.9 G per second that the carriers can need.
 
-Measured, the block falls short of this. With equal E it reads 1.0000 on every seed only at
-some E of K = 40, 512 and 2016 (first at E = 800, 1,176 and 2,208), and otherwise between 0.9943
-and 1.0000 at E from E_min up to 3 K (table in section Ingest load latency and the least E).
-With E not all equal it reads 0.97 to 0.985 (K = 40 and 512 mixed, E of 1,152 and 1,400, eight
-seeds). Both miss the requirements' one data RE per core cycle. Run record ``throughput_claim``
-gives these runs with their command lines (``scripts/throughput_sweep.py``).
+Measured, the block falls short of this. With equal E in both slots no K of the table reads
+1.0000 on every seed at any E that ran with 32 seeds or more. From E_min up it keeps at least the
+bound of each row of the table in section Ingest load latency and the least E, 0.992 (K = 6144)
+to 0.997 (K = 40 and 512), and the least seen is 0.9943 (K = 6144, E = 6,424).
+
+With E not all equal the block reads less, by how much depending on the mix. The figure of
+``test=workload``'s mixed phase belongs to its one mix. The sweep measured these mixes, each
+with 32 seeds, every carrier taking each block's K and E at random from the mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carriers, segment
+     - Blocks (K:E)
+     - Comb
+     - Width 16, least to greatest
+     - Width 48, least to greatest
+   * - 2, 512 words
+     - 40:1152 and 512:1400
+     - none, or every 12 and 13 REs
+     - 0.9694 to 0.9869
+     - 0.9694 to 0.9850
+   * - 2, 512 words
+     - 1024 and 6144 at E_min + 480 of the width
+     - none
+     - 0.8033 to 0.9286
+     - 0.7786 to 0.9708
+   * - 3, 341 words
+     - 2048 and 4096 at E_min + 480 of the width
+     - every 12 to 14 REs
+     - 0.9469 to 0.9777
+     - 0.9489 to 0.9942
+   * - 4, 256 words
+     - 40, 512, 1024 and 2016 at E_min + 480 of the width
+     - none
+     - 0.9423 to 0.9650
+     - 0.9533 to 0.9877
+   * - 4, 256 words
+     - the same
+     - every 12 to 15 REs
+     - 0.9164 to 0.9650
+     - 0.9177 to 0.9877
+
+The lowest figure measured with E not all equal is 0.8033 at width 16 and 0.7786 at width 48,
+with K = 1024 and 6144 mixed. The likely cause, not measured, is that a slot that ends a short
+block waits while the ingest loads a long one (up to 823 cycles at K = 6144, against about 273
+cycles to read a block of K = 1024 at E = 2,184). A mix that was not run can read less. With two carriers the comb changed no figure; with
+four it lowered the least from 0.9423 to 0.9164, for a cause that was not looked for. For the
+mix of ``test=workload``'s phase 3 the specification gives 0.967, the least seen less the
+margin of 0.002. All of this misses the requirements' one data RE per core cycle. Run record
+``throughput_claim`` gives these runs with their command lines (``scripts/throughput_sweep.py``,
+tables in ``runs/throughput``, summary by ``scripts/throughput_bound.py``).
 
 The bench measures the figure from two free-running core counters, core cycles and data REs
 written to the grid. One SNAPSHOT command captures both in the same cycle. ``test=workload``
@@ -738,7 +795,7 @@ differences with the phase's condition.
 
 ``FIGURE data_re_per_cycle`` is the least over the phases with equal E, 0.9970, against the
 target of at least 1.0. The mixed phase is printed as ``FIGURE unequal_data_re_per_cycle``
-against 0.97. The figures of the table are from the sign-off command's bench run at commit
+against 0.967. The figures of the table are from the sign-off command's bench run at commit
 ``938abd3`` (run record ``throughput_claim``).
 
 Memories

@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is generated:
 the sign-off command writes it with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
-the ``rmm`` rows here come from the sign-off run of ``r9`` (release 1.3), the ``rmm_metal``
+the ``rmm`` rows here come from the sign-off run of ``r11`` (release 1.5), the ``rmm_metal``
 rows from that of ``r10`` (release 1.4), and the ``rmm_eco`` rows from that of ``r6`` (release
 1.2; run ``r7`` compared its figures with them and found each equal); later sign-off runs compare their
 main figures with it. Slack is setup at the slow
@@ -326,10 +326,22 @@ that stage reads none.
      - 0
      - 0 router markers after the ECO's route; sign-off DRC passes
      - 16,449 (sign-off cell_area_um2; no cell added)
+   * - ``r11``
+     - ``153f2e8`` (layout) and ``92a9da9`` (checks), release 1.5
+     - clean checkout to GDS, sign-off run: SIGNOFF OPEN (goals, the pending throughput goal),
+       own checks and ``make handoff`` pass
+     - +5.0 (sign-off)
+     - 0
+     - +6.5 at FF (sign-off, both modes)
+     - 0
+     - 0 router markers after the ECO's route; sign-off DRC passes
+     - 16,441 (sign-off cell_area_um2)
    * - ``throughput_claim``
-     - ``de1e761`` (``rtl/`` as ``153f2e8``), widths 16 and 48, and three mends in copies
+     - ``de1e761`` and ``8ae9b9b`` (``rtl/`` as ``153f2e8``), widths 16 and 48, and three mends
+       in copies
      - bench on RTL: sign-off bench and switch check at ``938abd3``, 2,568 sweep runs of two
-       carriers at 256QAM (``FIGURE data_re_per_cycle`` 0.9970)
+       carriers at 256QAM (``FIGURE data_re_per_cycle`` 0.9970), then 3,976 runs with more
+       seeds and 384 runs of five mixes of two to four carriers (least 0.7786)
      - none
      - none
      - none

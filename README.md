@@ -10,7 +10,27 @@ share the block, and a 64x256 SRAM holds their running state. The host reaches i
 AHB-Lite. The block is implemented flat on ASAP7 at 1.125 GHz, in a 3:2 die of
 272.970 x 181.980 um.
 
-![Routed block of release 1.3 with its spare clusters in green, release run r9](runs/r9.png)
+![Routed block of release 1.5 with its spare clusters in green, release run r11](runs/r11.png)
+
+**Release 1.5: not signed off, SIGNOFF OPEN on one goal.** Release 1.5 is a new base build with
+three RTL changes: release 1.4's live framing flag (STATUS[4]) in ordinary logic, ID 0x524D4D30
+(base revision 3, metal revision 0); a carrier counts as loading from the edge at which the west
+port accepts a beat of it, so STATUS and CONFIGURE's idle test see the beats waiting in the
+ingest's input buffer; and COMMAND and DATA0 to DATA3 are cleared by the core reset, not
+`hresetn`, so after any `hresetn` assertion a command runs exactly as written or not at all.
+Release run `r11` (record `runs/r11.rst`) laid it out at commit `153f2e8` and ran the checks at
+`92a9da9`, which adds the framing flag's crossing to the sign-off list, in the same clean clone
+with `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`, then `make handoff NUM_THREADS=8`. It
+printed `SIGNOFF OPEN rmm (not signed off): 28 passed; open: goals; not applicable: frozen,
+antenna, rebuilt, levels, record`: every check passed in both modes at SS, TT and FF (setup
++5.0 ps at SS, hold +6.5 ps at FF, the lock compared), and the one open item is the goal
+`bench_data_re_per_cycle`, 0.9970 against 1.0 at K = 6144 and E = 6,424, which stands in
+`signoff/pending` with its cause: the block misses one data RE per core cycle at 256QAM
+(section Release 1.5 below). The clock schedule, own checks and hand-off passed.
+`runs/signoff.csv` comes from `r11`. The layout stages ran once, at `153f2e8`; the first
+sign-off invocation there failed its crossings category on the unlisted flag and was stopped
+before its verdict, so the target has not run uninterrupted from one commit.
+
 
 **Release 1.3: signed off.** Release 1.3 is a new base build made ready for metal-only fixes:
 tag bits [11:10] in the RTL, a revision byte from tie cells (ID 0x524D4D20), 53 spare clusters
@@ -60,9 +80,9 @@ at SS, TT and FF. The clock schedule checks, the own checks and the hand-off's c
 **Release 1.0** (commit `022fb22`, run `r3`) ended SIGNOFF FAIL and is superseded by release
 1.1.
 
-The RTL froze at commit `29367c5` and has changed three times since, each with its reason
-(`doc/spec.rst`, section RTL freeze): `221c5a2` and `fce0e47` for reports, and `2baf80e` for
-release 1.3.
+The RTL froze at commit `29367c5` and has changed five times since, each with its reason
+(`doc/spec.rst`, section RTL freeze): `221c5a2` and `fce0e47` for reports, `2baf80e` for
+release 1.3, and `7f14531` and `153f2e8` for release 1.5.
 
 ## Releases
 
@@ -73,22 +93,25 @@ release 1.3.
 | 1.2 | `13ba153` | `r7` | SIGNOFF PASS `rmm_eco`, 30 passed | `make signoff NUM_THREADS=8 && make eco_release NUM_THREADS=8` |
 | 1.3 | `5937356` | `r9` | SIGNOFF PASS `rmm`, 28 passed (first run `r8` at `185839a` failed) | `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record && make handoff NUM_THREADS=8` |
 | 1.4 | `6552a9d` (layout at `0dc6627`) | `r10` | SIGNOFF PASS `rmm_metal`, 29 passed; not yet one uninterrupted run | `make signoff NUM_THREADS=8 && make metal_release NUM_THREADS=8 SIGNOFF_ARGS=--record` |
+| 1.5 | `92a9da9` (layout at `153f2e8`) | `r11` | SIGNOFF OPEN `rmm`, 28 passed, goals open on the pending throughput goal; not signed off | `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record && make handoff NUM_THREADS=8` |
 
 At commit `13ba153`, `make signoff` builds release 1.1 and `make eco_release` then builds
-release 1.2 beside it in `build/eco`. At the head, `make signoff` builds release 1.3 and `make
-metal_release` then builds release 1.4 beside it in `build/metal`, after checking the base
-layers against `eco/base.sha256`. The thread count is pinned at 8, at which every stage up
-to detailed routing has repeated to the last digit (`doc/flow.rst`, section Repeatability);
-release 1.3's final DEF came out byte for byte the same in run `r9` and in r8's folder. The
-commits after `5937356` change no input of release 1.3's stages: `ad7ee35` adds the final
-database as a prerequisite of the GDS and of the hand-off's netlist and SPEF, and the rest
-touch release 1.4's files and the records.
+release 1.2 beside it in `build/eco`. At commit `60dbcfe`, `make signoff` builds release 1.3 and
+`make metal_release` then builds release 1.4 beside it in `build/metal`, after checking the base
+layers against `eco/base.sha256`; those scripts stay in `eco/` and `signoff/rmm_metal.toml`,
+outside the build and CI of the head. At the head, `make signoff` builds release 1.5: the
+commits after `92a9da9` change no input of its layout stages: they touch the throughput sweep,
+the documents, the records, the pending item's text and the bench's printed reference for the
+mixed phase (0.967 in place of 0.97). The thread count is pinned at 8, at which every stage up to
+detailed routing has repeated to the last digit (`doc/flow.rst`, section Repeatability);
+release 1.3's final DEF came out byte for byte the same in run `r9` and in r8's folder.
 
 ## Targets and results
 
-The figures come from release run `r5` (release 1.1, commit `f3b1cb1`). Timing is read one
-corner a session on the routed wires, as sign-off reads it, and rests on the typical-only SRAM
-views.
+The first table's figures come from release run `r5` (release 1.1, commit `f3b1cb1`); the
+sections below give each later release's. The newest layout is release 1.5's (run `r11`,
+section Release 1.5). Timing is read one corner a session on the routed wires, as sign-off reads
+it, and rests on the typical-only SRAM views.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -104,8 +127,8 @@ views.
 | SLVT cells | at most 28% | 2.79% (2,731 of 97,969) | `make own_checks` |
 | Utilization | 53% at the start | 53.1% at the start on the fixed die; 55.8% after routing | floorplan stage, `make own_checks` |
 | Outline | 3:2, long side east-west; goal at most 49,862 um2 | die 272.970 x 181.980 um, 49,675 um2 | floorplan stage, sign-off goals |
-| Throughput | 1.0 data RE per core cycle at 256QAM | 1.0000 (`test=workload`) | sign-off goals |
-| Carrier switch to first coded bit out of the reader | within 10 core cycles | 9 (`test=drift`, `test=workload`, `test=backpressure`), no lost turn in 43 ready switches | `make switch_check` |
+| Throughput | 1.0 data RE per core cycle at 256QAM with two or more carriers active | 1.0000 from release 1.1's `test=workload`, four carriers at K = 1024 with E of 6,800 to 7,400, far from the claim's condition; at the condition the block misses the goal (section Release 1.5) | sign-off goals |
+| Carrier switch to first coded bit out of the reader | within 10 core cycles | 9 (`test=drift`, `test=workload`, `test=backpressure`), with release 1.1's bench | `make switch_check` |
 | Scan shift through every chain | every chain | 8 chains, 22,831 flops, all shift a 64-bit pattern | `make own_checks` |
 | No unknown control output after reset | none | 0 unknown samples, Icarus four-state | `make own_checks` |
 | Synthesized cells | at most 100,000 (locked); plan about 50,000 | 87,481 (size check passes); by unit in `doc/spec.rst` | sign-off size, `make unit_size` |
@@ -172,10 +195,52 @@ From run `r10` (`runs/r10.rst`), on the metal-only ECO's layout of release 1.3.
 | One run of the target from a clean checkout | uninterrupted | layout at `0dc6627`, checks again at `6552a9d`, in r8's folder | open |
 | Hand-off | models within 1 ps of the block | 996 values each, worst 0.000 ps; probe fails by 2.000 ps; pins match; LEF unchanged | met |
 
+### Release 1.5
+
+From run `r11` (`runs/r11.rst`; layout at `153f2e8`, checks at `92a9da9`), with release 1.3's
+figures (run `r9`) beside them. The throughput figures come from the sign-off bench of that run
+and from the sweep of run record `throughput_claim` at width 16, on the same RTL.
+
+| Target | Goal | Release 1.3 (`r9`) | Release 1.5 (`r11`) | Status |
+|---|---|---|---|---|
+| Sign-off in both modes at SS, TT and FF | SIGNOFF PASS | 28 passed | SIGNOFF OPEN: 28 passed, goals open on the pending throughput goal | open |
+| Throughput, two carriers at 256QAM with equal E in both slots, E at least E_min, encoder at full rate | 1.0 data RE per core cycle | 1.0000 with the old workload (far from the condition) | `test=workload`: 1.0000 (K 40, E 776), 0.9970 (K 6144, E 6,424), 0.9978 (K 6144, E 6,144); over the sweep from E_min up, least 0.9943 (K 6144), bound 0.992 to 0.997 by K; no K of the table reads 1.0000 on every seed at any E run with 32 seeds or more | missed at every K from 40 to 6144, for every E and seed count run; pending |
+| Throughput with E not all equal | 1.0 data RE per core cycle | none | `test=workload`'s mixed phase (K 40 and 512, E 1,152 and 1,400, comb every 12 REs) 0.9832; over the sweep's mixes of two to four carriers, least 0.8033 (K 1024 and 6144 mixed, two carriers), 0.9164 to 0.9694 for the other mixes, at width 16 (specification, section Throughput) | missed; pending |
+| Setup at SS | met | +1.3 ps | +5.0 ps, on a carrier's clock-gate enable | met |
+| Hold at FF | at least +5 ps | +6.6 ps | +6.5 ps (+14.2 at TT, +17.1 at SS) | met |
+| `clk_core` insertion at SS | at most 350 ps (release 1.3's own target 330) | 326.6 ps | 342.7 ps, skew 61.8 ps | met; own target missed |
+| SRAM offsets from plan | within 15 ps at SS and FF (release 1.3's own target 12) | 11.6 ps | 14.4 ps (`u_context_ram`, FF), 13.5 ps at SS | met; own target missed |
+| Clock slew at TT | at most 60 ps | 53.7 ps | 51.6 ps | met |
+| Detailed routing, 8 threads | within 3 h, under 36 GB | 2 h 9 min, 30.9 GB | 2 h 56 min, 31.2 GB, beside other jobs | met |
+| Crossings | every crossing listed | passed | 12 of 12, with the framing flag's synchronizer listed | met |
+| RTL repairs | a test that fails before each repair and passes after it | none | `test=host`'s loading steps and `make loading_check` (every accepted beat keeps its carrier busy, 596,564 carrier cycles judged), `make split_check` (480 trials, 224 ran, 256 not run, 0 split); both fail on the RTL before the repair, and faults `loading_block_rise_late` and `command_hresetn_reset` make them fail in sign-off | met |
+| Spares, revision byte | about 1%, kept through the flow | 0.93%, 0x20 | 0.93% (53 clusters), 0x30, partners within 0.31 um | met |
+| Static IR drop | 3% per rail | 1.46% VDD, 1.21% VSS | 1.54% VDD, 1.21% VSS | met |
+| Power | estimate | 83.0 mW | 85.9 mW (the two-carrier workload's activity) | |
+| Hold buffers, SLVT | under 10%, at most 28% | 0.68%, 2.65% | 0.60% (1,341), 2.65% | met |
+| Synthesized cells | at most 100,000 | 87,696 | 87,536 | met |
+| Mutants | bars of the sign-off command | 29 of 30 | 29 of 30 (survivors 3, 99 and 110), control 18 of 20 | met |
+| Hand-off | models within 1 ps of the block | 996 values each, worst 0.000 ps | 996 values each, worst 0.000 ps; probe fails by 2.000 ps; pins match; LEF release 1.3's byte for byte | met |
+
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.5's RTL repairs, each with a test that fails on the RTL before it and passes after
+  it: the west port's buffered beats count as loading for their carrier (`test=host`'s loading
+  steps, `make loading_check`, mutant `loading_buffer_dropped`, fault
+  `loading_block_rise_late`), and `hresetn` no longer reaches COMMAND or DATA0 to DATA3
+  (`make split_check`, fault `command_hresetn_reset`). The live framing flag moved from release
+  1.4's spares into the RTL with its mutants and the STATUS[4] check, and its crossing is listed.
+  The interface notes, the specification and the integration notes (section Release 1.5) state
+  what the block does now. Release run `r11` laid it out and passed every check but the open
+  goal; the clock schedule, the own checks and the hand-off passed.
+- The throughput goal is measured at the claim's condition: `test=workload` runs two carriers
+  at 256QAM with equal E at E_min for K = 40 and 6144, at E = K for K = 6144, and a mixed phase
+  printed against the specification's figure for E not all equal. The specification's E_min
+  table gives for each row the least figure seen with both slots reading and a bound, and the
+  sweep behind it rebuilds from committed files (`scripts/throughput_sweep.py`,
+  `scripts/throughput_bound.py`, run record `throughput_claim`).
 - Release 1.4's change on release 1.3's layout (run `r10`): the patches, the copy's bench with
   the live check and its five mutants caught (`make metal_mutants`), the layout steps from
   spares and metal alone, SIGNOFF PASS of `signoff/rmm_metal.toml` with its [frozen] table,
@@ -213,13 +278,13 @@ Closed:
 - RTL at full size with the nine SRAMs. Two changes since run `full_w16`, each with its report:
   the carrier-table lookup takes a registered copy of the pick for each group of eight entries,
   so no select net spans the table, and the reader reads the window's second word only when the
-  window reaches it, which leaves the banks to the ingest's flush (throughput 0.9975 to 1.0000,
-  `runs/throughput_attempts.rst`).
+  window reaches it, which leaves the banks to the ingest's flush (throughput 0.9975 to 1.0000
+  with release 1.1's workload of four carriers at K = 1024, `runs/throughput_attempts.rst`).
 - The testbench with twelve runs, coverage and mutants in CI; the switch check (`make
   switch_check`) with its lost-turn assertion and counted cover; review case 6 (a partly filled
   last grid word) asserted and covered in `test=backpressure`. `test=switch` prints its rate of
   0.12 data RE per cycle with no goal, the stated rate for blocks (K = 40, E = 64 and 72) below
-  the least E of 672 bits.
+  the least E, then 672 bits (776 bits in the specification's current table).
 - Each of run r3's open classes, fixed where it started and confirmed by run r4: the port
   budgets read again after the parasitics (`runs/port_budgets.rst`; routed hold at FF -0.6 ps
   before the ECO against r3's -10.6 ps), the constant nets repaired again on the global routes
@@ -238,6 +303,18 @@ Closed:
 
 Open:
 
+- Release 1.5 is not signed off: the block misses one data RE per core cycle at 256QAM, the goal
+  `bench_data_re_per_cycle` (0.9970 in `r11`), listed in `signoff/pending` with its cause. With
+  equal E it reads less than 1.0000 on some seed at every K of the E_min table (least 0.9943 at
+  K = 6144), and with E not all equal as little as 0.8033 (K = 1024 and 6144 mixed). The cause is the reader's bank
+  priority, which stalls the ingest's in-order write stage while both slots read one bank
+  (specification, section Ingest load latency and the least E); three mends tried in copies
+  did not reach 1.0 and none was adopted (run record `throughput_claim`).
+- Release 1.5's layout ran at `153f2e8` and its checks at `92a9da9`, after the first sign-off
+  invocation failed on the framing flag's unlisted crossing and was stopped before its verdict;
+  the target has not run uninterrupted from one commit. Release 1.5 misses two of release 1.3's
+  own, tighter targets while meeting the requirements' limits: `clk_core` insertion 342.7 ps at
+  SS (330) and the worst SRAM offset 14.4 ps (12); their causes were not looked for.
 - Release 1.4 has not yet run as one uninterrupted `make metal_release` from a clean checkout
   after `make signoff`: in run `r10` the layout steps ran at `0dc6627` and the checks again at
   `6552a9d`, after the fault `metal_revision_unchanged` was corrected, in run r8's folder
@@ -249,11 +326,12 @@ Open:
 - The rule nets' spans on M4 in the carrier table's gate band hold most of what the tree rule
   still costs the router. Moving them to M6 was prepared and not routed
   (`runs/route_trunks.rst`).
-- The `clk_mod` reset synchronizer on the north edge is 133.5 um from the nearest `clk_mod`
-  spare cluster (runs `t2` and `r9`), since the reset synchronizers seed no cluster.
-- Release 1.3's setup at SS is +1.3 ps (run `r9`), on a carrier's clock-gate enable, against
-  release 1.1's +15.3 ps; the ECO stage repaired it from -11.7 ps on the routed wires. It meets
-  the limit, with less margin than any release before.
+- The `clk_mod` reset synchronizer on the north edge is 150.0 um from the nearest `clk_mod`
+  spare cluster in release 1.5 (133.5 um in runs `t2` and `r9`), since the reset synchronizers
+  seed no cluster.
+- Setup at SS is +5.0 ps in release 1.5 (run `r11`) and +1.3 ps in release 1.3 (run `r9`), on
+  a carrier's clock-gate enable, against release 1.1's +15.3 ps; global routing reads it at
+  -84.7 ps before repair in `r11`.
 - Release 1.3's detailed routing in `r9` ran beside other jobs and was stopped for 6 min while
   memory was short, so its 2 h 9 min is not a clean measure of the router alone.
 - The block holds 97,969 placed standard cells in release 1.1, 98,252 in release 1.2 and
@@ -272,9 +350,18 @@ Open:
   and skew but not to the mean.
 
 Known weaknesses: the SRAM views are typical-only; the switch check binds to the reader's
-ports and counts offsets with 3 to 12 hits each; the E_min table rests on ingest latencies
-measured with the reader idle and is optimistic by up to about 60 cycles of turnaround; the
-hold models keep the late path's slope against load. In release run r5 (release 1.1) the
+ports and counts offsets with 3 to 12 hits each; the E_min table rests on the longest loads seen
+with both slots reading, and the sweep has seen longer ones (823 cycles at K = 6144 against the
+table's 797), so its E_min are low estimates; the throughput bounds are the least seen less a
+margin, not proven, and a condition that was not run can read less; the hold models keep the
+late path's slope against load. The ingest's third loading entry, the second beat in its input
+buffer, cannot be reached with legal inputs (a block's second-to-last beat never completes a
+row, so two carriers never share the buffer), so a mutant that ties it to 0 is equivalent and
+no test can catch it. `split_check` gives each flop its loaded or reset value, and so does not
+model a flop that goes metastable; its trials include transfers taken at the reset's first
+edge, where DATA0 to DATA3 or COMMAND may still store the written value while the core is held
+in reset. A DATA write is ignored during a core reset. A refused transfer taken at the reset's
+first edge holds `ahb_readyout` low and loses its ERROR's second cycle (interface notes). In release run r5 (release 1.1) the
 sign-off command's mutant check passed its bars with four survivors (3, 22, 99 and 110).
 Mutants 3, 99 and 110 cannot be seen at a port (`runs/mutants_baseline.rst`). Mutant 22 was
 caught by an earlier bench only through the timing of one STATUS read. Commit `1249cab`, after
@@ -291,8 +378,8 @@ extraction corner, the kit has one RC set), the SDC of both modes, the timing mo
 `*_min.lib`, the pin order (`doc/pin_order.csv`) and the clock schedule reports. `make
 abstract_check` compares each model and hold model with the routed block, `make abstract_probe`
 shows that comparison failing on a value moved by 2 ps, and `make pin_order_check` compares the
-pins with the committed order. Release 1.3's hand-off was built from run `r9`'s database, and
-its `SHA256SUMS` are in `runs/r9.rst` (release 1.1's, from run `r5`, in `runs/r5.rst`). Release 1.2's hand-off, the same files for the ECO's
+pins with the committed order. Release 1.5's hand-off was built from run `r11`'s database, and
+its `SHA256SUMS` are in `runs/r11.rst`; release 1.3's, from run `r9`, in `runs/r9.rst` (release 1.1's, from run `r5`, in `runs/r5.rst`). Release 1.2's hand-off, the same files for the ECO's
 layout, was built by `make eco_handoff` at commit `13ba153` in `build/eco/handoff` (run `r7`,
 `SHA256SUMS` in `runs/r7.rst`). `doc/integration.rst` gives the chip team the outline, pins,
 supplies, clocks, scan, constraints and what the hand-off leaves unchecked.
@@ -302,10 +389,11 @@ supplies, clocks, scan, constraints and what the hand-off leaves unchecked.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rmm` is the top |
-| `tb/` | self-checking testbench (`rmm_tb`), the switch monitor and its check, and the simulation models |
+| `tb/` | self-checking testbench (`rmm_tb`), the switch monitor and its check, the loading monitor and its check, and the simulation models |
 | `model/` | Python reference model; `gen_cases.py` writes `tests/cases/` |
 | `tests/cases/` | bench stimulus and expected outputs, generated by the model |
 | `tests/mutants/`, `tests/faults/` | mutants that the bench must catch (`make mutant_check`), and deliberate faults that the sign-off command's fault check runs against the project's own checks |
+| `tests/rmm_split_tb.sv` | the split check's own bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/settings.tcl` |
 | `scripts/` | the project's own checks and analysis scripts (floorplan and scan targets, scan shift, four-state run, layout figures, clock schedule, abstract comparison, pin order, unit size, clock spread, hold shift) |
@@ -322,13 +410,13 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the mutant check of `tests/mutants`; the switch check; the clock-gate demonstration; the flow through scan stitching; early sign-off on the stitched database; the floorplan and scan target check |
+| `make ci` | sign-off groups lock, design, bench, coverage and mutants; the mutant check of `tests/mutants`; the switch check; the loading check; the split check; the clock-gate demonstration; the flow through scan stitching; early sign-off on the stitched database; the floorplan and scan target check |
 | `make place` | synthesis to detailed placement and timing repair, `build/rmm/5_3_place.odb`, with the spare stage (`make spares`) after global placement |
 | `make global_route`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the later stages; `eco` repairs the last misses on the routed wires, and passes the database on unchanged with `ECO=off` |
 | `make clock_schedule_global_route` | the clock schedule check on the global-route database, with the shift that routing brought in run `r3` added |
-| `make signoff` | everything to GDS, then the sign-off command, the clock schedule checks on the global routes and on the routed wires, and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; 4 h 8 min with 8 threads in run `r9` (release 1.3; 2 h 9 min of it detailed routing, up to 31.8 GB), with nothing else above 32 GB beside it |
+| `make signoff` | everything to GDS, then the sign-off command, the clock schedule checks on the global routes and on the routed wires, and `make own_checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; 4 h 8 min with 8 threads in run `r9` (release 1.3; 2 h 9 min of it detailed routing, up to 31.8 GB), with nothing else above 32 GB beside it; in run `r11` (release 1.5) the layout steps to the views took 4 h 32 min (2 h 56 min of it detailed routing, up to 32.2 GB in the ECO stage) and the checks 1 h 2 min |
 | `make handoff` | the hand-off views from the final database, their comparison with the block, the pin order check and the clock schedule, collected in `build/rmm/handoff` |
-| `make metal_release` | release 1.4 from release 1.3's final database in `build/rmm`: checks it against `eco/base.sha256`, applies `eco/patches` to a copy in `build/metal/src`, draws the metal-only change (`make metal_layout`), then `make metal_mutants`, `metal_signoff` (`signoff/rmm_metal.toml`), `metal_own_checks` and `metal_handoff`; `eco/README.rst` |
+| `make metal_release` (at commit `60dbcfe`) | release 1.4 from release 1.3's final database in `build/rmm`: checks it against `eco/base.sha256`, applies `eco/patches` to a copy in `build/metal/src`, draws the metal-only change (`make metal_layout`), then `make metal_mutants`, `metal_signoff` (`signoff/rmm_metal.toml`), `metal_own_checks` and `metal_handoff`; `eco/README.rst`. The head's Makefile no longer includes these rules |
 | `make abstract_probe` | the abstract comparison on a hold model with one value moved by 2 ps; passes only if the comparison fails |
 | `make shift_gate_demo` | OpenSTA on three cells: the register behind a clock gate whose SE is held at 1 has no clock, and is timed once the views' treatment frees the gate (in `make ci`) |
 | `make spare_check ODB=...` | every spare cell and revision tie as the spare stage left it, at its recorded place, and the revision byte that the ties give (in `make own_checks`, on the global-route and final databases) |
@@ -336,5 +424,9 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | `make picture ODB=... PNG=...` | a layout picture (`VIEW=cells`, `routes`, `clock` or `congestion`) for a run record |
 | `make unit_size` | cells, flops and area by unit from a hierarchical synthesis |
 | `make switch_check` | the switch check: the bench with the reader monitor on three runs, `FIGURE switch_latency_cycles` |
+| `make loading_check` | a monitor bound into `rmm` requires every carrier with an accepted beat to read busy in the carrier table until its block is covered, on the bench's twelve runs (in `make ci` and `make own_checks`) |
+| `make split_check` | COMMAND writes with `hresetn` falling just before the edge that ends the data phase, each capturing flop given its loaded or reset value at random; the core must run the written command or none (in `make ci` and `make own_checks`) |
+| `python3 scripts/throughput_sweep.py K:E ...` | data REs per core cycle of carriers at 256QAM at each (K, E) point or mix, in the sign-off bench, with `--widths`, `--seeds`, `--carriers`, `--comb` and `--rtl`; writes a CSV table (not in CI) |
+| `python3 scripts/throughput_bound.py --width W --emin K:E,... FILES` | the least figure and bound of each E_min row, and each mix's range, from the sweep's tables |
 | `python3 model/test_model.py` | the reference model's own tests |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
