@@ -22,7 +22,7 @@ Release run `r11` (record `runs/r11.rst`) laid it out at commit `153f2e8` and ra
 `92a9da9`, which adds the framing flag's crossing to the sign-off list, in the same clean clone
 with `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`, then `make handoff NUM_THREADS=8`. It
 printed `SIGNOFF OPEN rmm (not signed off): 28 passed; open: goals; not applicable: frozen,
-antenna, rebuilt, levels, record`: every check passed in both modes at SS, TT and FF (setup
+antenna, rebuilt, levels, record`: every other check passed in both modes at SS, TT and FF (setup
 +5.0 ps at SS, hold +6.5 ps at FF, the lock compared), and the one open item is the goal
 `bench_data_re_per_cycle`, 0.9970 against 1.0 at K = 6144 and E = 6,424, which stands in
 `signoff/pending` with its cause: the block misses one data RE per core cycle at 256QAM
@@ -30,7 +30,6 @@ antenna, rebuilt, levels, record`: every check passed in both modes at SS, TT an
 `runs/signoff.csv` comes from `r11`. The layout stages ran once, at `153f2e8`; the first
 sign-off invocation there failed its crossings category on the unlisted flag and was stopped
 before its verdict, so the target has not run uninterrupted from one commit.
-
 
 **Release 1.3: signed off.** Release 1.3 is a new base build made ready for metal-only fixes:
 tag bits [11:10] in the RTL, a revision byte from tie cells (ID 0x524D4D20), 53 spare clusters
