@@ -714,9 +714,13 @@ Measured, the block falls short of this. With equal E in both slots no K of the 
 bound of each row of the table in section Ingest load latency and the least E, 0.992 (K = 6144)
 to 0.997 (K = 40 and 512), and the least seen is 0.9943 (K = 6144, E = 6,424).
 
-With E not all equal the block reads less, by how much depending on the mix. The figure of
-``test=workload``'s mixed phase belongs to its one mix. The sweep measured these mixes, each
-with 32 seeds, every carrier taking each block's K and E at random from the mix:
+With E not all equal the block reads less, and no figure is a bound. The rate spreads widely from
+case to case of one mix, since it depends on where the long loads fall against the short blocks,
+so a case that was not run can read less than any figure given here. The sweep ran the mixes
+below. In each case every carrier takes each block's K and E at random from the mix, with rv and
+F at random; the symbol length is 1,200 REs, and with a comb carrier c has comb spacing s + c,
+s the table's first spacing, and offset 3c. The table gives the least and the greatest figure of
+the cases run, with their count. It bounds nothing.
 
 .. list-table::
    :header-rows: 1
@@ -724,43 +728,49 @@ with 32 seeds, every carrier taking each block's K and E at random from the mix:
    * - Carriers, segment
      - Blocks (K:E)
      - Comb
-     - Width 16, least to greatest
-     - Width 48, least to greatest
+     - Width 16: least to greatest (cases)
+     - Width 48: least to greatest (cases)
    * - 2, 512 words
      - 40:1152 and 512:1400
-     - none, or every 12 and 13 REs
-     - 0.9694 to 0.9869
-     - 0.9694 to 0.9850
+     - none
+     - 0.9694 to 0.9869 (32)
+     - 0.9694 to 0.9850 (32)
+   * - 2, 512 words
+     - 40:1152 and 512:1400
+     - every 12 and 13 REs
+     - 0.9684 to 0.9869 (98)
+     - 0.9694 to 0.9850 (32)
    * - 2, 512 words
      - 1024 and 6144 at E_min + 480 of the width
      - none
-     - 0.8033 to 0.9286
-     - 0.7786 to 0.9708
+     - 0.8033 to 0.9286 (48)
+     - 0.7786 to 0.9708 (48)
    * - 3, 341 words
      - 2048 and 4096 at E_min + 480 of the width
      - every 12 to 14 REs
-     - 0.9469 to 0.9777
-     - 0.9489 to 0.9942
+     - 0.9469 to 0.9777 (32)
+     - 0.9489 to 0.9942 (32)
    * - 4, 256 words
      - 40, 512, 1024 and 2016 at E_min + 480 of the width
      - none
-     - 0.9423 to 0.9650
-     - 0.9533 to 0.9877
+     - 0.9423 to 0.9650 (32)
+     - 0.9533 to 0.9877 (32)
    * - 4, 256 words
      - the same
      - every 12 to 15 REs
-     - 0.9164 to 0.9650
-     - 0.9177 to 0.9877
+     - 0.9164 to 0.9650 (32)
+     - 0.9177 to 0.9877 (32)
 
-The lowest figure measured with E not all equal is 0.8033 at width 16 and 0.7786 at width 48,
-with K = 1024 and 6144 mixed. The likely cause, not measured, is that a slot that ends a short
-block waits while the ingest loads a long one (up to 823 cycles at K = 6144, against about 273
-cycles to read a block of K = 1024 at E = 2,184). A mix that was not run can read less. With two carriers the comb changed no figure; with
-four it lowered the least from 0.9423 to 0.9164, for a cause that was not looked for. For the
-mix of ``test=workload``'s phase 3 the specification gives 0.967, the least seen less the
-margin of 0.002. All of this misses the requirements' one data RE per core cycle. Run record
-``throughput_claim`` gives these runs with their command lines (``scripts/throughput_sweep.py``,
-tables in ``runs/throughput``, summary by ``scripts/throughput_bound.py``).
+The least of all the cases run is 0.8033 at width 16 and 0.7786 at width 48, with K = 1024 and
+6144 mixed. The likely cause, not measured, is that a slot that ends a short block waits while
+the ingest loads a long one (up to 823 cycles at K = 6144, against about 273 cycles to read a
+block of K = 1024 at E = 2,184). Other symbol lengths, comb offsets and mixes were not run. With
+two carriers the comb changed no figure of the 32 seeds run with and without it; with four it
+lowered the least from 0.9423 to 0.9164, for a cause that was not looked for.
+``test=workload``'s phase 3 is one case of a mix of its own (below), printed with no bound. All
+of this misses the requirements' one data RE per core cycle. Run record ``throughput_claim``
+gives these runs with their command lines (``scripts/throughput_sweep.py``, tables in
+``runs/throughput``, ranges by ``scripts/throughput_bound.py``).
 
 The bench measures the figure from two free-running core counters, core cycles and data REs
 written to the grid. One SNAPSHOT command captures both in the same cycle. ``test=workload``
@@ -795,7 +805,7 @@ differences with the phase's condition.
 
 ``FIGURE data_re_per_cycle`` is the least over the phases with equal E, 0.9970, against the
 target of at least 1.0. The mixed phase is printed as ``FIGURE unequal_data_re_per_cycle``
-against 0.967. The figures of the table are from the sign-off command's bench run at commit
+with no bound. The figures of the table are from the sign-off command's bench run at commit
 ``938abd3`` (run record ``throughput_claim``).
 
 Memories

@@ -337,11 +337,12 @@ that stage reads none.
      - 0 router markers after the ECO's route; sign-off DRC passes
      - 16,441 (sign-off cell_area_um2)
    * - ``throughput_claim``
-     - ``de1e761`` and ``8ae9b9b`` (``rtl/`` as ``153f2e8``), widths 16 and 48, and three mends
-       in copies
+     - ``de1e761``, ``8ae9b9b`` and ``0e73ce7`` (``rtl/`` as ``153f2e8``), widths 16 and 48,
+       and three mends in copies
      - bench on RTL: sign-off bench and switch check at ``938abd3``, 2,568 sweep runs of two
        carriers at 256QAM (``FIGURE data_re_per_cycle`` 0.9970), then 3,976 runs with more
-       seeds and 384 runs of five mixes of two to four carriers (least 0.7786)
+       seeds and 384 runs of five mixes of two to four carriers, then 98 more runs of two
+       mixes (least 0.7786)
      - none
      - none
      - none

@@ -328,6 +328,32 @@ four-seed sweep's "least E with 1.0000 on every seed" (800, 1,176 and 2,208 at K
 2016) did not hold with more seeds. The specification now gives the least and the bound. Given a table whose figure does not
 parse, ``scripts/throughput_bound.py`` prints a MISS line and exits 1 (tried once).
 
+More cases of two mixes
+-----------------------
+
+With E not all equal the figure spreads far from case to case, so the least of 32 cases is no
+floor. At commit ``0e73ce7`` (``rtl/`` as ``153f2e8``) two mixes ran with more seeds, each
+command with ``-j 3`` or ``-j 4`` and an ``--out`` folder of its own::
+
+   python3 scripts/throughput_sweep.py --widths 16 --seeds 33-98 --comb 12 40:1152+512:1400  # mix2_seeds_33-98.csv
+   python3 scripts/throughput_sweep.py --widths 16 --seeds 33-48 1024:2184+6144:6904         # mix5_16_seeds_33-48.csv
+   python3 scripts/throughput_sweep.py --widths 48 --seeds 33-48 1024:2888+6144:9992         # mix5_48_seeds_33-48.csv
+
+Every bench's one error was the expected one, that the case has no phase with equal E.
+``scripts/throughput_bound.py`` with the same arguments as above then printed, for the mixes::
+
+   width 16:
+   mix 1024:2184+6144:6904: 48 runs, 0.8033 (seed 29) to 0.9286, longest load 767
+   mix 40:1152+512:1400 carriers 2 comb 12: 98 runs, 0.9684 (seed 73) to 0.9869, longest load 130
+   width 48:
+   mix 1024:2888+6144:9992: 48 runs, 0.7786 (seed 5) to 0.9708, longest load 1268
+
+The least of the mix with the comb fell from 0.9694 to 0.9684 with 66 more cases, 0.0014 above
+the 0.967 that the specification had given for it as the least seen less a margin. The mix of K
+= 1024 and 6144 kept its least. A case that was not run can read lower still. The specification's table now gives each mix's least and greatest
+with the count of cases and says that no figure is a bound with E not all equal; the bench
+prints the mixed phase of ``test=workload`` with no bound.
+
 Not run or not checked
 ----------------------
 
@@ -338,7 +364,10 @@ Not run or not checked
   of at random (0.9111) and the mixed case with the comb every 12 REs (the same figures as
   without it) used options that the script does not have. The specification cites none of them,
   and they were not run again.
-* Width 32 was not run, and seeds beyond 64 at E_min and 32 elsewhere were not run. Every run used ``+verilator+seed+1``. The scratch runs
+* Width 32 was not run, and seeds beyond 64 at E_min, 98 for the two-carrier mix with the comb,
+  48 for the mix of K = 1024 and 6144 and 32 elsewhere were not run. Every case of the sweep has
+  a symbol length of 1,200 REs and, with a comb, offset 3c on carrier c; other symbol lengths and
+  offsets were not run. Every run used ``+verilator+seed+1``. The scratch runs
   used Verilator's default seed and gave the same figures.
 * The mends were not synthesized or timed. Their flop counts are estimates from the entry width.
 * Power and IR drop with the new workload's activity were analysed in release run ``r11``.

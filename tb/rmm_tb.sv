@@ -1848,7 +1848,6 @@ module rmm_tb;
   localparam int PHASES_MAX = 8;
   localparam int WARM_UP_CYCLES = 4000;
   localparam int WINDOW_CYCLES = 24000;
-  localparam real UNEQUAL_RATE = 0.967;  // specification, section Throughput, this phase's mix
 
   int phase_count = 0;
   int phase_start [PHASES_MAX + 1];
@@ -1942,8 +1941,9 @@ module rmm_tb;
           least_end_ns = $realtime;
         end
       end else begin
-        $display("workload phase %0d (%s): %0.4f data REs per core cycle, %0.3f in the specification", phase,
-                 phase_text(phase), ratio, UNEQUAL_RATE);
+        // With E not all equal the specification gives no bound (section Throughput).
+        $display("workload phase %0d (%s): %0.4f data REs per core cycle, no bound with E not all equal", phase,
+                 phase_text(phase), ratio);
         $display("FIGURE unequal_data_re_per_cycle %0.4f", ratio);
       end
     end

@@ -100,8 +100,8 @@ release 1.2 beside it in `build/eco`. At commit `60dbcfe`, `make signoff` builds
 layers against `eco/base.sha256`; those scripts stay in `eco/` and `signoff/rmm_metal.toml`,
 outside the build and CI of the head. At the head, `make signoff` builds release 1.5: the
 commits after `92a9da9` change no input of its layout stages: they touch the throughput sweep,
-the documents, the records, the pending item's text and the bench's printed reference for the
-mixed phase (0.967 in place of 0.97). The thread count is pinned at 8, at which every stage up to
+the documents, the records, the pending item's text and the bench's printed text for the
+mixed phase, which names no bound. The thread count is pinned at 8, at which every stage up to
 detailed routing has repeated to the last digit (`doc/flow.rst`, section Repeatability);
 release 1.3's final DEF came out byte for byte the same in run `r9` and in r8's folder.
 
@@ -204,7 +204,7 @@ and from the sweep of run record `throughput_claim` at width 16, on the same RTL
 |---|---|---|---|---|
 | Sign-off in both modes at SS, TT and FF | SIGNOFF PASS | 28 passed | SIGNOFF OPEN: 28 passed, goals open on the pending throughput goal | open |
 | Throughput, two carriers at 256QAM with equal E in both slots, E at least E_min, encoder at full rate | 1.0 data RE per core cycle | 1.0000 with the old workload (far from the condition) | `test=workload`: 1.0000 (K 40, E 776), 0.9970 (K 6144, E 6,424), 0.9978 (K 6144, E 6,144); over the sweep from E_min up, least 0.9943 (K 6144), bound 0.992 to 0.997 by K; no K of the table reads 1.0000 on every seed at any E run with 32 seeds or more | missed at every K from 40 to 6144, for every E and seed count run; pending |
-| Throughput with E not all equal | 1.0 data RE per core cycle | none | `test=workload`'s mixed phase (K 40 and 512, E 1,152 and 1,400, comb every 12 REs) 0.9832; over the sweep's mixes of two to four carriers, least 0.8033 (K 1024 and 6144 mixed, two carriers), 0.9164 to 0.9694 for the other mixes, at width 16 (specification, section Throughput) | missed; pending |
+| Throughput with E not all equal | 1.0 data RE per core cycle | none | `test=workload`'s mixed phase (K 40 and 512, E 1,152 and 1,400, comb every 12 REs) 0.9832; the sweep's mixes of two to four carriers, 32 to 98 cases each, read 0.8033 to 0.9869 at width 16 (least of the cases run 0.8033, K 1024 and 6144 mixed). These are the least and greatest of the cases run, not bounds: with E not all equal no figure is a bound (specification, section Throughput) | missed; pending |
 | Setup at SS | met | +1.3 ps | +5.0 ps, on a carrier's clock-gate enable | met |
 | Hold at FF | at least +5 ps | +6.6 ps | +6.5 ps (+14.2 at TT, +17.1 at SS) | met |
 | `clk_core` insertion at SS | at most 350 ps (release 1.3's own target 330) | 326.6 ps | 342.7 ps, skew 61.8 ps | met; own target missed |
@@ -236,9 +236,9 @@ Closed:
   goal; the clock schedule, the own checks and the hand-off passed.
 - The throughput goal is measured at the claim's condition: `test=workload` runs two carriers
   at 256QAM with equal E at E_min for K = 40 and 6144, at E = K for K = 6144, and a mixed phase
-  printed against the specification's figure for E not all equal. The specification's E_min
-  table gives for each row the least figure seen with both slots reading and a bound, and the
-  sweep behind it rebuilds from committed files (`scripts/throughput_sweep.py`,
+  printed with no bound, since with E not all equal the specification gives none. The
+  specification's E_min table gives for each row the least figure seen with both slots reading
+  and a bound, and the sweep behind it rebuilds from committed files (`scripts/throughput_sweep.py`,
   `scripts/throughput_bound.py`, run record `throughput_claim`).
 - Release 1.4's change on release 1.3's layout (run `r10`): the patches, the copy's bench with
   the live check and its five mutants caught (`make metal_mutants`), the layout steps from
@@ -305,9 +305,10 @@ Open:
 - Release 1.5 is not signed off: the block misses one data RE per core cycle at 256QAM, the goal
   `bench_data_re_per_cycle` (0.9970 in `r11`), listed in `signoff/pending` with its cause. With
   equal E it reads less than 1.0000 on some seed at every K of the E_min table (least 0.9943 at
-  K = 6144), and with E not all equal as little as 0.8033 (K = 1024 and 6144 mixed). The cause is the reader's bank
-  priority, which stalls the ingest's in-order write stage while both slots read one bank
-  (specification, section Ingest load latency and the least E); three mends tried in copies
+  K = 6144). With E not all equal no figure is a bound: the least of the cases run is 0.8033
+  (K = 1024 and 6144 mixed), and a case that was not run can read less. The cause is the
+  reader's bank priority, which stalls the ingest's in-order write stage while both slots read
+  one bank (specification, section Ingest load latency and the least E); three mends tried in copies
   did not reach 1.0 and none was adopted (run record `throughput_claim`).
 - Release 1.5's layout ran at `153f2e8` and its checks at `92a9da9`, after the first sign-off
   invocation failed on the framing flag's unlisted crossing and was stopped before its verdict;
@@ -351,9 +352,10 @@ Open:
 Known weaknesses: the SRAM views are typical-only; the switch check binds to the reader's
 ports and counts offsets with 3 to 12 hits each; the E_min table rests on the longest loads seen
 with both slots reading, and the sweep has seen longer ones (823 cycles at K = 6144 against the
-table's 797), so its E_min are low estimates; the throughput bounds are the least seen less a
-margin, not proven, and a condition that was not run can read less; the hold models keep the
-late path's slope against load. The ingest's third loading entry, the second beat in its input
+table's 797), so its E_min are low estimates; the throughput bounds with equal E are the least
+seen less a margin, not proven, and a condition that was not run can read less; with E not all
+equal the figures are the least and greatest of the cases run and bound nothing; the hold
+models keep the late path's slope against load. The ingest's third loading entry, the second beat in its input
 buffer, cannot be reached with legal inputs (a block's second-to-last beat never completes a
 row, so two carriers never share the buffer), so a mutant that ties it to 0 is equivalent and
 no test can catch it. `split_check` gives each flop its loaded or reset value, and so does not
