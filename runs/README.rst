@@ -336,6 +336,15 @@ that stage reads none.
      - 0
      - 0 router markers after the ECO's route; sign-off DRC passes
      - 16,441 (sign-off cell_area_um2)
+   * - ``clock_r11``
+     - ``153f2e8`` (r11's databases, read only)
+     - tree stage and routed block of ``r11``, clock arrivals at SS and FF
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
    * - ``throughput_claim``
      - ``de1e761``, ``8ae9b9b`` and ``0e73ce7`` (``rtl/`` as ``153f2e8``), widths 16 and 48,
        and three mends in copies

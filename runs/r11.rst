@@ -172,6 +172,7 @@ This layout meets the requirements' limits and misses two of those tighter targe
      - met
 
 The causes of the longer insertion and the larger SRAM offsets were not looked for in this run.
+Run record ``clock_r11`` looks for them on this run's databases.
 
 Spares
 ------

@@ -314,7 +314,12 @@ Open:
   invocation failed on the framing flag's unlisted crossing and was stopped before its verdict;
   the target has not run uninterrupted from one commit. Release 1.5 misses two of release 1.3's
   own, tighter targets while meeting the requirements' limits: `clk_core` insertion 342.7 ps at
-  SS (330) and the worst SRAM offset 14.4 ps (12); their causes were not looked for.
+  SS (330) and the worst SRAM offset 14.4 ps (12). Run record `clock_r11` traces both to wires
+  whose routed delay departs from the tree stage's estimate: carrier 5's segment-gate subtree
+  root routed three times its pin box (+28.4 ps), and the context RAM's tap net 14 ps faster
+  than estimated, twice the routing shift that the taps allow for from run r3. Both misses were
+  already shown by the global-route clock check (339.0 ps, four offsets beyond 12 ps at FF);
+  the flow stops only at the limits. No fix was tried.
 - Release 1.4 has not yet run as one uninterrupted `make metal_release` from a clean checkout
   after `make signoff`: in run `r10` the layout steps ran at `0dc6627` and the checks again at
   `6552a9d`, after the fault `metal_revision_unchanged` was corrected, in run r8's folder
@@ -429,5 +434,8 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | `make split_check` | COMMAND writes with `hresetn` falling just before the edge that ends the data phase, each capturing flop given its loaded or reset value at random; the core must run the written command or none (in `make ci` and `make own_checks`) |
 | `python3 scripts/throughput_sweep.py K:E ...` | data REs per core cycle of carriers at 256QAM at each (K, E) point or mix, in the sign-off bench, with `--widths`, `--seeds`, `--carriers`, `--comb` and `--rtl`; writes a CSV table (not in CI) |
 | `python3 scripts/throughput_bound.py --width W --emin K:E,... FILES` | the least figure and bound of each E_min row, and each mix's range, from the sweep's tables |
+| `CORNER=slow ODB=... [SPEF=...] OUT=... openroad -no_init -exit scripts/clock_tree_probe.tcl` | every `clk_core` register's clock arrival, the path to the latest one and to `SRAM_PATHS`, and each SRAM's offset, one corner a session (not in CI) |
+| `python3 scripts/clock_compare.py A.csv B.csv` | two probe tables matched register by register: mean and latest by branch, and the gates that moved most |
+| `python3 scripts/def_wires.py DEF INST/PIN ...` | routed length by layer of the nets that the named pins drive |
 | `python3 model/test_model.py` | the reference model's own tests |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
