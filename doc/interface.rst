@@ -501,7 +501,8 @@ Results (words and bits not listed are 0):
        scrambler state still to be written back
    * - STATUS
      - RESULT0[2]
-     - Data: labels of the carrier are in the grid writer, the grid segment or the readout
+     - Data: labels of the carrier are in the grid writer, the grid segment or the readout's
+       word buffer
    * - STATUS
      - RESULT0[3]
      - Loading: the ingest holds an accepted beat of the carrier or is writing its block
@@ -526,8 +527,10 @@ Results (words and bits not listed are 0):
      - RESULT3[31]
      - The core's framing flag after the command, copied into STATUS[3]
 
-A carrier is idle when none of the STATUS bits 1 to 3 is set. The counters run at 1.125 GHz, so
-``cycles`` wraps every 3.8 s and differences are taken modulo 2^32.
+A carrier is idle when none of the STATUS bits 1 to 3 is set. Up to 22 of its REs can still
+leave after it reads idle: 5 in the readout's output stages, 16 in the FIFO and 1 in the output
+register. The counters run at 1.125 GHz, so ``cycles`` wraps every 3.8 s and differences are
+taken modulo 2^32.
 
 When configuration takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -546,9 +549,10 @@ When configuration takes effect
      - Stored, used from the next block with first = 1
    * - scale
      - Stored. Applies to every grid word the readout fetches after the command completes.
-       Up to three words of the carrier already fetched, and REs already in the FIFO, keep the
-       old scale.
-     - Stored, applies to the carrier's next RE
+       Up to three words of the carrier already fetched, and its REs already in the readout's
+       output stages, the FIFO or the output register, keep the old scale.
+     - Stored, applies from the carrier's next block. REs that leave after the idle report
+       keep the old scale.
    * - segment offset and length, symbol length, rs spacing and offset
      - Kept unchanged, RESULT0[0] = 1
      - Applied

@@ -10,6 +10,7 @@ module rmm_tb;
   localparam int ROUNDS = (CARRIERS + 2) / 3;  // replays of a three-carrier case to reach every carrier
   localparam int WINDOW = 64;             // skip offsets tried after a modulator reset
   localparam int LOSS_MAX = 17;           // 16 FIFO entries and the output register
+  localparam int IDLE_TAIL_MAX = 22;      // and the readout's 5 output stages
   localparam int SWEEP_STEPS = 24;
   localparam real SWEEP_STEP_NS = 0.33;
   localparam real MOD_PERIOD_NS = 1.017253;
@@ -1460,13 +1461,13 @@ module rmm_tb;
   endtask
 
   // Once every beat is in and neither a block nor a load is left upstream, a carrier with more REs
-  // to come than the FIFO and the output register hold must have labels in the grid or the readout.
+  // to come than its idle tail must have labels in the grid or the readout's word buffer.
   task automatic check_state(input int carrier, input int outstanding);
     logic [3:0] state;
     carrier_state(carrier, state);
     if (state[3] !== !(|state[2:0]))
       report_error($sformatf("STATUS of carrier %0d gave %04b for idle, loading, data, active", carrier, state));
-    else if (beat_index >= beat_count && state[2] === 1'b0 && state[0] === 1'b0 && outstanding > LOSS_MAX
+    else if (beat_index >= beat_count && state[2] === 1'b0 && state[0] === 1'b0 && outstanding > IDLE_TAIL_MAX
              && state[1] !== 1'b1)
       report_error($sformatf("carrier %0d has %0d REs to come but STATUS gave %04b for idle, loading, data, active",
                              carrier, outstanding, state));
