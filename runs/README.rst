@@ -358,3 +358,14 @@ that stage reads none.
      - none
      - none
      - none
+   * - ``idle_tail``
+     - ``acce3de`` (RTL) with the bench's STATUS check at 17 and at 22 REs, and two data-bit
+       mutants in copies
+     - mutant check on RTL, twelve bench runs a copy: the mutant without segment or readout
+       term caught in ``test=short``, the one without the readout term survives
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none

@@ -7,9 +7,10 @@ root=$(pwd -P)
 
 work=$(realpath -m "${1:-build/mutants}")
 jobs=${JOBS:-4}
-mutants=(tests/mutants/*.patch)
+mutant_dir=${MUTANT_DIR:-tests/mutants}
+mutants=("$mutant_dir"/*.patch)
 if [ ! -e "${mutants[0]}" ]; then
-  echo "mutant_check: no mutant in tests/mutants"
+  echo "mutant_check: no mutant in $mutant_dir"
   exit 1
 fi
 
@@ -36,6 +37,7 @@ declare -A expected_line=(
   [id]='^ERROR at [0-9.]+ ns: ID \(000\) reads [0-9a-f]{8} with response'
   [live]='^ERROR at [0-9.]+ ns: STATUS \(004\) reads [0-9a-f]{8} at the hclk edge of [0-9.]+ ns: bit 4 is [01], expected [01] '
   [loading]='^ERROR at [0-9.]+ ns: carrier [0-9]+ with beats in the ingest: '
+  [tail]='^ERROR at [0-9.]+ ns: carrier [0-9]+ has [0-9]+ REs to come but STATUS gave '
 )
 word_line='^ERROR at [0-9.]+ ns: carrier [0-9]+ RE [0-9]+: got '
 

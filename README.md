@@ -234,6 +234,10 @@ Closed:
   The interface notes, the specification and the integration notes (section Release 1.5) state
   what the block does now. Release run `r11` laid it out and passed every check but the open
   goal; the clock schedule, the own checks and the hand-off passed.
+- The interface notes give what an idle report leaves behind: up to 22 REs of a carrier can
+  still leave after STATUS reads it idle, 5 in the readout's output stages, 16 in the FIFO and
+  1 in the output register. The bench's STATUS check in `test=short` allows the same 22 (run
+  record `runs/idle_tail.rst`). The RTL and layout are unchanged.
 - The throughput goal is measured at the claim's condition: `test=workload` runs two carriers
   at 256QAM with equal E at E_min for K = 40 and 6144, at E = K for K = 6144, and a mixed phase
   printed with no bound, since with E not all equal the specification gives none. The
@@ -366,7 +370,9 @@ row, so two carriers never share the buffer), so a mutant that ties it to 0 is e
 no test can catch it. `split_check` gives each flop its loaded or reset value, and so does not
 model a flop that goes metastable; its trials include transfers taken at the reset's first
 edge, where DATA0 to DATA3 or COMMAND may still store the written value while the core is held
-in reset. A DATA write is ignored during a core reset. A refused transfer taken at the reset's
+in reset. The readout's term of the STATUS data bit is seen by no bench run: a mutant that
+drops it (`runs/idle_tail/data_readout_dropped.patch`) passes all twelve runs, and no test
+reaches that state yet. A DATA write is ignored during a core reset. A refused transfer taken at the reset's
 first edge holds `ahb_readyout` low and loses its ERROR's second cycle (interface notes). In release run r5 (release 1.1) the
 sign-off command's mutant check passed its bars with four survivors (3, 22, 99 and 110).
 Mutants 3, 99 and 110 cannot be seen at a port (`runs/mutants_baseline.rst`). Mutant 22 was
@@ -426,7 +432,7 @@ is the project's sign-off and is required. Only `SIGNOFF PASS` from it counts as
 | `make abstract_probe` | the abstract comparison on a hold model with one value moved by 2 ps; passes only if the comparison fails |
 | `make shift_gate_demo` | OpenSTA on three cells: the register behind a clock gate whose SE is held at 1 has no clock, and is timed once the views' treatment frees the gate (in `make ci`) |
 | `make spare_check ODB=...` | every spare cell and revision tie as the spare stage left it, at its recorded place, and the revision byte that the ties give (in `make own_checks`, on the global-route and final databases) |
-| `make mutant_check` | each mutant of `tests/mutants` (the three tag mutants and a wrong revision bit) must fail the bench with the line of its own check |
+| `make mutant_check` | each mutant of `tests/mutants` (three tag mutants, a wrong revision bit, three of the live framing flag and one of the loading report) must fail the bench with the line of its own check; `MUTANT_DIR=runs/idle_tail bash scripts/mutant_check.sh build/idle_tail` runs the two data-bit mutants of run record `idle_tail` and fails on its survivor (not in CI) |
 | `make picture ODB=... PNG=...` | a layout picture (`VIEW=cells`, `routes`, `clock` or `congestion`) for a run record |
 | `make unit_size` | cells, flops and area by unit from a hierarchical synthesis |
 | `make switch_check` | the switch check: the bench with the reader monitor on three runs, `FIGURE switch_latency_cycles` |
